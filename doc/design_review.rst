@@ -1,0 +1,158 @@
+Design review of the VLSU bank slice
+====================================
+
+Reviewers who had no part in the plan worked concrete cases through it against the requirements,
+recomputed its budgets, and reported only faults that they could show with a failing case. The plan
+was fixed for each finding (R1 to R13), and a second review of the fixed plan found five more cases
+(S1 to S5). A row is closed once the run or check in its last column passes.
+
+The run names are those of the testbench. ``make model`` runs the model checks, and flow checks are
+the project's own scripts on the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The throughput run alternated loads with refills, and a refill takes all eight banks for a
+       cycle. Strict alternation gives 2.0 elements per cycle and one refill in eight gives 3.5,
+       against a goal of 4.0. Averaging a whole stream from acceptance gives 3.93 for 100 micro-ops.
+     - High
+     - The workload run has two phases. The first measures back-to-back conflict-free loads over a
+       steady window, which a pipeline without bubbles makes exactly 4.0. The second alternates
+       loads with refills and serves as the power window.
+     - workload (goal of 4.0 elements per cycle, and a bubble that lowers the figure)
+   * - R2
+     - Stores committed out of element order in a bank: a lane ran ahead while another bank served
+       read-modify-writes (three 16-bit fields, stride 36), a second pass wrote element 0 after the
+       first pass had written element 2 (six 64-bit fields, stride 48), a late image let lane 0
+       commit elements 1 to 3 before lane 1 had element 0, and a younger micro-op's bytes were
+       overwritten by an older one.
+     - High
+     - Stores move in element order across all lanes, start only with all their images buffered,
+       run fields 4 to 7 right after 0 to 3 of the same element, and a store micro-op starts only
+       after every element of the one before has been granted.
+     - review (the four cases against the reference model), ``make model``, the per-bank commit
+       order assertion
+   * - R3
+     - Four-field 8-bit unit-stride stores put all four lanes on one row of one bank. Each
+       sub-word store held the bank for two cycles, giving 0.89 elements per cycle (0.73 with three
+       fields).
+     - High
+     - Same-row stores are combined with their byte masks laid oldest first. A full mask writes in
+       one cycle, and a same-row store granted in the reserved write cycle merges into that write.
+     - workload (byte store rate), review, ``make model``
+   * - R4
+     - A two-entry skid buffer accepted micro-op B while A was still generating, and B's first
+       element reached its return buffer at edge 11, or edge 39 behind 32 8-bit elements.
+     - High
+     - A one-entry micro-op queue, and ``uop_ready`` only when the lanes can start the micro-op
+       within two cycles.
+     - latency (back to back), the sequencer assertion
+   * - R5
+     - The return buffer write cannot be seen at the ports. A one-element load showed ``wb_valid``
+       at edge 9, and the bank output register had used up the reserve edge.
+     - High
+     - The drain takes exactly two edges, and the testbench derives the latency from one-element
+       loads. The bank output register is only the reserve.
+     - latency (goal of at most 8), the drain assertion
+   * - R6
+     - The TAP could start MBIST on its own. A request register that powers up at 1 started a run
+       after ``rst_n``, a ``rst_n`` pulse during a start left the request high so that the run
+       started again, and the TAP state stayed unknown in four-state simulation.
+     - High
+     - The ``clk`` side starts only on a request seen low since its own reset and since the last
+       run. Test-Logic-Reset clears the MBIST request and is reached from any state, unknown ones
+       included.
+     - mbist (start across ``rst_n``), gate-level runs from all ones, the four-state check after
+       reset
+   * - R7
+     - MBIST started under traffic. Granted loads read march data, return buffers drained as
+       writebacks, stores were lost and the readies stayed high during the run.
+     - High
+     - A start waits until the slice is idle, and every ready, ``wb_valid`` and ``uop_done`` stay
+       low until the run ends. The array holds no valid line afterwards.
+     - mbist (start in mid-traffic)
+   * - R8
+     - A registered ``rf_ready`` completed a refill on the edge at which the registers reset, and
+       the line was never written. The same edge could drop a micro-op, a store image or an evict
+       request.
+     - Medium
+     - Every ready and ``rp_ack`` fall one edge ahead of the registers, and the interface states
+       what each reset drops.
+     - reset, regport (``rp_rst_n``), the assertion that no port is open in reset
+   * - R9
+     - Replay entries carried store data that could never be used, since a store lane has at most
+       one waiting element. At depth 8 that was 2,016 flops, about a fifth of all flops.
+     - Medium
+     - Replay entries hold loads only, and each lane has one store holding register.
+     - Flops per unit in the trial synthesis record
+   * - R10
+     - A chain stepped between two branches of ungated ``clk``. At FF the scan flop's clock to output
+       of about 40 ps against up to 80 ps of skew and 8 ps of uncertainty failed shift hold by about
+       50 ps.
+     - Medium
+     - Each chain segment stays within one branch of the tree, and a lockup latch goes at every
+       change of branch or clock. The chain check runs again after the tree.
+     - Flow checks (chains after the tree), shift-mode hold at sign-off, the scan shift simulation
+   * - R11
+     - A tree built below a placed trunk did not balance gated against free branches (84 ps of skew
+       with 72 clock gates on this kit), and skew was to be measured in ``func`` only.
+     - Medium
+     - About 70 ps of the 350 ps go to the trunk, gated and free branches are balanced after the
+       tree, the test muxes are fed from leaf level, and insertion and skew are measured over all
+       ``clk`` sinks in every mode.
+     - Flow checks (insertion and skew after each tree, every mode)
+   * - R12
+     - The drop analysis added the specified SRAM power to the kit's Liberty clock energy of about
+       2.5 mW a macro, counting 68 mW of SRAM power instead of 26 mW.
+     - Medium
+     - Power is analysed with run-time copies of the macro views without internal power, so the
+       SRAM power is exactly 2.5 and 1.5 mW.
+     - Sign-off power (26 mW of macro power) and drop
+   * - R13
+     - Sizing ``REPLAY_DEPTH`` to 50,000 cells at synthesis ignored the 8,500 hold, repair and tree
+       cells of layout, so the placed design would land near 58,000.
+     - Medium
+     - The depth is sized on the placed count and checked after the tree. The cell ceiling stays at
+       twice the estimate, because synthesis settings alone move the count by half.
+     - Cell counts at synthesis, placement and after the tree in the run records
+   * - S1
+     - An older load delayed by replay overwrote a younger load's result in the same register, also
+       across lanes (field 1 of a load with ``vd`` = 4 and field 0 of a load with ``vd`` = 5 both
+       write v5).
+     - High
+     - Writebacks drain strictly in acceptance order across all lanes, from a tag ring that is
+       allocated and freed in order.
+     - review (in one lane and across lanes), random, ``make model``, the drain assertion
+   * - S2
+     - A reset of one domain changed the bank hash while the array held valid lines, which moves
+       every word.
+     - High
+     - The hash lives in the ``clk`` domain and ``rp_rst_n`` leaves it alone. ``rst_n`` leaves no
+       valid data in the array, and the cache controller must invalidate every line after it.
+     - regport (``rp_rst_n`` under traffic in the hashed mode), reset
+   * - S3
+     - A steady stream of stores held off an evict for ever, because the evict waits until no store
+       is outstanding.
+     - High
+     - While an evict request waits, ``uop_ready`` is held low.
+     - review (evict during a store stream), ``make model`` (deadlock freedom with evicts)
+   * - S4
+     - The ready outputs were gated by the first synchronizer stage of the reset, which can be
+       metastable.
+     - Medium
+     - Readies are gated from the second stage, and the other registers are reset from a third.
+     - reset, the assertion that no port is open in reset, the crossing check at sign-off
+   * - S5
+     - With two store images a lane, one eight-field store filled the buffer and the next could not
+       fill until it had been written, which halved the throughput of eight-field stores.
+     - Medium
+     - Four image entries a lane (2,048 more flops), and eight-field stores are measured in the
+       workload run.
+     - workload (eight-field store rate), review (eight-field stores back to back)

@@ -1,0 +1,884 @@
+Specification of the VLSU bank slice
+====================================
+
+The slice executes vector segment loads and stores for one vector core. Vector issue and the
+register file sit on its west side and the cache controller on its east side. A micro-op names a
+base, a stride, one to eight fields, an element width, a vector length and a first destination
+register. The slice splits it into one element stream per field and runs four field lanes against a
+16 KB data array of eight banks. Load elements are gathered at their position in 256-bit register
+images and written back to the register file. Store elements are cut out of register images that
+the register file sends, and written into the banks. The cache controller checks tags first and
+passes on only micro-ops whose lines are resident, addressed by array row.
+The controller also refills and evicts whole 64-byte lines over a 512-bit port.
+
+The slice is one flat level (top module ``vlsu``) in ASAP7, clocked by ``clk`` at 937.5 MHz. It
+holds about 50,000 placed cells and 12 SRAM macros. No unit is hardened on its own, because the
+largest unit is a few thousand cells and a hierarchy would add port budgets and flat timing work
+without saving run time.
+
+The ports, their packing and handshakes, the register map and the TAP instructions are fixed in
+*Interface of the VLSU bank slice*. You need that document beside this one.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - Unit
+     - Count
+     - Function
+   * - Micro-op queue
+     - 1
+     - One-entry register behind the micro-op port.
+   * - Segment sequencer
+     - 1
+     - Decodes a micro-op, allocates return buffer tags, splits loads of more than four fields into
+       two passes, starts the lanes, holds the ordering rules and reports completion.
+   * - Field lane
+     - 4
+     - Strided address generator, load replay queue of ``REPLAY_DEPTH`` entries, one store holding
+       register, and a store image buffer of four 256-bit entries with element extraction. Field
+       ``f`` runs on lane ``f mod 4``.
+   * - Bank arbiter
+     - 1
+     - Age-ordered grant per bank, same-row combining of loads and of stores, the reserved write
+       cycle of a read-modify-write, line port priority, and the conflict and replay-full events
+       for the counters.
+   * - Request crossbar
+     - 1
+     - For each bank, a 4:1 select of row, write data and byte mask by grant.
+   * - Bank
+     - 8
+     - Input register, read-modify-write merge, and the SRAM wrapper with its BIST mux and
+       registered comparator.
+   * - Response crossbar
+     - 1
+     - For each lane, an 8:1 select of bank read data, then a byte rotation that moves the element
+       to its place in the register quarter.
+   * - Return buffer
+     - 4
+     - Slot bookkeeping for 16 tags of four quarters, the two-port macro behind its wrapper, and the
+       drain to the lane's writeback slice.
+   * - Line port
+     - 1
+     - Refill and evict of one whole line, all eight banks in one cycle.
+   * - Register port
+     - 1
+     - Request/acknowledge port on ``rp_clk``, its crossing into ``clk``, the control registers and
+       the counters.
+   * - MBIST controller
+     - 1
+     - March C- on all 12 macros in parallel, at speed.
+   * - TAP
+     - 1
+     - IEEE 1149.1 controller without TRST, with IDCODE, BYPASS and the MBIST data registers.
+
+SRAMs, clock gates, clock muxes and synchronizers stand behind wrapper modules (``vlsu_bank_ram``,
+``vlsu_retbuf_ram``, ``vlsu_clock_gate``, ``vlsu_clock_mux``, ``vlsu_sync`` and
+``vlsu_reset_sync``). In ``vlsu`` the banks sit in the generate block ``g_bank`` and the return
+buffers in ``g_retbuf``, and the macro inside each wrapper is ``u_macro``.
+
+Word interleaving places 64-bit word ``w`` of line ``L`` in bank ``w ^ h(L)`` at row ``L``. The hash
+``h`` is 0 or an XOR fold of line-index bits, as ``CONTROL.hash`` selects (*Interface of the VLSU
+bank slice*, section Micro-op packing). A line is therefore one word in each bank at one row, and a
+refill or evict uses all eight banks in one cycle. Base and stride are multiples of the element size,
+so an element never spans two words.
+
+Load pipeline
+-------------
+
+A load element moves through the following registers. Edges are counted from the edge that accepts
+the micro-op (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Edge
+     - Unit
+     - Registered at this edge
+   * - 0
+     - Micro-op queue
+     - The accepted micro-op
+   * - 1
+     - Sequencer
+     - Decode, tag allocation and the start values of the lane address generators
+   * - 2
+     - Address generator
+     - Element address, bank, row and byte offset
+   * - 3
+     - Arbiter and request crossbar
+     - Grant, row and enable in the bank input register
+   * - 4
+     - Bank
+     - SRAM access (address and enable at the macro)
+   * - 5
+     - Response crossbar
+     - Bank word in the lane register
+   * - 6
+     - Response crossbar
+     - Rotated element and its byte mask
+   * - 7
+     - Return buffer
+     - Write into the macro with a bit write mask
+   * - 8
+     - (reserve)
+     - Bank output register, added only if the placed read path needs it
+
+The latency budget is 8 edges from acceptance to the return buffer write, and the pipeline uses 7.
+The eighth is held back for a register at the bank outputs. A completed image whose older images
+have all drained leaves in exactly two more edges (the macro read, then the writeback register). A
+one-element load accepted at edge 0 on an idle slice therefore shows ``wb_valid`` at edge 9. The
+testbench takes the latency as the first ``wb_valid`` edge minus the acceptance edge minus 2, and an
+assertion in the return buffer holds the two-edge drain.
+
+The micro-op queue holds one micro-op, and ``uop_ready`` rises only when the lanes can start it
+within two cycles. A micro-op never waits out the elements of the one before it, so the latency bound
+holds for back-to-back micro-ops too. An assertion in the sequencer checks the start.
+
+Throughput is four elements per cycle whenever the four presented requests hit different banks or
+one row of a bank. The unit-stride segment pattern with four fields is conflict-free at every element
+size. With 64-bit elements the four fields of one element are four consecutive words in four banks.
+With 32-bit elements two fields share each word, and with 8- or 16-bit elements all four share one
+word, and same-row combining serves them in one read. The hash keeps this, because the four words of
+one element lie in one line. Consecutive micro-ops follow each other without a bubble. A load with
+more than four fields runs its fields 4 to 7 as a second pass with a tag of its own.
+
+Arbitration and replay
+----------------------
+
+Each lane presents one request a cycle, either its replay head or a new address. Pairwise age and
+row-equality bits between the four presented requests are computed once (six comparators), in
+parallel with the one-hot bank decode, so each bank's grant is an AND-OR of decoded requests. The
+grant updates the replay queues and picks the next cycle's requests. This is the one single-cycle
+loop of the design, and the lanes and the arbiter are placed together so that it stays short.
+
+The oldest request to a bank wins. Requests to the same row of that bank are combined with it. A
+losing new load enters its lane's replay queue, and a losing replay head stays at the head. A lane
+presents new addresses first and its replay head once the head has waited ``AGE_LIMIT`` cycles or the
+queue is full. A full queue stalls the address generator. Replay entries hold loads only, about 40
+bits each (bank, row, byte offset, age, tag and element index). Because the oldest request always
+wins and every replay head is presented within ``AGE_LIMIT`` cycles, every element is granted in the
+end, and an element leaves its queue only when granted, so none is dropped or duplicated.
+
+Store path
+----------
+
+A store micro-op is accepted when each lane's image buffer has room for the images of its fields.
+Images arrive on ``st_data`` in field order after the micro-op, and the image of field ``f`` goes to
+lane ``f mod 4``. Each lane has four 256-bit image entries, so one eight-field store (two images a
+lane) fills while the one before it is being written. Entries are loaded through clock gates.
+
+An element starts only when the images of all its fields are buffered. The lane cuts the element out
+of its image, aligns it to its byte offset in the bank word and places it, with its byte mask, row and
+age, in the store holding register. The holding register is presented every cycle until granted.
+Stores never enter the replay queue.
+
+Same-row stores granted in one cycle lay their byte masks over each other oldest first, so the
+younger byte wins. A full 64-bit mask writes in one cycle. A partial mask reads the bank and writes
+the merged word in the next cycle, and the arbiter reserves that second cycle. A same-row store
+granted in the reserved cycle merges into the write. This keeps byte streams (four-field 8-bit
+stores, for example) at four elements per cycle. Eight-field 64-bit stores run fields 0 to 3 and 4
+to 7 of an element in consecutive cycles, also at four elements per cycle.
+
+Ordering
+--------
+
+The ordering rules below make every element of field ``f`` land in register ``vd+f`` at its own
+index, keep store commits in element order per bank, and leave a register written by two loads with
+the younger load's data.
+
+#. Loads may pass loads at the banks, because each element is written at its own place in the image.
+#. Writebacks drain strictly in acceptance order across all lanes. Tags are allocated round-robin
+   from a ring of 16 and freed in order. The second pass of an eight-field load counts as younger
+   than its first pass. Two loads that write one register (also across lanes, such as field 1 of a
+   load with ``vd`` = 4 and field 0 of a load with ``vd`` = 5) therefore leave the younger data,
+   however long replay has delayed the older one.
+#. Stores move in element order across all lanes. Age is (micro-op, element index, field). No lane
+   presents element ``i+1`` until every field of element ``i`` has been granted, and with more than
+   four fields, fields 4 to 7 of element ``i`` follow fields 0 to 3 directly. A store micro-op starts
+   only after every element of the store before it has been granted. Each bank therefore commits its
+   stores in age order, which an assertion checks.
+#. Loads and stores never overlap at the banks. When the direction changes, the sequencer waits until
+   the bank pipeline holds no request of the other kind, reserved write cycles included.
+#. A refill or evict takes every bank for one cycle and wins over the lanes, after any reserved write
+   cycle.
+#. An evict is taken only when no store micro-op is outstanding. While an evict request waits for
+   that, ``uop_ready`` is held low, so that a steady stream of stores cannot hold it off.
+#. ``uop_done`` pulses in acceptance order, at most once a cycle, from a small in-order completion
+   queue. A load completes no earlier than its last writeback beat, and a store after its last bank
+   write.
+
+The cache controller must not refill or evict a line that an outstanding micro-op touches, and it
+learns of completion from ``uop_done``.
+
+Line port
+---------
+
+The line port registers ``rf_line`` and ``rf_data`` at the port and writes all eight words at once
+through the bank input registers, word ``w`` into bank ``w ^ h(rf_line)`` at row ``rf_line``. An evict request is
+registered, reads all eight banks in one cycle, and returns the line through the ``ev_data`` output
+register with a one-cycle ``ev_valid``, at most six edges after the request was taken. One evict is
+outstanding at a time. The data wires of both directions cross the outer bank column on M6 (see
+`Floorplan`_).
+
+Register port
+-------------
+
+The register port runs on ``rp_clk`` and uses a four-phase handshake. The request crosses into
+``clk`` through a two-flop synchronizer, and address, write flag and write data cross with it as a
+qualified bus, because the handshake holds them stable while ``rp_req`` is high. The ``clk`` side
+performs the access, captures read data and holds it until the handshake ends, and its acknowledge
+crosses back through a second synchronizer. The ``rp_clk`` side forwards a new request only once it
+has seen the acknowledge low.
+
+The registers and counters live in the ``clk`` domain and are reset by ``rst_n`` only. The bank hash
+and the age limit are therefore untouched by ``rp_rst_n``. A ``CONTROL`` write waits until the slice
+is idle, with ``uop_ready`` held low, because a hash change moves every word. The counters count lost
+arbitrations and replay-full cycles per lane, saturate, and clear on any write.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 8 50
+
+   * - Instance
+     - Macro
+     - Count
+     - Use
+   * - ``g_bank[0..7]``
+     - ``fakeram_256x64``
+     - 8
+     - Data array, 256 rows of 64 bits, single port, no write mask
+   * - ``g_retbuf[0..3]``
+     - ``fakeregfile_64x64``
+     - 4
+     - Return buffer of one lane, 16 tags of four 64-bit quarters, bit write mask, separate read
+       and write ports
+
+Each wrapper holds the BIST mux on the macro inputs, a registered copy of the BIST address, data
+and control, and a registered comparator with a sticky fail bit. The kit's model of
+``fakeregfile_64x64`` has the wrong ports, so the project has its own model, and the bank model
+writes the word rather than OR-ing it. The kit gives both macros a typical view only, so their timing
+is derated by 10%, and figures that rest on it are estimates.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Registers
+   * - ``clk``
+     - 1.0667 ns (937.5 MHz)
+     - Everything except the two domains below
+   * - ``rp_clk``
+     - 10 ns
+     - Register port request side
+   * - ``tck``
+     - 40 ns
+     - TAP
+
+The three clocks are asynchronous to each other. Crossings use two-flop synchronizers, with
+four-phase request/acknowledge handshakes for the register port and for the MBIST start and status.
+Uncertainty is 28 ps for setup and 8 ps for hold in every mode. Setup is timed at ASAP7 SS (0.63 V,
+100 C) and hold at SS and FF, with 5% OCV on cells and nets. The design needs no multicycle or false
+path inside a clock. Paths between clocks are bounded by a maximum delay, not cut. At most 28% of
+the cells may be SLVT, for the core's leakage budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 12 12 10 28
+
+   * - Mode
+     - ``clk``
+     - ``rp_clk``
+     - ``tck``
+     - ``test_mode``
+     - ``scan_en``
+     - MBIST select
+   * - ``func``
+     - 1.0667 ns
+     - 10 ns
+     - 40 ns
+     - 0
+     - 0
+     - 0
+   * - ``mbist``
+     - 1.0667 ns
+     - 10 ns
+     - 40 ns
+     - 0
+     - 0
+     - 1
+   * - ``tap``
+     - 1.0667 ns
+     - 10 ns
+     - 40 ns
+     - 0
+     - 0
+     - free
+   * - ``shift``
+     - 10 ns
+     - from ``clk``
+     - from ``clk``
+     - 1
+     - 1
+     - not held
+   * - ``capture``
+     - 1.0667 ns
+     - from ``clk``
+     - from ``clk``
+     - 1
+     - 0
+     - not held
+
+The MBIST select is the output of register ``select_q`` in ``u_mbist``. With ``test_mode`` high the
+clock muxes ``u_rp_clk_mux`` and ``u_tck_mux`` feed ``clk`` to the ``rp_clk`` and ``tck`` registers,
+so every register shifts and captures on ``clk``. Each mux is one kit AND-OR cell, so the clock path
+through it is a single known arc. Timing must close in every mode.
+
+Resets
+------
+
+Every register has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
+reset. ``rst_n`` enters ``clk`` and ``rp_rst_n`` enters ``rp_clk`` through a three-stage reset
+synchronizer. The ready outputs are gated by ``port_enable``, which is the AND of stages 2 and 3. The
+registers of the domain are reset by stage 3. The first stage can be metastable, so it drives nothing
+but the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Edge after ``rst_n`` falls
+     - Effect
+   * - 2
+     - Stage 2 low. Readies, ``wb_valid``, ``uop_done`` and ``ev_valid`` fall.
+   * - 3
+     - Stage 3 low. The domain reset is asserted.
+   * - 4
+     - Registers take their reset values.
+
+After ``rst_n`` rises, stages 2 and 3 are high after edge 3, which releases the registers and
+``port_enable`` together. No ready is high while its logic is in reset, and a transfer in the first
+cycle in which a ready is high again is served normally. An assertion checks that ``port_enable`` is
+low whenever the domain reset is asserted.
+
+*Interface of the VLSU bank slice*, section Resets, lists what each reset drops at the ports. Inside,
+a ``clk`` reset empties the micro-op queue, the lanes, the replay queues, the image buffers, the tag
+ring, the completion queue and the line port, returns the control registers and counters to their
+reset values, and ends an MBIST run with the macros back on their functional ports. The array is not
+cleared, and its contents are undefined to the cache controller, which must invalidate every line.
+The hash returns to 0, which is harmless because no line is valid.
+
+A reset on ``rp_rst_n`` clears only the ``rp_clk`` side of the handshake and holds ``rp_ack`` low. An
+access that the ``clk`` side has already performed stays performed, and one that it has not seen is
+dropped. The TAP has no reset pin. Five ``tck`` edges with ``tms`` high reach Test-Logic-Reset from
+any state, which selects IDCODE and clears the MBIST request. A run that has already started goes on
+to its end.
+
+Floorplan
+---------
+
+The data flows from west to east: micro-ops, store images and writebacks on the west edge, then the
+return buffers, the lanes with the arbiter and both crossbars, the banks, and the line port on the
+east edge. The floorplan follows that order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Contents
+   * - West edge channel
+     - Writeback output registers, micro-op and store data input registers
+   * - West column
+     - The four return buffers stacked, orientation R0 so that their pins face the west edge
+   * - Middle
+     - Micro-op queue, sequencer, store image buffers, the four lanes, the arbiter, both crossbars
+       and the return buffer bookkeeping
+   * - Bank columns
+     - Two columns of four banks, the western one MY and the eastern one R0, so that their pins face
+       one shared channel
+   * - Shared channel
+     - Bank input registers, merge logic, BIST wrappers and the hold buffers on the macro inputs
+   * - East edge channel
+     - Refill input and evict output registers
+   * - South
+     - Register port, TAP, MBIST controller and scan ports, with ``clk`` and ``rst_n`` at the
+       southwest corner
+
+The outline is a 3:2 rectangle standing on its short side, about 140 um wide and 210 um tall, because
+the wide buses need the long edges. Every macro keeps 10 um from the die edge and a halo of 2 um.
+Orientations are R0, MY, MX or R180 only, so that the M4 pins of every macro stay horizontal. Which
+bank goes where is free, because every lane reaches every bank.
+
+The macros obstruct M1 to M4. Wires over a macro use M5 to M7, and one 42 um bank band offers 656 M6
+tracks. The refill and evict words of both columns cross the eastern column (256 wires a band), and
+the request and read buses cross the western column (about 300 wires a band). The shared channel is
+about 20 um between the two columns. It carries about 1,100 um2 of cells (the eight bank units and
+about five hold buffers on each macro input) along 180 um, which is 16 um of rows at 40% density
+between the halos. The outline is fixed at RTL freeze from the placed cell area (see `Sizes and
+margins`_).
+
+Clock tree
+----------
+
+The clock pin sits at the southwest corner, where the cluster spine ends, while the banks and return
+buffers spread north and east. A pre-placed, buffered trunk on M6 and M7 with a double-width rule
+runs from the pin to the centre of the register mass (about 160 um), and the tree is built from
+there. About 70 ps of the 350 ps insertion budget go to the trunk and the rest to the tree. The
+macros' clock pins (eight bank clocks and the read and write clocks of four return buffers) hang on
+the register tree, not on a tree of their own, to avoid clocking them early and repairing the hold
+that follows.
+
+Clock gates (an ICG behind ``vlsu_clock_gate``, test pin on ``scan_en``) feed the register groups that
+load as a whole: the store image entries, the replay entries and parts of the return buffer
+bookkeeping. Gated and free branches are balanced after the tree is built. The two test clock muxes
+are fed from the leaf level of the ``clk`` tree, so that their registers are ordinary leaves in shift
+and capture.
+
+Insertion delay must stay within 350 ps and skew within 80 ps at the slow corner, over all ``clk``
+sinks in every mode. That includes the mux-fed registers and the lockup latches of the test modes.
+Registers on port paths must be clocked within 30 ps of the mean arrival, because the port budgets
+count from it.
+
+Power grid and bumps
+--------------------
+
+The grid has M1 and M2 rails on every row, M5 and M6 straps, and wide M8 and M9 straps. M7 carries
+signals only, and the M6 straps join M8 through via stacks. The M5 straps run over the macros and
+reach their M4 supply pins. Signals stay on M1 to M7.
+
+The bumps form one 50 um grid for each rail, VDD at (25 + 50i, 25 + 50j) um and VSS at
+(50 + 50i, 50 + 50j) um from the die origin. On a 140 x 210 um die that gives 12 VDD bumps and 8 VSS
+bumps. Each bump is modelled as a pad about 20 um wide with feed points on the M9 straps under it,
+so a vertical M9 strap of each rail runs under every bump column (VDD at x = 25, 75 and 125 um, VSS
+at x = 50 and 100 um), and M8 straps run under every bump row.
+
+The drop analysis takes its activity from the second phase of the workload run (conflict-free loads
+on all four lanes alternating with line refills). The kit's macro Liberty carries about 2.5 mW of
+clock energy per macro, which would count on top of the specified SRAM power. Power is therefore
+analysed with run-time copies of the two macro views, timing unchanged and internal power removed,
+made by a committed script, so that the analysed SRAM power is exactly 2.5 mW a bank and 1.5 mW a
+return buffer.
+
+MBIST and TAP
+-------------
+
+The MBIST controller in the south drives one bus to all 12 wrappers, and each wrapper registers it
+once, so every macro sees a local copy. The march is March C- over 256 rows:
+up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). A return buffer takes part only
+while address bits 7:6 are 0 (its 64 rows), so every march element still visits its rows in order.
+Each wrapper compares its read data with the expected background in a registered comparator and keeps
+a sticky fail bit. The last element leaves zeros in every macro.
+
+The ``clk`` side takes a start only on a request that it has seen low since its own reset and since
+the previous run. A power-up value, or a request left high across ``rst_n``, is never a new start.
+A seen start raises ``hold``, which holds ``uop_ready`` low until the slice is idle (no micro-op,
+tag, replay entry, store image or line transfer outstanding). The run then raises ``active`` and
+``select_q``, and every ready, ``wb_valid``, ``uop_done`` and ``ev_valid`` stay low until it ends.
+``rst_n`` ends a run, and the request falling does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - ``clk`` cycles
+   * - Request synchronized into ``clk``, idle slice
+     - about 4
+   * - March C-, 10 operations on each of 256 rows
+     - 2,560
+   * - Wrapper input register, macro read and comparator register
+     - 3
+   * - Total run, start to ``done``
+     - about 2,570
+   * - Whole TAP sequence at 37.5 ``clk`` cycles a ``tck`` (reset, IDCODE, start, status read)
+     - about 6,500
+
+A run takes under 3,000 cycles of ``clk``, and the whole sequence on the final netlist stays far
+below the 40,000-cycle limit.
+
+The TAP follows *Interface of the VLSU bank slice*, section TAP. Its next-state logic counts
+consecutive ``tms``-high edges and forces Test-Logic-Reset at the fifth, whatever the state register
+holds, so that it leaves an unknown state in four-state simulation. ``tdo`` and ``tdo_en`` come from
+registers on the falling edge of ``tck``. The MBIST request crosses into ``clk`` through a
+synchronizer. ``done`` crosses into ``tck`` through a synchronizer, and the other status bits are
+read only when the synchronized ``done`` is high, since they are stable by then.
+
+Scan
+----
+
+Every flop becomes an ASAP7 scan flop (``SDFHx1`` family, with an inverting output, so chains
+invert). The chains are stitched after the first global placement, by location, into 16 chains whose
+lengths agree within 1%. A chain segment stays within one branch of the planned tree (a trunk tap
+region, a clock gate output, a clock mux output, or the falling-edge ``tck`` registers). A
+``DLLx1_ASAP7_75t_R`` lockup latch goes at every change of branch or clock. The chain check is run
+again after the tree is built. No chain ends on the first stage of a synchronizer. ``scan_en`` gets
+its own buffer tree, and ``scan_out`` is tied low in the RTL until the chains are stitched.
+
+With about 12,000 flops a chain is about 750 long, so lengths may differ by 7 at most, and one
+shift takes about 7.5 us at 100 MHz.
+
+Sizes and margins
+-----------------
+
+Flops and cells
+~~~~~~~~~~~~~~~
+
+Estimate before synthesis, at ``REPLAY_DEPTH`` = ``D``. Counts are rounded and are replaced by the
+trial synthesis record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 22 18 22
+
+   * - Unit
+     - Count
+     - Flops each
+     - Flops at D = 8
+     - Cells at D = 8
+   * - Micro-op queue
+     - 1
+     - 52
+     - 52
+     - 100
+   * - Store data input register
+     - 1
+     - 257
+     - 257
+     - 300
+   * - Sequencer, tag table, completion queue
+     - 1
+     - 650
+     - 650
+     - 2,100
+   * - Address generator
+     - 4
+     - 100
+     - 400
+     - 2,000
+   * - Replay queue
+     - 4
+     - 40 D + 20
+     - 1,360
+     - 2,800
+   * - Store holding register
+     - 4
+     - 100
+     - 400
+     - 1,000
+   * - Store image buffer
+     - 4
+     - 1,060
+     - 4,240
+     - 7,400
+   * - Bank arbiter
+     - 1
+     - 100
+     - 100
+     - 1,500
+   * - Request crossbar
+     - 1
+     - 0
+     - 0
+     - 2,000
+   * - Bank with wrapper
+     - 8
+     - 190
+     - 1,520
+     - 5,100
+   * - Response crossbar
+     - 1
+     - 620
+     - 620
+     - 3,700
+   * - Return buffer with writeback register
+     - 4
+     - 215
+     - 860
+     - 2,500
+   * - Line port
+     - 1
+     - 1,045
+     - 1,045
+     - 1,200
+   * - Register port
+     - 1
+     - 360
+     - 360
+     - 1,100
+   * - MBIST, TAP, synchronizers
+     - 1
+     - 125
+     - 125
+     - 400
+   * - Total
+     -
+     -
+     - about 12,000
+     - about 33,000
+
+Each step of ``REPLAY_DEPTH`` adds about 160 flops and 290 cells over the four lanes. Layout adds
+about 8,500 cells (hold buffers, most of them on the macro inputs, repair buffers and the clock
+tree), so the estimate comes to about 41,500 placed cells at depth 8 and 42,700 at depth 12. On
+this estimate even depth 12 stays below 50,000, so the trial synthesis decides. The depth is set
+after the trial synthesis and placement to come nearest 50,000 placed cells, and it is checked again
+after the tree. The ceiling at sign-off is twice the estimate, because synthesis
+settings alone move the count by half.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Value
+   * - ``fakeram_256x64``, 16.72 x 42.00 um, 8 of them
+     - 5,618 um2
+   * - ``fakeregfile_64x64``, 8.36 x 28.00 um, 4 of them
+     - 936 um2
+   * - Macro area
+     - 6,554 um2
+   * - Scan flops, 12,000 at 0.36 um2
+     - about 4,400 um2
+   * - Other cells, 29,500 at about 0.1 um2
+     - about 2,900 um2
+   * - Standard cells with 16% growth from the scan netlist to routing
+     - about 8,500 um2
+   * - Core at 53% utilization, (6,554 + 8,500) / 0.53
+     - about 28,400 um2
+   * - Core at 3:2, width x height
+     - about 138 x 206 um
+   * - Die with the core margin
+     - about 140 x 210 um
+
+The bank columns are 4 x 42 um plus three 4 um gaps, 180 um tall, which fits within the 190 um that
+the 10 um edge channels leave. The return buffer column is 124 um tall. From west to east the die
+holds the 10 um edge channel, the return buffer column (8.4 um), the middle field (about 54 um), the
+western bank column (16.7 um), the shared channel (20 um), the eastern bank column (16.7 um) and the
+10 um edge channel, with the halos between them. The middle field holds about 4,700 um2 of cells in
+about 10,300 um2.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 10 12 12 12
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Length
+     - Pitch
+     - Tracks a pin
+   * - West
+     - Micro-op (137), writeback (320), store data (258)
+     - 715
+     - 210 um
+     - 0.29 um
+     - 6.1 on M4
+   * - East
+     - Refill (522), evict (523)
+     - 1,045
+     - 210 um
+     - 0.20 um
+     - 4.2 on M4
+   * - South
+     - Register port (73), TAP (5), scan (34)
+     - 112
+     - 140 um
+     - 1.25 um
+     - 26 on M5
+   * - Southwest corner
+     - ``clk``, ``rst_n``
+     - 2
+     -
+     -
+     -
+
+Pitch is the edge length over the pin count. The west and east pins use horizontal layers (M4 at
+0.048 um, M6 at 0.064 um) and the south pins vertical ones (M5, M7), so every edge has room to spare
+and pins can be placed opposite the registers they feed.
+
+Stage timing
+~~~~~~~~~~~~
+
+The clock period is 1,066.7 ps. A scan flop (``SDFHx1`` at SS, RVT) has about 80 ps from clock to
+output and 42 ps of setup, and the macros have 218 ps from clock to output and 50 ps of setup, each
+plus the 10% derate. A NAND2 at fanout 2 takes 25 to 31 ps at SS before wires, and about 40 ps a
+gate level is planned with wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 20 20
+
+   * - Path
+     - Stages
+     - Fixed costs
+     - Left for logic and wire
+   * - Flop to flop
+     - 1 decode, 2 address, 3 arbitration, 6 rotation
+     - 28 + 80 + 42 ps
+     - 917 ps, about 870 after OCV
+   * - Flop to macro
+     - 4 SRAM access, 7 return buffer write
+     - 28 + 80 + 55 ps
+     - 904 ps, less the hold buffers
+   * - Macro to flop
+     - 5 response crossbar, drain read, RMW merge, BIST compare
+     - 28 + 240 + 42 ps
+     - 757 ps, about 720 after OCV
+
+A flop-to-flop stage thus holds about 20 gate levels, and the RTL aims at 16 to 18 to leave room for
+wire and repair. Stage 3 is the tightest, since it is a loop and its request select has to reach the
+bank input registers in the shared channel. Stage 5 carries the macro output across a bank column to
+the middle. If either misses after placement, edge 8 is spent on a bank output register.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers. Every data port of the ``clk``
+domain has a register with no logic between it and the pin, except the ``port_enable`` gate on
+readies and valids. Data inputs are
+driven by ``BUFx2_ASAP7_75t_R``, clocks by ``BUFx4_ASAP7_75t_R``, and outputs drive 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 23 23
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Left inside, input
+     - Left inside, output
+   * - ``uop_*``
+     - 375 ps
+     - 375 ps
+     - 622 ps
+     - 584 ps
+   * - ``wb_*``, ``st_*``
+     - 420 ps
+     - 420 ps
+     - 577 ps
+     - 539 ps
+   * - ``rf_*``, ``ev_*``
+     - 470 ps
+     - 470 ps
+     - 527 ps
+     - 489 ps
+   * - ``rp_*`` (40% of 10 ns)
+     - 4.0 ns
+     - 4.0 ns
+     - 5.93 ns
+     - 5.89 ns
+   * - ``tms``, ``tdi``, ``tdo``, ``tdo_en`` (40% of 40 ns)
+     - 16 ns
+     - 16 ns
+     - 23.9 ns
+     - 3.89 ns from the falling edge
+   * - ``scan_*`` in shift (40% of 10 ns)
+     - 4.0 ns
+     - 4.0 ns
+     - 5.93 ns
+     - 5.89 ns
+
+The inside figures are the period less the port delay, the setup uncertainty, and the setup or clock
+to output of the port register.
+
+IR drop
+~~~~~~~
+
+The limit is 3% of the supply at 1.25 times the peak power. The static drop is linear in power, so
+the limit at the peak workload is 3% / 1.25 = 2.4%, which is 16.8 mV at the typical 0.7 V, on each
+rail. The slice is fed straight from the bumps above it, so the whole limit is its own. The peak
+power is an estimate until the power run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - SRAM power (8 x 2.5 mW + 4 x 1.5 mW)
+     - 26 mW
+   * - Logic and clock at peak (estimate)
+     - about 25 mW
+   * - Peak power
+     - about 51 mW
+   * - Power density over 140 x 210 um
+     - about 1.7 W/mm2
+   * - Current a rail at 0.7 V
+     - about 73 mA
+   * - Current a VDD bump (12 bumps)
+     - about 6 mA
+   * - Current a VSS bump (8 bumps)
+     - about 9 mA
+   * - Drop allowed from the bump to the M8 and M9 straps
+     - 6 mV
+   * - Drop allowed through the via stacks and the M5 and M6 straps
+     - 5 mV
+   * - Drop allowed in the M1 and M2 rails and their vias
+     - 5.8 mV
+
+VSS has fewer bumps and carries the larger drop, so the strap widths are set for VSS and used for
+both rails.
+
+Verification
+------------
+
+The self-checking testbench is written from the documents and checks every run against a
+transaction-level reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it shows
+   * - workload
+     - Back-to-back conflict-free four-field loads give ``FIGURE elements_per_cycle`` over a steady
+       window, exactly 4.0, and a one-cycle bubble between micro-ops lowers it. A second phase
+       alternates loads on all four lanes with refills and bounds the power window. Eight-field
+       64-bit stores and four-field 8-bit stores print their store rates.
+   * - latency
+     - One-element loads on an idle slice and back to back print ``FIGURE load_latency_cycles``,
+       which must be at most 8. Only conflict-free runs print it.
+   * - random (two seeds)
+     - Mixed loads and stores of every shape, conflicting strides, full replay queues, all 16 tags,
+       refills and evicts, and back-pressure on every port.
+   * - review
+     - The failing cases of the design review, each as a directed case.
+   * - regport
+     - Both hash modes under traffic, the age limit, the counters, a ``CONTROL`` write under traffic,
+       and ``rp_rst_n`` in mid-traffic with an access in the first cycle after it.
+   * - mbist
+     - IDCODE, an MBIST run through the TAP, a start in mid-traffic, a start across ``rst_n``, and a
+       TAP reset from the middle of a shift. Prints ``FIGURE mbist_cycles``.
+   * - mbist_fault
+     - A stuck bit planted in one macro is reported with that macro's fail bit alone.
+   * - reset
+     - Each reset alone in mid-traffic, an access in the first cycle after each reset ends, and no
+       ready high while its logic is in reset.
+
+The RTL carries assertions for the per-bank store commit order, the two-edge drain, the start within
+two cycles of acceptance, and the closed ports during reset.
+
+Model checking
+--------------
+
+The arbitration and replay protocol and the request pipeline are model-checked at the smallest size
+at which requests collide. ``make model`` runs both models. Their findings, and what their writer had
+to decide, will be added here.
