@@ -289,11 +289,17 @@ Acceptance
 ~~~~~~~~~~
 
 ``uop_ready`` is high only when the slice can start the micro-op's lanes within two cycles. For a
-load this means that the lanes are free or will be within two cycles and that a return buffer tag is
-free (two for more than four fields). For a store it means that each lane's store image buffer has room
-for the images of its fields. ``uop_ready`` is also held low while an evict request waits for
-outstanding stores, while a ``CONTROL`` write waits for the slice to be idle, while an MBIST start
-waits or runs, and while the ``clk`` domain is in reset.
+load with no store ahead of it, this means that the lanes are free or will be within two cycles and
+that a return buffer tag is free (two for more than four fields). For a store it means that each
+lane's store image buffer will have room for the images of its fields once the store being written
+has taken its elements, and ``st_ready`` holds the images back until an entry is free. ``uop_ready``
+is decided before the slice sees whether the next micro-op is a load or a store, so a load offered
+while stores are queued is accepted too, and starts once the last of those stores has been written.
+A micro-op of one element per field can be accepted in every cycle.
+
+``uop_ready`` is also held low while an evict request waits for outstanding stores, while a
+``CONTROL`` write waits for the slice to be idle, while an MBIST start waits or runs, and while the
+``clk`` domain is in reset.
 
 Completion
 ~~~~~~~~~~

@@ -75,7 +75,8 @@ module vlsu #(
   logic [11:0]      bist_fail;
 
   logic             ready_next;
-  logic             ready_now;
+  logic             accept;
+  uop_t             incoming;
   logic             taken;
   logic             entry_valid;
   uop_t             entry;
@@ -112,6 +113,7 @@ module vlsu #(
   logic [3:0]       generator_idle;
   logic [3:0]       hold;
   logic [3:0]       hold_last;
+  logic [3:0]       image_release;
   logic [3:0][5:0]  remaining;
   logic [3:0]       replay_empty;
   logic [3:0]       replay_full;
@@ -143,6 +145,7 @@ module vlsu #(
   logic [3:0][4:0]  read_register;
   logic [3:0]       wb_valid_q;
 
+  logic             store_accepting;
   logic             stores_outstanding;
   logic             evict_waiting;
   logic             line_idle;
@@ -230,7 +233,8 @@ module vlsu #(
     .uop_data    (uop_data),
     .uop_ready   (uop_ready),
     .ready_next  (ready_next),
-    .ready_now   (ready_now),
+    .accept      (accept),
+    .incoming    (incoming),
     .taken       (taken),
     .entry_valid (entry_valid),
     .entry       (entry),
@@ -247,7 +251,8 @@ module vlsu #(
     .cfg_wait           (cfg_wait),
     .evict_waiting      (evict_waiting),
     .line_idle          (line_idle),
-    .ready_now          (ready_now),
+    .accept             (accept),
+    .incoming           (incoming),
     .taken              (taken),
     .entry_valid        (entry_valid),
     .entry              (entry),
@@ -272,7 +277,9 @@ module vlsu #(
     .hold_last          (hold_last),
     .remaining          (remaining),
     .replay_empty       (replay_empty),
+    .conflict           (conflict),
     .grant              (grant),
+    .image_release      (image_release),
     .st_valid           (st_valid),
     .st_ready           (st_ready),
     .image_write        (image_write),
@@ -288,6 +295,7 @@ module vlsu #(
     .read_register      (read_register),
     .uop_done           (uop_done),
     .uop_done_id        (uop_done_id),
+    .store_accepting    (store_accepting),
     .stores_outstanding (stores_outstanding),
     .slice_idle         (slice_idle)
   );
@@ -331,6 +339,7 @@ module vlsu #(
       .generator_idle    (generator_idle[lane]),
       .hold              (hold[lane]),
       .hold_last         (hold_last[lane]),
+      .image_release     (image_release[lane]),
       .remaining         (remaining[lane]),
       .replay_empty      (replay_empty[lane]),
       .replay_full       (replay_full[lane]),
@@ -442,6 +451,7 @@ module vlsu #(
     .hold               (mbist_hold),
     .active             (mbist_active),
     .stores_outstanding (stores_outstanding),
+    .store_accepting    (store_accepting),
     .any_reserved       (|bank_reserved),
     .rf_valid           (rf_valid),
     .rf_ready           (rf_ready),

@@ -18,6 +18,7 @@ module vlsu_addr_gen (
   output logic        step_pass,
   output logic        step_here,
   output logic        step_last,
+  output logic        step_final,
   output logic [5:0]  remaining,
   output logic        active,
   output logic [2:0]  held_offset,
@@ -29,6 +30,7 @@ module vlsu_addr_gen (
   logic [13:0] base_q;
   logic [13:0] stride_q;
   logic [5:0]  count_q;
+  logic [5:0]  remaining_q;
   logic [4:0]  element_q;
   logic [1:0]  eew_q;
   logic        pass_q;
@@ -43,29 +45,32 @@ module vlsu_addr_gen (
   logic        pass;
   logic        two_passes;
   logic        second_here;
+  logic [5:0]  remaining_from;
   logic [13:0] pass_offset;
   logic [13:0] held_address;
 
   // Take the step from a new start or from the running state
   always_comb begin
     if (start) begin
-      base        = start_address;
-      stride      = start_stride;
-      count       = start_count;
-      element     = 5'd0;
-      eew         = start_eew;
-      pass        = 1'b0;
-      two_passes  = start_two_passes;
-      second_here = start_second_here;
+      base           = start_address;
+      stride         = start_stride;
+      count          = start_count;
+      element        = 5'd0;
+      eew            = start_eew;
+      pass           = 1'b0;
+      two_passes     = start_two_passes;
+      second_here    = start_second_here;
+      remaining_from = start_count;
     end else begin
-      base        = base_q;
-      stride      = stride_q;
-      count       = count_q;
-      element     = element_q;
-      eew         = eew_q;
-      pass        = pass_q;
-      two_passes  = two_passes_q;
-      second_here = second_here_q;
+      base           = base_q;
+      stride         = stride_q;
+      count          = count_q;
+      element        = element_q;
+      eew            = eew_q;
+      pass           = pass_q;
+      two_passes     = two_passes_q;
+      second_here    = second_here_q;
+      remaining_from = remaining_q;
     end
   end
 
@@ -82,8 +87,12 @@ module vlsu_addr_gen (
   assign step_eew      = eew;
   assign step_pass     = pass;
   assign step_here     = ~pass | second_here;
-  assign step_last     = 6'(element) == count - 6'd1 && (!two_passes || pass);
-  assign remaining     = active ? count_q - 6'(element_q) : 6'd0;
+  assign step_final    = 6'(element) == count - 6'd1;
+  assign step_last     = step_final && (!two_passes || pass);
+
+  // Count the elements still to come in a register of their own, so the acceptance throttle does
+  // not wait for a subtraction
+  assign remaining     = active ? remaining_q : 6'd0;
 
   // Advance to the next step
   always_ff @(posedge clk) begin
@@ -104,20 +113,26 @@ module vlsu_addr_gen (
       two_passes_q  <= two_passes;
       second_here_q <= second_here;
       if (!emit) begin
-        base_q    <= base;
-        element_q <= element;
-        pass_q    <= pass;
+        base_q      <= base;
+        element_q   <= element;
+        remaining_q <= remaining_from;
+        pass_q      <= pass;
       end else if (two_passes && !pass) begin
-        base_q    <= base;
-        element_q <= element;
-        pass_q    <= 1'b1;
+        base_q      <= base;
+        element_q   <= element;
+        remaining_q <= remaining_from;
+        pass_q      <= 1'b1;
       end else begin
-        base_q    <= base + stride;
-        element_q <= element + 5'd1;
-        pass_q    <= 1'b0;
+        base_q      <= base + stride;
+        element_q   <= element + 5'd1;
+        remaining_q <= remaining_from - 6'd1;
+        pass_q      <= 1'b0;
       end
     end
   end
+
+  remaining_matches_count: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    active |-> remaining_q == count_q - 6'(element_q));
 
   start_only_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     start |-> !active);

@@ -41,6 +41,7 @@ module vlsu_lane #(
   output logic                generator_idle,
   output logic                hold,
   output logic                hold_last,
+  output logic                image_release,
   output logic [5:0]          remaining,
   output logic                replay_empty,
   output logic                replay_full,
@@ -60,6 +61,7 @@ module vlsu_lane #(
   logic        step_pass;
   logic        step_here;
   logic        step_last;
+  logic        step_final;
   logic        active;
   logic        emit;
   logic        store_mode;
@@ -102,7 +104,8 @@ module vlsu_lane #(
     end
   end
 
-  // Follow the claimed images while the generator is free, so a store start finds them in place
+  // Follow the claimed images while the generator is free. A store that starts right after a
+  // one-element store reads its first element from the claim itself, a cycle before this copy follows.
   always_ff @(posedge clk) begin
     if (!active || (emit && step_last)) begin
       image_base_q <= start_image;
@@ -133,6 +136,7 @@ module vlsu_lane #(
     .step_pass         (step_pass),
     .step_here         (step_here),
     .step_last         (step_last),
+    .step_final        (step_final),
     .remaining         (remaining),
     .active            (active),
     .held_offset       (held_offset),
@@ -159,7 +163,7 @@ module vlsu_lane #(
     .read_entry   (image_base_q + 2'(held_pass)),
     .read_quarter (image_byte[4:3]),
     .read_data    (image_word),
-    .first_entry  (image_base_q),
+    .first_entry  (start_image),
     .first_data   (first_word)
   );
 
@@ -239,6 +243,15 @@ module vlsu_lane #(
       pass_q          <= step_pass;
       data_q          <= step_data;
       mask_q          <= step_mask << step_address[2:0];
+    end
+  end
+
+  // Free an image entry once its last element has been cut out into the holding register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      image_release <= 1'b0;
+    end else begin
+      image_release <= store_mode & emit & step_valid & step_here & step_final;
     end
   end
 

@@ -9,6 +9,7 @@ module vlsu_line_port (
   input  logic             hold,
   input  logic             active,
   input  logic             stores_outstanding,
+  input  logic             store_accepting,
   input  logic             any_reserved,
 
   input  logic             rf_valid,
@@ -110,7 +111,8 @@ module vlsu_line_port (
     end
   end
 
-  // Offer ready every other cycle at most, because a transfer in the current cycle is not yet known
+  // Offer ready every other cycle at most, because a transfer in the current cycle is not yet known.
+  // A store taken at this edge is outstanding from the next cycle, so it closes the evict port at once.
   always_ff @(posedge clk) begin
     if (rst) begin
       refill_ready_q     <= 1'b0;
@@ -127,7 +129,7 @@ module vlsu_line_port (
       refill_presented_q <= rf_ready;
       refill_held_q      <= refill_waiting & ~refill_issue;
       evict_ready_q      <= ~evict_ready_q & ~evict_pending & ~evict_issued_q
-                          & ~stores_outstanding & ~hold;
+                          & ~stores_outstanding & ~store_accepting & ~hold;
       evict_presented_q  <= ev_req_ready;
       evict_held_q       <= evict_pending & ~evict_issue;
       evict_issued_q     <= evict_issue;

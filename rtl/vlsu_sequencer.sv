@@ -12,7 +12,10 @@ module vlsu_sequencer (
   input  logic                  line_idle,
 
   // micro-op entry
-  input  logic                  ready_now,
+  input  logic                  accept,
+  // verilator lint_off UNUSEDSIGNAL
+  input  vlsu_pkg::uop_t        incoming,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic                  taken,
   input  logic                  entry_valid,
   input  vlsu_pkg::uop_t        entry,
@@ -41,7 +44,9 @@ module vlsu_sequencer (
   input  logic [3:0]            hold_last,
   input  logic [3:0][5:0]       remaining,
   input  logic [3:0]            replay_empty,
+  input  logic [3:0]            conflict,
   input  logic [3:0]            grant,
+  input  logic [3:0]            image_release,
 
   // store images
   input  logic                  st_valid,
@@ -63,6 +68,7 @@ module vlsu_sequencer (
   // completion
   output logic                  uop_done,
   output logic [5:0]            uop_done_id,
+  output logic                  store_accepting,
   output logic                  stores_outstanding,
   output logic                  slice_idle
 );
@@ -93,8 +99,6 @@ module vlsu_sequencer (
   logic [4:0]       head_seq;
   logic [4:0]       tags_reserved;
 
-  logic [4:0]       images_pending;
-  logic [4:0]       images_next;
   logic             images_ready;
   logic [3:0][1:0]  claim_pointer;
   logic [1:0]       stores_running;
@@ -180,50 +184,81 @@ module vlsu_sequencer (
   assign start_two_passes = decode_store & decode_two_passes;
 
   // Acceptance throttle
-  logic [7:0] lane_backlog;
-  logic [7:0] decode_backlog;
-  logic [7:0] entry_backlog;
-  logic [7:0] ahead;
+  logic [3:0] lanes_within;
+  logic [3:0] decode_within;
+  logic [3:0] ahead_within;
+  logic       entry_load;
+  logic       entry_one_step;
+  logic       entry_two_steps;
+  logic       lanes_soon;
+  logic       lanes_in_time;
   logic       store_ahead;
-  logic       load_in_time;
-  logic       store_follows;
+  logic       entry_free;
+  logic       lanes_steady;
+  logic       next_in_time;
+  logic [5:0] tags_after;
   logic       tags_free;
   logic [4:0] done_count;
   logic       done_room;
-  logic       entry_leaves;
 
-  // Count the element steps ahead of a new micro-op
+  // Tell whether a pass of count elements, doubled for two passes, takes at most limit steps
+  function automatic logic steps_at_most(input logic [5:0] count, input logic two_passes,
+                                         input logic [2:0] limit);
+    steps_at_most = (7'(count) << two_passes) <= 7'(limit);
+  endfunction
+
+  // Count steps ahead in the lanes and in the decode register as flags: bit k means at most k steps
   always_comb begin
-    lane_backlog = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (8'(remaining[lane]) > lane_backlog) begin
-        lane_backlog = 8'(remaining[lane]);
+    for (int limit = 0; limit < 4; limit++) begin
+      lanes_within[limit]  = 1'b1;
+      for (int lane = 0; lane < 4; lane++) begin
+        lanes_within[limit] = lanes_within[limit] & steps_at_most(remaining[lane], 1'b0, 3'(limit));
+      end
+      decode_within[limit] = !decode_valid || decode_store || steps_at_most(decode_vl, ~decode_last_pass, 3'(limit));
+    end
+    for (int limit = 0; limit < 4; limit++) begin
+      ahead_within[limit] = 1'b0;
+      for (int split = 0; split <= limit; split++) begin
+        ahead_within[limit] = ahead_within[limit] | (lanes_within[split] & decode_within[limit - split]);
       end
     end
   end
 
-  assign decode_backlog = !decode_valid || decode_store ? 8'd0
-                        : decode_last_pass ? 8'(decode_vl) : 8'(decode_vl) << 1;
-  assign entry_backlog  = !entry_valid || entry.store ? 8'd0
-                        : entry_two_passes ? 8'(entry_vl) << 1 : 8'(entry_vl);
+  // Find whether the lanes can take one more micro-op at the second or third edge from now. The
+  // micro-op in the entry cannot start before the second.
+  assign entry_load      = entry_valid & ~entry.store;
+  assign entry_one_step  = steps_at_most(entry_vl, entry_two_passes, 3'd1);
+  assign entry_two_steps = steps_at_most(entry_vl, entry_two_passes, 3'd2);
+  assign lanes_soon      = entry_load ? entry_one_step & ahead_within[1] : ahead_within[2];
+  assign lanes_in_time   = !entry_load ? ahead_within[3]
+                         : entry_one_step ? ahead_within[2] : entry_two_steps & ahead_within[1];
 
-  assign ahead = (lane_backlog + decode_backlog > 8'(entry_valid) ? lane_backlog + decode_backlog
-                                                                   : 8'(entry_valid))
-               + entry_backlog;
+  assign store_ahead  = (entry_valid & entry.store) | (decode_valid & decode_store) | (stores_running != 2'd0)
+                      | (accept & incoming.store);
+  assign entry_free   = ~accept & (~entry_valid | pop);
+  assign lanes_steady = (&replay_empty) & ~(|conflict);
 
-  assign store_ahead   = (entry_valid & entry.store) | (decode_valid & decode_store)
-                       | (stores_running != 2'd0);
-  assign load_in_time  = ~store_ahead & ahead <= 8'd4;
-  assign store_follows = stores_running == 2'd1 & ~decode_valid & ~entry_valid;
+  // A load accepted next cycle starts at the third edge. Loads ahead of it must have left the
+  // entry by then, which only holds while no lane is replaying, so otherwise wait for a free entry.
+  // Behind a store the start waits for the store anyway, and only the entry limits acceptance.
+  always_comb begin
+    if (store_ahead) begin
+      next_in_time = entry_free;
+    end else if (accept) begin
+      next_in_time = lanes_steady && lanes_soon && !incoming.nf_m1[2] && incoming.vl <= 6'd1;
+    end else begin
+      next_in_time = lanes_in_time && (lanes_steady || entry_free);
+    end
+  end
 
-  assign tags_free    = 6'(tags_reserved) + (entry_valid & !entry.store ? 6'(entry_two_passes) + 6'd1 : 6'd0)
-                      <= 6'd14;
-  assign done_room    = 6'(done_count) + 6'(taken) <= 6'(DONE_DEPTH - 1);
-  assign entry_leaves = ~entry_valid | pop;
+  // Keep two tags and one completion entry for the micro-op of the next cycle
+  assign tags_after = 6'(tags_reserved)
+                    + (entry_valid && !entry.store ? 6'(entry_two_passes) + 6'd1 : 6'd0)
+                    + (accept && !incoming.store ? 6'(incoming.nf_m1[2]) + 6'd1 : 6'd0);
+  assign tags_free  = tags_after <= 6'd14;
+  assign done_room  = 6'(done_count) + 6'(taken) + 6'(accept) <= 6'(DONE_DEPTH - 1);
 
-  // Offer ready at most every other cycle, because the micro-op of the current cycle is still unknown.
-  assign ready_next = ~ready_now & ~mbist_hold & ~cfg_wait & ~evict_waiting
-                    & tags_free & done_room & entry_leaves & (load_in_time | store_follows);
+  assign ready_next = ~mbist_hold & ~cfg_wait & ~evict_waiting & tags_free & done_room & next_in_time;
 
   // Store stepping
   assign store_advance = &(~hold | grant);
@@ -241,57 +276,143 @@ module vlsu_sequencer (
   end
 
   // Store images
-  logic       image_offered_q;
-  logic       image_ready_q;
-  logic       image_presented_q;
-  logic       image_taken;
-  logic       new_store;
-  logic [2:0] image_field;
-  logic [3:0] image_left;
-  logic [2:0] field_now;
-  logic [3:0] left_now;
+  logic            image_offered_q;
+  logic            image_ready_q;
+  logic            image_presented_q;
+  logic            image_taken;
+  logic            new_store;
+  logic [2:0]      image_field;
+  logic [3:0]      image_left;
+  logic            queued_valid;
+  logic [3:0]      queued_count;
+  logic [2:0]      field_now;
+  logic [3:0]      left_now;
+  logic            queued_now;
+  logic [3:0]      queued_count_now;
+  logic            current_done;
+  logic            current_many;
+  logic            next_valid;
+  logic            next_pair;
+  logic            next_many;
+  logic            two_owed;
+  logic [1:0]      lane_now;
+  logic [1:0]      lane_after;
+  logic [3:0][2:0] used;
+  logic [3:0][2:0] used_now;
+  logic [3:0][2:0] free;
+  logic [3:0]      written;
+  logic [3:0]      one_free;
+  logic [3:0]      two_free;
+  logic            room_next;
   logic [3:0][1:0] write_pointer;
   logic [3:0][1:0] pointer_now;
+  logic [4:0]      images_pending;
+  logic [4:0]      images_next;
+  logic [4:0]      images_needed;
+  logic            images_ready_q;
+  logic            images_short_q;
 
   always_ff @(posedge clk) begin
     image_offered_q <= st_valid;
   end
 
   assign image_taken = image_offered_q & image_presented_q;
-  assign images_next = images_pending + 5'(image_taken) - (store_start ? 5'(decode_nf_m1) + 5'd1 : 5'd0);
   assign new_store   = taken & entry.store;
-  assign field_now   = new_store ? 3'd0 : image_field + 3'(image_taken);
-  assign left_now    = (new_store ? 4'(entry.nf_m1) + 4'd1 : image_left) - 4'(image_taken);
 
+  // Step to the next field, then to the store queued behind once every image is in
+  always_comb begin
+    field_now        = image_field + 3'(image_taken);
+    left_now         = image_left - 4'(image_taken);
+    queued_now       = queued_valid;
+    queued_count_now = queued_count;
+    if (left_now == 4'd0 && queued_valid) begin
+      field_now  = 3'd0;
+      left_now   = queued_count;
+      queued_now = 1'b0;
+    end
+    if (new_store) begin
+      if (left_now == 4'd0) begin
+        field_now = 3'd0;
+        left_now  = 4'(entry.nf_m1) + 4'd1;
+      end else begin
+        queued_now       = 1'b1;
+        queued_count_now = 4'(entry.nf_m1) + 4'd1;
+      end
+    end
+  end
+
+  // Count the image entries in use per lane. An entry is in use from its image transfer until
+  // the lane has cut out its last element.
   always_comb begin
     pointer_now = write_pointer;
     if (image_taken) begin
       pointer_now[image_field[1:0]] = write_pointer[image_field[1:0]] + 2'd1;
     end
     for (int lane = 0; lane < 4; lane++) begin
-      image_write[lane] = image_ready_q && field_now[1:0] == 2'(lane);
+      written[lane]     = image_taken && image_field[1:0] == 2'(lane);
+      used_now[lane]    = used[lane] + 3'(written[lane]) - 3'(image_release[lane]);
+      free[lane]        = 3'd4 - used[lane] + 3'(image_release[lane]);
+      one_free[lane]    = written[lane] ? free[lane] > 3'd1 : free[lane] > 3'd0;
+      two_free[lane]    = written[lane] ? free[lane] > 3'd2 : free[lane] > 3'd1;
+      image_write[lane] = image_ready_q && lane_now == 2'(lane);
       image_entry[lane] = pointer_now[lane];
     end
   end
 
+  // Offer st_ready for the next cycle only if its image has a free entry, whether or not an
+  // image is taken at this edge, since that transfer is known one cycle later. The images owed
+  // are judged from the registers directly, to keep the transfer off a long path.
+  assign current_done = image_left == 4'(image_taken);
+  assign current_many = image_left > 4'(image_taken) + 4'd1;
+  assign next_valid   = queued_valid | new_store;
+  assign next_pair    = queued_valid ? queued_count > 4'd1 : entry.nf_m1 != 3'd0;
+  assign next_many    = next_pair | (queued_valid & new_store);
+  assign two_owed     = current_done ? next_valid & next_many : current_many | next_valid;
+  assign lane_now     = current_done ? 2'd0 : image_field[1:0] + 2'(image_taken);
+  assign lane_after   = current_done ? 2'(next_pair) : current_many ? lane_now + 2'd1 : 2'd0;
+
+  always_comb begin
+    if (image_ready_q) begin
+      room_next = two_owed && (lane_after == lane_now ? two_free[lane_after] : one_free[lane_after]);
+    end else begin
+      room_next = (!current_done || next_valid) && one_free[lane_now];
+    end
+  end
+
+  // Count buffered images that no store has claimed, and tell the decoded store when its last one
+  // is in, already in the cycle after that transfer
+  assign images_next   = images_pending + 5'(image_taken) - (store_start ? 5'(decode_nf_m1) + 5'd1 : 5'd0);
+  assign images_needed = 5'(pop ? entry.nf_m1 : decode_nf_m1) + 5'd1;
+  assign images_ready  = images_ready_q | (image_taken & images_short_q);
+
+  // Keep taking images while MBIST waits for an idle slice, because a store that lacks its images
+  // would keep the slice busy for ever.
   always_ff @(posedge clk) begin
     if (rst) begin
       image_ready_q     <= 1'b0;
       image_presented_q <= 1'b0;
       image_field       <= 3'd0;
       image_left        <= 4'd0;
+      queued_valid      <= 1'b0;
+      queued_count      <= 4'd0;
+      used              <= '0;
       write_pointer     <= '0;
       claim_pointer     <= '0;
       images_pending    <= 5'd0;
-      images_ready      <= 1'b0;
+      images_ready_q    <= 1'b0;
+      images_short_q    <= 1'b0;
     end else begin
-      image_ready_q     <= ~mbist_hold & (left_now > 4'(image_ready_q));
+      image_ready_q     <= ~mbist_active & room_next;
       image_presented_q <= st_ready;
       image_field       <= field_now;
       image_left        <= left_now;
+      queued_valid      <= queued_now;
+      queued_count      <= queued_count_now;
+      used              <= used_now;
       write_pointer     <= pointer_now;
       images_pending    <= images_next;
-      images_ready      <= images_next >= 5'(pop ? entry.nf_m1 : decode_nf_m1) + 5'd1;
+      images_ready_q    <= images_next >= images_needed;
+      images_short_q    <= images_next + 5'd1 >= images_needed;
       if (store_start) begin
         for (int lane = 0; lane < 4; lane++) begin
           claim_pointer[lane] <= claim_pointer[lane] + 2'(3'(lane) <= decode_nf_m1)
@@ -471,6 +592,7 @@ module vlsu_sequencer (
 
   assign uop_done           = done_q & port_enable;
   assign uop_done_id        = done_id_q;
+  assign store_accepting    = accept & incoming.store;
   assign stores_outstanding = stores_in_queue != 5'd0 | (taken & entry.store);
 
   // Idle
@@ -485,13 +607,23 @@ module vlsu_sequencer (
   drain_in_two_edges: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     head_ready && !drain_busy |-> read_issue);
 
-  images_not_mixed: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(new_store && image_left != 4'd0));
+  images_owed_by_two_stores_at_most: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    new_store |-> !queued_valid || (image_left == 4'(image_taken)));
 
-  // A load accepted with no store ahead and no replayed element reaches its lanes within two cycles.
+  image_written_to_free_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    image_ready_q |-> one_free[lane_now] && left_now != 4'd0 && lane_now == field_now[1:0]);
+
+  image_lanes_follow_fields: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    two_owed |-> lane_after == (left_now > 4'd1 ? field_now[1:0] + 2'd1 : 2'd0));
+
+  image_entries_never_overbooked: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    used[0] <= 3'd4 && used[1] <= 3'd4 && used[2] <= 3'd4 && used[3] <= 3'd4);
+
+  // A load taken on a ready that was given with no store ahead starts its lanes in the next cycle,
+  // two edges after its transfer, unless a lane replays meanwhile. The ready was decided two cycles
+  // before the load was taken.
   lanes_start_in_time: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    $past(taken && !entry.store && !store_ahead && (&replay_empty), 2)
-    && $past(&replay_empty, 3) && $past(&replay_empty, 4)
-    && $past((&replay_empty) && !load_start) && (&replay_empty) |-> load_start);
+    $past(taken && !entry.store) && $past(!store_ahead && lanes_steady, 3)
+    && $past(lanes_steady, 2) && $past(lanes_steady) && (&replay_empty) |-> load_start);
 
 endmodule

@@ -11,7 +11,8 @@ module vlsu_uop_queue (
   // verilator lint_on UNUSEDSIGNAL
   output logic                  uop_ready,
   input  logic                  ready_next,
-  output logic                  ready_now,
+  output logic                  accept,
+  output vlsu_pkg::uop_t        incoming,
   output logic                  taken,
   output logic                  entry_valid,
   output vlsu_pkg::uop_t        entry,
@@ -23,6 +24,11 @@ module vlsu_uop_queue (
   logic presented_q;
   logic held_q;
   logic entry_clk;
+
+  // Decode the micro-op taken at this edge. It reaches the ready registers through logic, the one
+  // place where the port is not registered first.
+  assign accept   = uop_valid & uop_ready;
+  assign incoming = vlsu_pkg::uop_t'(uop_data[50:0]);
 
   // Sample the port
   always_ff @(posedge clk) begin
@@ -38,7 +44,7 @@ module vlsu_uop_queue (
   );
 
   always_ff @(posedge entry_clk) begin
-    entry <= vlsu_pkg::uop_t'(uop_data[50:0]);
+    entry <= incoming;
   end
 
   // Track the ready that the port saw
@@ -55,7 +61,6 @@ module vlsu_uop_queue (
   end
 
   assign uop_ready   = ready_q & port_enable;
-  assign ready_now   = ready_q;
   assign taken       = valid_q & presented_q;
   assign entry_valid = taken | held_q;
 
