@@ -1,7 +1,7 @@
 // Vector segment load/store bank slice
 
 module vlsu #(
-  parameter int REPLAY_DEPTH = 8
+  parameter int REPLAY_DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
