@@ -154,31 +154,29 @@ def check_utilization(settings, design, sizes):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = 0.0
     macro_area = 0.0
-    cells = 0
-    slvt = 0
     for master, _ in design["components"].values():
         if master not in sizes:
             continue
         area = sizes[master][0] * sizes[master][1]
         if master in (BANK, BUFFER):
             macro_area += area
-            continue
-        if master.startswith(("FILLER", "DECAP")):
-            continue
-        cell_area += area
-        if NOT_COUNTED.match(master):
-            continue
-        cells += 1
-        if master.endswith("_SL"):
-            slvt += 1
+        elif not master.startswith(("FILLER", "DECAP")):
+            cell_area += area
     target = float(settings.get("TARGET_UTILIZATION", "53"))
     utilization = 100.0 * (cell_area + macro_area) / core_area
     report(abs(utilization - target) <= UTILIZATION_TOLERANCE, "utilization",
            f"{utilization:.1f}% of a {core_area:.0f} um2 core (cells and taps {cell_area:.0f} um2, "
            f"macros {macro_area:.0f} um2), target {target:g} +/- {UTILIZATION_TOLERANCE:g}; "
            f"at {target:g}% the core would be {(cell_area + macro_area) / target * 100:.0f} um2")
-    share = 100.0 * slvt / cells if cells else 0.0
-    report(share <= SLVT_SHARE, "SLVT share", f"{slvt} of {cells} cells, {share:.1f}% (at most {SLVT_SHARE:g}%)")
+
+
+def check_slvt(design, sizes):
+    masters = [m for m, _ in design["components"].values()
+               if m in sizes and m not in (BANK, BUFFER) and not NOT_COUNTED.match(m)]
+    slvt = sum(1 for m in masters if m.endswith("_SL"))
+    share = 100.0 * slvt / len(masters) if masters else 0.0
+    report(bool(masters) and share <= SLVT_SHARE, "SLVT share",
+           f"{slvt} of {len(masters)} cells, {share:.1f}% (at most {SLVT_SHARE:g}%)")
 
 
 def check_macros(design, sizes, lef_pins):
@@ -403,26 +401,43 @@ def check_chains(design, chain_report):
            "a lockup latch at every change of branch or clock, no chain ends on a first stage")
 
 
+CHECKS = ["outline", "utilization", "slvt", "macros", "pins", "layers", "chains"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--chains", help="chain report of the stitch, for the trunk regions")
+    parser.add_argument("--only", default=",".join(CHECKS),
+                        help=f"comma-separated groups of checks, of {', '.join(CHECKS)}")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                          "platforms", "asap7", "lef"))
     arguments = parser.parse_args()
+    groups = arguments.only.split(",")
+    unknown = [g for g in groups if g not in CHECKS]
+    if unknown:
+        parser.error(f"unknown checks {', '.join(unknown)}")
 
-    print(f"Checking {arguments.def_file} against {arguments.config}")
+    print(f"Checking {arguments.def_file} against {arguments.config}: {', '.join(groups)}")
     settings = read_config(arguments.config)
     sizes, lef_pins = read_lef_sizes(arguments.lef_dir)
     design = read_def(arguments.def_file)
-    check_outline(settings, design)
-    check_utilization(settings, design, sizes)
-    check_macros(design, sizes, lef_pins)
-    check_pins(settings, design)
-    check_layers(settings, design)
-    check_chains(design, arguments.chains)
-    print(f"{len(failures)} failed" if failures else "all floorplan and scan targets met")
+    if "outline" in groups:
+        check_outline(settings, design)
+    if "utilization" in groups:
+        check_utilization(settings, design, sizes)
+    if "slvt" in groups:
+        check_slvt(design, sizes)
+    if "macros" in groups:
+        check_macros(design, sizes, lef_pins)
+    if "pins" in groups:
+        check_pins(settings, design)
+    if "layers" in groups:
+        check_layers(settings, design)
+    if "chains" in groups:
+        check_chains(design, arguments.chains)
+    print(f"{len(failures)} failed" if failures else "all checked targets met")
     return 1 if failures else 0
 
 
