@@ -27,28 +27,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0667, "target_ns": 1.0667},
-    {"port": "rp_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "tck", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0667,
+      "target_ns": 1.0667
+    },
+    {
+      "port": "rp_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rp_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rp_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "vlsu_tb",
-    "files": ["tb/vlsu_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/vlsu_tb.sv"
+    ],
+    "inc": [
+      "tb",
+      "tests/cases"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1 +mix=1",
+      "+test=random +seed=2 +mix=2",
+      "+test=review",
+      "+test=regport",
+      "+test=mbist",
+      "+test=mbist_fault +fault_macro=g_bank[5]",
+      "+test=mbist_fault +fault_macro=g_retbuf[2]",
+      "+test=reset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/vlsu_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_elements_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_elements_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,126 @@
+// Directed cases of the design reviews
+
+// Each row gives kind, fields, element bits, vd, vl, base, stride and image gap.
+// REFILL and SWEEP rows give the first and last line in the base and stride columns.
+// HASH and AGE rows give the value in the base column, MARK rows the case number.
+  string review_case_names[] = '{
+    "R2 (a): 16-bit stores, three fields, stride 36",
+    "R2 (b): 64-bit stores, six fields, stride 48, and five fields, stride 8",
+    "R2 (c): two 64-bit fields, stride 8, three idle cycles between the images",
+    "R2 (d): a younger store at base 400 against element 11 of an older one",
+    "R3: four-field and three-field 8-bit unit-stride stores",
+    "S1: two loads to one register, the older one delayed by replay in the same lane",
+    "S1: field 1 of a load with vd 4, delayed by replay, and field 0 of a younger load with vd 5",
+    "eight-field load with conflicts in its second pass",
+    "S5: eight-field stores back to back",
+    "stores whose fields cross a line and meet on one bank under the hash"
+  };
+
+  case_step_t review_steps[] = '{
+    '{STEP_HASH,     0,  0,  0,  0,     0,     0, 0},
+    '{STEP_REFILL,   0,  0,  0,  0,     0,   255, 0},
+
+    '{STEP_MARK,     0,  0,  0,  0,     0,     0, 0},
+    '{STEP_STORE,    3, 16,  0, 16,     0,    36, 0},
+    '{STEP_LOAD,     3, 16,  3, 16,     0,    36, 0},
+    '{STEP_STORE,    3, 16,  0, 16,    72,    36, 0},
+    '{STEP_DRAIN,    0,  0,  0,  0,     0,     0, 0},
+    '{STEP_SWEEP,    0,  0,  0,  0,     0,    10, 0},
+
+    '{STEP_MARK,     0,  0,  0,  0,     1,     0, 0},
+    '{STEP_STORE,    6, 64,  0,  4,  1024,    48, 0},
+    '{STEP_LOAD,     6, 64,  8,  4,  1024,    48, 0},
+    '{STEP_STORE,    5, 64, 16,  4,  2048,     8, 0},
+    '{STEP_STORE,    5, 64, 16,  4,  2056,     8, 0},
+    '{STEP_LOAD,     5, 64, 21,  4,  2048,     8, 0},
+    '{STEP_DRAIN,    0,  0,  0,  0,     0,     0, 0},
+    '{STEP_SWEEP,    0,  0,  0,  0,    16,    18, 0},
+    '{STEP_SWEEP,    0,  0,  0,  0,    32,    33, 0},
+
+    '{STEP_MARK,     0,  0,  0,  0,     2,     0, 0},
+    '{STEP_STORE,    2, 64,  0,  4,  3072,     8, 3},
+    '{STEP_LOAD,     2, 64,  2,  4,  3072,     8, 0},
+    '{STEP_STORE,    4, 32,  4,  8,  3200,     4, 3},
+    '{STEP_LOAD,     4, 32,  8,  8,  3200,     4, 0},
+    '{STEP_DRAIN,    0,  0,  0,  0,     0,     0, 0},
+    '{STEP_SWEEP,    0,  0,  0,  0,    48,    50, 0},
+
+    '{STEP_MARK,     0,  0,  0,  0,     3,     0, 0},
+    '{STEP_STORE,    1,  8,  0, 32,   389,     1, 0},
+    '{STEP_STORE,    1,  8,  1,  4,   400,     1, 0},
+    '{STEP_LOAD,     1,  8,  2, 32,   389,     1, 0},
+    '{STEP_STORE,    2, 16,  4, 16,   356,     4, 0},
+    '{STEP_STORE,    2, 16,  6,  2,   400,     4, 0},
+    '{STEP_LOAD,     2, 16,  8, 16,   356,     4, 0},
+    '{STEP_DRAIN,    0,  0,  0,  0,     0,     0, 0},
+    '{STEP_SWEEP,    0,  0,  0,  0,     5,     6, 0},
+
+    '{STEP_MARK,     0,  0,  0,  0,     4,     0, 0},
+    '{STEP_STORE,    4,  8,  0, 32,  4096,     4, 0},
+    '{STEP_STORE,    4,  8,  4, 32,  4224,     4, 0},
+    '{STEP_STORE,    4,  8,  8, 32,  4352,     4, 0},
+    '{STEP_LOAD,     4,  8, 12, 32,  4096,     4, 0},
+    '{STEP_STORE,    3,  8,  0, 32,  4608,     3, 0},
+    '{STEP_LOAD,     3,  8, 16, 32,  4608,     3, 0},
+    '{STEP_DRAIN,    0,  0,  0,  0,     0,     0, 0},
+    '{STEP_SWEEP,    0,  0,  0,  0,    64,    73, 0},
+
+    '{STEP_HASH,     0,  0,  0,  0,     1,     0, 0},
+    '{STEP_REFILL,   0,  0,  0,  0,     0,   255, 0},
+
+    '{STEP_MARK,     0,  0,  0,  0,     5,     0, 0},
+    '{STEP_LOAD,     2,  8, 10, 32,   255,   512, 0},
+    '{STEP_LOAD,     2,  8, 10, 32,  8192,     2, 0},
+    '{STEP_DRAIN,    0,  0,  0,  0,     0,     0, 0},
+    '{STEP_REGISTERS, 0, 0,  0,  0,     0,     0, 0},
+
+    '{STEP_MARK,     0,  0,  0,  0,     6,     0, 0},
+    '{STEP_LOAD,     2,  8,  4, 32,   255,   512, 0},
+    '{STEP_LOAD,     1,  8,  5, 32,  8448,     1, 0},
+    '{STEP_DRAIN,    0,  0,  0,  0,     0,     0, 0},
+    '{STEP_REGISTERS, 0, 0,  0,  0,     0,     0, 0},
+    '{STEP_AGE,      0,  0,  0,  0,    31,     0, 0},
+    '{STEP_LOAD,     2,  8,  4, 32,   255,   512, 0},
+    '{STEP_LOAD,     1,  8,  5, 32,  8448,     1, 0},
+    '{STEP_LOAD,     1,  8,  4,  8,  8704,     1, 0},
+    '{STEP_DRAIN,    0,  0,  0,  0,     0,     0, 0},
+    '{STEP_REGISTERS, 0, 0,  0,  0,     0,     0, 0},
+    '{STEP_AGE,      0,  0,  0,  0,     0,     0, 0},
+    '{STEP_LOAD,     2,  8,  4, 32,   255,   512, 0},
+    '{STEP_LOAD,     1,  8,  5, 32,  8960,     1, 0},
+    '{STEP_DRAIN,    0,  0,  0,  0,     0,     0, 0},
+    '{STEP_REGISTERS, 0, 0,  0,  0,     0,     0, 0},
+    '{STEP_AGE,      0,  0,  0,  0,     4,     0, 0},
+
+    '{STEP_MARK,     0,  0,  0,  0,     7,     0, 0},
+    '{STEP_LOAD,     8,  8, 16, 32,   251,   512, 0},
+    '{STEP_LOAD,     4,  8, 20, 32,  9216,     4, 0},
+    '{STEP_DRAIN,    0,  0,  0,  0,     0,     0, 0},
+    '{STEP_REGISTERS, 0, 0,  0,  0,     0,     0, 0},
+
+    '{STEP_MARK,     0,  0,  0,  0,     9,     0, 0},
+    '{STEP_STORE,    4, 64,  0,  1,   496,     0, 0},
+    '{STEP_STORE,    4, 64,  0,  4,   240,   512, 0},
+    '{STEP_STORE,    4, 64,  0,  4,   232,   512, 0},
+    '{STEP_STORE,    2,  8,  0, 32,   255,   512, 0},
+    '{STEP_STORE,    5, 32,  0,  8,   372,   512, 0},
+    '{STEP_LOAD,     4, 64,  8,  4,   240,   512, 0},
+    '{STEP_LOAD,     2,  8, 12, 32,   255,   512, 0},
+    '{STEP_DRAIN,    0,  0,  0,  0,     0,     0, 0},
+    '{STEP_SWEEP,    0,  0,  0,  0,     0,   255, 0},
+
+    '{STEP_HASH,     0,  0,  0,  0,     0,     0, 0},
+    '{STEP_REFILL,   0,  0,  0,  0,     0,   255, 0},
+
+    '{STEP_MARK,     0,  0,  0,  0,     8,     0, 0},
+    '{STEP_STORE,    8, 64,  0,  4,     0,    64, 0},
+    '{STEP_STORE,    8, 64,  8,  4,   256,    64, 0},
+    '{STEP_STORE,    8, 64, 16,  4,   512,    64, 0},
+    '{STEP_STORE,    8, 64, 24,  4,   768,    64, 0},
+    '{STEP_STORE,    8, 32,  0,  8,  1024,    32, 0},
+    '{STEP_STORE,    8, 32,  8,  8,  1280,    32, 0},
+    '{STEP_LOAD,     8, 64, 16,  4,   256,    64, 0},
+    '{STEP_LOAD,     8, 32, 24,  8,  1024,    32, 0},
+    '{STEP_DRAIN,    0,  0,  0,  0,     0,     0, 0},
+    '{STEP_SWEEP,    0,  0,  0,  0,     0,    23, 0}
+  };
