@@ -879,6 +879,60 @@ two cycles of acceptance, and the closed ports during reset.
 Model checking
 --------------
 
-The arbitration and replay protocol and the request pipeline are model-checked at the smallest size
-at which requests collide. ``make model`` runs both models. Their findings, and what their writer had
-to decide, will be added here.
+Two Murphi models check the ordering and replay rules, and ``make model`` runs both (the checker is
+the Debian package rumur, its C output compiled with ``-O2 -mcx16``). The arbitration model treats
+lanes, arbiter, banks, return buffers and the line port as state machines that exchange messages in
+any order, and a message that a receiver's state does not expect is an error. The pipeline model
+steps the request pipeline cycle by cycle with the replay queues, holding registers, image buffers,
+the reserved write cycle, the tag ring and the completion queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time
+   * - Arbitration
+     - 2 lanes, 2 banks, 2 rows, 2-byte words, 1 or 2 fields, 3 micro-ops per run, 2 tags
+     - 6,163,004
+     - about 80 s
+   * - Pipeline
+     - 2 lanes, 2 banks, 2 rows, 1 to 3 fields, vl 1 or 2, any base and stride, 3 tags, replay depth 2
+     - 2,093,390
+     - about 60 s
+
+Data is tracked as the age of the store that last wrote each byte and of the youngest load that read
+it, so the models check that a load sees exactly the stores older than it without holding values.
+They also check that no element is dropped or duplicated, that each bank commits stores in age
+order, that loads and stores never meet at the banks, that writebacks leave in acceptance order, and
+that nothing deadlocks or livelocks, refill and evict included. Each property was seen to fail on a
+deliberately broken copy of a model.
+
+The models leave out latency and throughput, the byte rotation and beat counts, the bank hash,
+resets, the register port and MBIST, which the testbench covers. The fixed stages from grant to
+return buffer are collapsed into the grant, because they hold no state that the protocol reads. The
+pipeline model allows one line transfer between two accepted micro-ops (without that limit the
+states grow fiftyfold), and the arbitration model uses a fixed set of base and stride shapes.
+
+The models settled these rules, which the RTL follows:
+
+#. A store micro-op starts only when every lane, not only the lanes it uses, is free of loads.
+#. Micro-ops and second passes start strictly in acceptance order. A younger micro-op never starts
+   ahead of an older one that waits for images, lanes or a drain.
+#. Store image entries are reserved at acceptance, and an evict is not taken while any store is
+   outstanding, even one still waiting for its images. A line port that took the evict and waited
+   for the stores itself would deadlock the slice.
+#. While a refill or evict waits in the line port, no lane request is granted, merges included. With
+   only "the line port wins after a reserved write", a stream of byte stores holds a transfer off for
+   ever, because each new partial write reserves the next cycle of its bank.
+#. When the last field of a store element is granted, every holding register loads the next element
+   in the same edge and presents it every cycle until granted. If one lane presented a field a cycle
+   late, an older field could merge into a younger field's reserved write and break the age order.
+#. Per bank, the oldest request picks the row and every request to that row is granted with it. In
+   a reserved write cycle a bank takes only stores to the reserved row, laid after the reserved ones.
+#. The replay head's age counter counts cycles at the head without a grant and restarts when a new
+   entry reaches the head.
+#. A micro-op's table entry is freed only after every lane has seen the grant of its last element.
+
+Each counterexample of a broken copy is a directed case of the testbench ``review`` run.
