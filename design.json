@@ -61,8 +61,7 @@
       "tb/vlsu_tb.sv"
     ],
     "inc": [
-      "tb",
-      "tests/cases"
+      "tb"
     ],
     "data": [],
     "seconds": 40,
@@ -77,6 +76,7 @@
       "+test=mbist",
       "+test=mbist_fault +fault_macro=g_bank[5]",
       "+test=mbist_fault +fault_macro=g_retbuf[2]",
+      "+test=mbist_fault +fault_macro=u_macro",
       "+test=reset"
     ]
   },

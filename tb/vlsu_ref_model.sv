@@ -32,6 +32,7 @@ class vlsu_uop;
   uop_fields_t  code;
   logic [255:0] image[8];
   int           image_gap;
+  int           image_delay;
   int unsigned  serial;
   bit           illegal;
   int           accept_cycle;
@@ -42,6 +43,7 @@ class vlsu_uop;
 
   function new();
     image_gap = 0;
+    image_delay = 0;
     serial = 0;
     illegal = 0;
     accept_cycle = -1;

@@ -274,7 +274,7 @@ module vlsu_tb;
       outstanding.push_back(uop);
       if (uop.code.store)
         for (int field = 0; field < uop.fields(); field++)
-          image_queue.push_back('{uop.image[field], field == 0 ? 0 : uop.image_gap, uop.serial});
+          image_queue.push_back('{uop.image[field], field == 0 ? uop.image_delay : uop.image_gap, uop.serial});
     end
 
     if (image_taking) begin

@@ -9,7 +9,15 @@
     STEP_SWEEP,
     STEP_HASH,
     STEP_AGE,
-    STEP_REGISTERS
+    STEP_REGISTERS,
+    STEP_STORE_HELD,
+    STEP_EVICT,
+    STEP_LINE_REFILL,
+    STEP_LOAD_REFILL,
+    STEP_LOAD_EVICT,
+    STEP_STORE_REFILL,
+    STEP_STORE_EVICT,
+    STEP_GAP
   } step_kind_t;
 
   typedef struct packed {
@@ -24,6 +32,7 @@
   } case_step_t;
 
   `include "../tests/cases/review_cases.svh"
+  `include "../tests/cases/model_cases.svh"
 
   bit traffic_stop = 0;
   int tap_runs_mark = 0;
@@ -36,6 +45,31 @@
       default: return 3;
     endcase
   endfunction
+
+  // Run a micro-op ten times, offering a line transfer from two cycles before to seven after its acceptance
+  task automatic sweep_transfer(case_step_t step);
+    bit store;
+    bit refill;
+    store = step.kind == STEP_STORE_REFILL || step.kind == STEP_STORE_EVICT;
+    refill = step.kind == STEP_LOAD_REFILL || step.kind == STEP_STORE_REFILL;
+    for (int offset = -2; offset < 8; offset++) begin
+      vlsu_uop uop;
+      uop = make_uop(store, step.fields, eew_of(step.bits), step.vd, step.vl, step.base, step.stride);
+      if (offset < 0) begin
+        if (refill) push_refill(step.gap, random_line());
+        else push_evict(step.gap);
+        repeat (-offset) @(negedge clk);
+        push_uop(uop);
+      end else begin
+        push_uop(uop);
+        for (int waited = 0; waited < 1000 && uop.accept_cycle < 0; waited++) @(negedge clk);
+        repeat (offset) @(negedge clk);
+        if (refill) push_refill(step.gap, random_line());
+        else push_evict(step.gap);
+      end
+      drain("line transfer sweep");
+    end
+  endtask
 
   task automatic run_steps(case_step_t steps[], string names[]);
     foreach (steps[k]) begin
@@ -55,6 +89,19 @@
         end
         STEP_AGE: rp_write_register(REG_AGE_LIMIT, step.base);
         STEP_REGISTERS: check_registers();
+        STEP_STORE_HELD: begin
+          vlsu_uop uop;
+          uop = make_uop(1, step.fields, eew_of(step.bits), step.vd, step.vl, step.base, step.stride);
+          uop.image_delay = step.gap;
+          push_uop(uop);
+        end
+        STEP_EVICT: push_evict(step.base);
+        STEP_LINE_REFILL: push_refill(step.base, random_line());
+        STEP_LOAD_REFILL, STEP_LOAD_EVICT, STEP_STORE_REFILL, STEP_STORE_EVICT: sweep_transfer(step);
+        STEP_GAP: begin
+          uop_gap_min = step.base;
+          uop_gap_max = step.base;
+        end
         default: fail($sformatf("unknown step kind %0d", step.kind));
       endcase
     end
@@ -379,6 +426,7 @@
     int      evict_done_edge;
 
     run_steps(review_steps, review_case_names);
+    run_steps(model_steps, model_case_names);
 
     // Evict requested during a steady stream of stores
     $display("[cycle %0d] S3: evict requested during a stream of stores", cycle);
