@@ -1,0 +1,92 @@
+# Targets that sign-off does not measure, on a layout (by default the final one)
+
+OWN_MODES ?= func mbist tap shift capture
+own_comma := ,
+OWN_CONFIG ?= flow/config.mk
+OWN_PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
+OWN_CHECK_STEPS := netlist-scan netlist-reset netlist-mbist netlist-mbist-fault own-slvt own-outline own-chains \
+	own-clock-tree
+OWN_BAD_INPUTS := own-slvt-bad-input own-outline-bad-input own-chains-bad-input own-clock-tree-bad-input
+
+.PHONY: own-checks own-bad-inputs own-slvt own-outline own-chains own-clock-tree own-clock-tree-smoke \
+	own-slvt-bad-input own-outline-bad-input own-chains-bad-input own-clock-tree-bad-input
+
+# Run every step, go on after a failure, and sum up
+own-checks:
+	@passed=0; failed=0; failed_steps=""; \
+	for step in $(OWN_CHECK_STEPS); do \
+	  echo "--- $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failed_steps="$$failed_steps $$step"; fi; \
+	done; \
+	echo "own checks on $(OWN_DEF): $$passed passed, $$failed failed$${failed_steps:+ ($$failed_steps )}"; \
+	[ $$failed -eq 0 ]
+
+own-bad-inputs:
+	@passed=0; failed=0; \
+	for step in $(OWN_BAD_INPUTS); do \
+	  echo "--- $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "bad inputs: $$passed rejected as expected, $$failed not"; \
+	[ $$failed -eq 0 ]
+
+# Floorplan targets, with the checker of the placed design
+own-slvt: $(OWN_DEF)
+	python3 scripts/check_floorplan.py --def $(OWN_DEF) --config $(OWN_CONFIG) --only slvt
+
+own-outline: $(OWN_DEF)
+	python3 scripts/check_floorplan.py --def $(OWN_DEF) --config $(OWN_CONFIG) --only outline,utilization
+
+own-chains: $(OWN_DEF)
+	python3 scripts/check_floorplan.py --def $(OWN_DEF) --config $(OWN_CONFIG) --chains $(OWN_CHAINS) --only chains
+
+# Insertion delay and skew of clk in every mode, one session each
+own-clock-tree: $(OWN_DEF)
+	@mkdir -p $(OWN_DIR)/clock
+	@failed=0; for mode in $(OWN_MODES); do \
+	  CLOCK_MODE=$$mode CLOCK_DESIGN=$(OWN_DEF) REPORT_DIR=$(OWN_DIR)/clock \
+	    $(LAYPNR) -exit -threads $(OWN_THREADS) scripts/check_clock_tree.tcl > $(OWN_DIR)/clock/$$mode.log 2>&1 \
+	    || failed=1; \
+	  grep -E "^(PASS|FAIL|clock tree: [0-9]+ clk sinks|clock tree: (earliest|latest))" $(OWN_DIR)/clock/$$mode.log \
+	    || { echo "FAIL clock tree $$mode: no result, log in $(OWN_DIR)/clock/$$mode.log"; tail -5 $(OWN_DIR)/clock/$$mode.log; failed=1; }; \
+	done; exit $$failed
+
+# Run the clock script on the placed design with ideal clocks, which tests the script only
+own-clock-tree-smoke: $(OWN_PLACED_DEF)
+	@mkdir -p $(OWN_DIR)/clock_smoke
+	@failed=0; for mode in $(OWN_MODES); do \
+	  CLOCK_MODE=$$mode CLOCK_DESIGN=$(OWN_PLACED_DEF) REPORT_DIR=$(OWN_DIR)/clock_smoke IDEAL_CLOCKS=1 \
+	    $(LAYPNR) -exit -threads $(OWN_THREADS) scripts/check_clock_tree.tcl > $(OWN_DIR)/clock_smoke/$$mode.log 2>&1 \
+	    || failed=1; \
+	  grep -E "^(SMOKE|FAIL|clock tree: [0-9]+ clk sinks)" $(OWN_DIR)/clock_smoke/$$mode.log || failed=1; \
+	done; exit $$failed
+
+# Each check must reject its small bad input: $(1) name, $(2) command, $(3) expected line
+define expect_failure
+	@mkdir -p $(OWN_DIR)/bad_inputs
+	@$(2) > $(OWN_DIR)/bad_inputs/$(1).log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL)" $(OWN_DIR)/bad_inputs/$(1).log | sed 's/^/  /'; \
+	  if [ $$status -ne 0 ] && grep -q "$(3)" $(OWN_DIR)/bad_inputs/$(1).log; then \
+	    echo "$(1): rejected as expected"; \
+	  else \
+	    echo "$(1): FAIL, the check let its bad input through, log in $(OWN_DIR)/bad_inputs/$(1).log"; exit 1; \
+	  fi
+endef
+
+own-slvt-bad-input:
+	$(call expect_failure,slvt,python3 scripts/check_floorplan.py --def tests/cases/slvt_heavy.def \
+	  --config $(OWN_CONFIG) --only slvt,^FAIL SLVT share)
+
+own-outline-bad-input:
+	$(call expect_failure,outline,python3 scripts/check_floorplan.py --def tests/cases/outline_square.def \
+	  --config $(OWN_CONFIG) --only outline$(own_comma)utilization,^FAIL aspect)
+
+own-chains-bad-input:
+	$(call expect_failure,chains,python3 scripts/check_floorplan.py --def tests/cases/chains_uneven.def \
+	  --config $(OWN_CONFIG) --only chains,^FAIL chain lengths within 1%)
+
+own-clock-tree-bad-input:
+	$(call expect_failure,clock_tree,env CLOCK_MODE=func CLOCK_DESIGN=tests/cases/clock_skew.def \
+	  CLOCK_SDC=tests/cases/clock_skew.sdc REPORT_DIR=$(OWN_DIR)/bad_inputs/clock \
+	  $(LAYPNR) -exit -threads $(OWN_THREADS) scripts/check_clock_tree.tcl,^FAIL skew func)
