@@ -20,7 +20,7 @@ module vlsu_replay_queue #(
   localparam int INDEX = $clog2(DEPTH);
   localparam int COUNT = $clog2(DEPTH + 1);
 
-  vlsu_pkg::load_t  entry [DEPTH];
+  vlsu_pkg::load_t  entry [2**INDEX];
   vlsu_pkg::load_t  head_q;
   logic [INDEX-1:0] head_index;
   logic [INDEX-1:0] next_index;
@@ -69,6 +69,11 @@ module vlsu_replay_queue #(
     end
 
     assign entry[index] = entry_q;
+  end
+
+  // Tie the select codes past the last entry, so no select reads outside the queue
+  for (genvar index = DEPTH; index < 2**INDEX; index++) begin : g_unused
+    assign entry[index] = '0;
   end
 
   // Keep a copy of the head, so the arbitration loop does not pass through the entry select
