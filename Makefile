@@ -1,0 +1,59 @@
+# VLSU bank slice
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.DEFAULT_GOAL := all
+.PHONY: all synth flow-place equiv early bench mutants model check-floorplan signoff ci FORCE
+FORCE:
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_NETLIST := build/synth/vlsu.v
+PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+
+# Rewrite a stamp only when the hash of its inputs changes, so that a stage reruns on content, not dates.
+# $(1) stamp, $(2) files, $(3) other words that count, such as tool versions
+define content_stamp
+mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } > $(1).new \
+  && if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+include tools/synth.mk
+include $(filter-out tools/synth.mk tools/equivalence.mk,$(sort $(wildcard tools/*.mk)))
+include tools/equivalence.mk
+
+all: synth flow-place equiv
+
+# Have the layout flow hash the netlist only after synthesis has written it
+$(FLOW_STAMPS)/synth.sha256: $(SYNTH_NETLIST)
+
+synth: $(SYNTH_NETLIST)
+
+flow-place: synth
+
+equiv: equiv-synth equiv-place
+
+# Constraints and taps of the placed design in every mode
+early: flow-place
+	$(SIGNOFF) run signoff/vlsu.toml -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out build/signoff_early
+
+bench:
+	$(SIGNOFF) run signoff/vlsu.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	$(SIGNOFF) run signoff/vlsu.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff_mutants
+
+model:
+	$(MAKE) -C model
+
+check-floorplan: flow-check flow-check-bad-input
+
+signoff: all
+	$(SIGNOFF) run signoff/vlsu.toml -j $(SIGNOFF_CORES)
+
+ci:
+	bash .ci/run

@@ -1,0 +1,3 @@
+# At-speed capture mode
+set sdc_mode capture
+source [file join [file dirname [info script]] vlsu.sdc]

@@ -1,0 +1,3 @@
+# MBIST mode
+set sdc_mode mbist
+source [file join [file dirname [info script]] vlsu.sdc]

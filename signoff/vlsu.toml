@@ -1,0 +1,134 @@
+# Sign-off of the VLSU bank slice
+
+include = "signoff/vlsu.limits.toml"
+design = "design.json"
+
+[vars]
+results = "build/flow/results/asap7/vlsu/base"
+
+[files]
+synth = "build/synth/vlsu.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+# Modes, the functional one first
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/tap.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# SRAMs
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rp_rst_n"]
+reason = "Asynchronous reset pins, each into its own three-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request$*"]
+reason = "Register port request, rp_clk into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.request_write$*", "u_regport.request_address*", "u_regport.request_data*"]
+reason = "Register port command, held while the synchronized request takes it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.ack$*"]
+reason = "Register port acknowledge, clk into rp_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.result*"]
+reason = "Register port read result, held from before the acknowledge until the handshake ends"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.request$*"]
+reason = "MBIST start request, tck into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done$*", "u_mbist.hold_q$*"]
+reason = "MBIST done and busy, clk into tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail_q*", "u_mbist.pass$*"]
+reason = "MBIST result, held while the synchronized done lets Capture-DR take it"
+
+# Scan, stitched by the layout flow
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The chains are stitched after placement. The RTL declares the scan ports and ties the outputs low."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches where a chain changes clock or clock branch"
+
+# Power
+
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
+# Bumps on a 50 um grid per rail, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um
+# from the die origin. Each feeds the M9 strap under it at points 8 um apart across a pad about 20 um
+# wide. The straps end at the core edge (y = 198.72 um), which cuts the top row of VSS pads short.
+sources.VDD = [
+    ["M9", 25.0, 17.0], ["M9", 25.0, 25.0], ["M9", 25.0, 33.0],
+    ["M9", 75.0, 17.0], ["M9", 75.0, 25.0], ["M9", 75.0, 33.0],
+    ["M9", 125.0, 17.0], ["M9", 125.0, 25.0], ["M9", 125.0, 33.0],
+    ["M9", 25.0, 67.0], ["M9", 25.0, 75.0], ["M9", 25.0, 83.0],
+    ["M9", 75.0, 67.0], ["M9", 75.0, 75.0], ["M9", 75.0, 83.0],
+    ["M9", 125.0, 67.0], ["M9", 125.0, 75.0], ["M9", 125.0, 83.0],
+    ["M9", 25.0, 117.0], ["M9", 25.0, 125.0], ["M9", 25.0, 133.0],
+    ["M9", 75.0, 117.0], ["M9", 75.0, 125.0], ["M9", 75.0, 133.0],
+    ["M9", 125.0, 117.0], ["M9", 125.0, 125.0], ["M9", 125.0, 133.0],
+    ["M9", 25.0, 167.0], ["M9", 25.0, 175.0], ["M9", 25.0, 183.0],
+    ["M9", 75.0, 167.0], ["M9", 75.0, 175.0], ["M9", 75.0, 183.0],
+    ["M9", 125.0, 167.0], ["M9", 125.0, 175.0], ["M9", 125.0, 183.0],
+]
+sources.VSS = [
+    ["M9", 50.0, 42.0], ["M9", 50.0, 50.0], ["M9", 50.0, 58.0],
+    ["M9", 100.0, 42.0], ["M9", 100.0, 50.0], ["M9", 100.0, 58.0],
+    ["M9", 50.0, 92.0], ["M9", 50.0, 100.0], ["M9", 50.0, 108.0],
+    ["M9", 100.0, 92.0], ["M9", 100.0, 100.0], ["M9", 100.0, 108.0],
+    ["M9", 50.0, 142.0], ["M9", 50.0, 150.0], ["M9", 50.0, 158.0],
+    ["M9", 100.0, 142.0], ["M9", 100.0, 150.0], ["M9", 100.0, 158.0],
+    ["M9", 50.0, 192.0], ["M9", 50.0, 198.0], ["M9", 100.0, 192.0],
+    ["M9", 100.0, 198.0],
+]
