@@ -45,7 +45,7 @@ bench:
 	$(SIGNOFF) run signoff/vlsu.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_bench
 
 mutants:
-	$(SIGNOFF) run signoff/vlsu.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff_mutants
+	$(SIGNOFF) run signoff/vlsu.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_mutants
 
 model:
 	$(MAKE) -C model
