@@ -19,7 +19,9 @@
   int          rp_issued = 0;
   int          rp_finished = 0;
 
-  // Perform the queued accesses one at a time, cutting the current one short on rp_rst_n
+  // Perform the queued accesses one at a time, cutting the current one short on rp_rst_n. A queued
+  // request starts in the cycle in which the last acknowledge is seen low, which is the earliest
+  // that the handshake allows.
   always begin
     rp_request_t request;
     int          waited;
@@ -27,7 +29,7 @@
     logic [31:0] data;
 
     @(negedge rp_clk);
-    if (rp_requests.size() > 0) begin
+    while (rp_requests.size() > 0) begin
       request = rp_requests.pop_front();
       data = 'x;
       rp_write = request.write;
@@ -64,15 +66,23 @@
     end
   end
 
-  // Make one four-phase access, which is not completed when rp_rst_n cuts it short
-  task automatic rp_access(input bit write, input logic [3:0] address, input logic [31:0] wdata,
-                           output logic [31:0] rdata, output bit completed);
-    int ticket;
-    ticket = rp_issued++;
+  // Queue one access without waiting for it, and return its ticket
+  function automatic int rp_queue(input bit write, input logic [3:0] address, input logic [31:0] wdata);
     rp_requests.push_back('{write, address, wdata});
+    return rp_issued++;
+  endfunction
+
+  // Wait for a queued access, which is not completed when rp_rst_n cuts it short
+  task automatic rp_collect(input int ticket, output logic [31:0] rdata, output bit completed);
     while (rp_finished <= ticket) @(negedge rp_clk);
     rdata = rp_result_data[ticket];
     completed = rp_result_completed[ticket];
+  endtask
+
+  // Make one four-phase access
+  task automatic rp_access(input bit write, input logic [3:0] address, input logic [31:0] wdata,
+                           output logic [31:0] rdata, output bit completed);
+    rp_collect(rp_queue(write, address, wdata), rdata, completed);
   endtask
 
   task automatic rp_write_register(input logic [3:0] address, input logic [31:0] value);
@@ -101,13 +111,30 @@
     invalidate_lines();
   endtask
 
+  // Clear every counter with back-to-back writes
   task automatic clear_counters();
-    for (int k = 0; k < 2 * lane_count; k++) rp_write_register(REG_CONFLICTS0 + 4'(k), 32'h0);
+    int          tickets[8];
+    logic [31:0] unused;
+    bit          completed;
+    for (int k = 0; k < 2 * lane_count; k++) tickets[k] = rp_queue(1'b1, REG_CONFLICTS0 + 4'(k), 32'h0);
+    for (int k = 0; k < 2 * lane_count; k++) begin
+      rp_collect(tickets[k], unused, completed);
+      if (!completed) fail($sformatf("write of register %0h was not completed", REG_CONFLICTS0 + 4'(k)));
+    end
   endtask
 
+  // Read every counter with back-to-back reads
   task automatic read_counters(output logic [31:0] conflicts[4], output logic [31:0] replay_full[4]);
+    int tickets[8];
+    bit completed;
     for (int lane = 0; lane < lane_count; lane++) begin
-      rp_read_register(REG_CONFLICTS0 + 4'(lane), conflicts[lane]);
-      rp_read_register(REG_REPLAY_FULL0 + 4'(lane), replay_full[lane]);
+      tickets[2 * lane] = rp_queue(1'b0, REG_CONFLICTS0 + 4'(lane), 32'h0);
+      tickets[2 * lane + 1] = rp_queue(1'b0, REG_REPLAY_FULL0 + 4'(lane), 32'h0);
+    end
+    for (int lane = 0; lane < lane_count; lane++) begin
+      rp_collect(tickets[2 * lane], conflicts[lane], completed);
+      if (!completed) fail($sformatf("read of CONFLICTS%0d was not completed", lane));
+      rp_collect(tickets[2 * lane + 1], replay_full[lane], completed);
+      if (!completed) fail($sformatf("read of REPLAY_FULL%0d was not completed", lane));
     end
   endtask

@@ -210,6 +210,7 @@ module vlsu_tb;
   int          uops_accepted = 0;
   int          uops_done = 0;
   int          passes_in_flight_max = 0;
+  bit          uops_idle_seen = 0;
   bit          ignore_beats = 0;
 
   // Reset tracking
@@ -542,6 +543,7 @@ module vlsu_tb;
       commit_transfers();
       check_outputs();
       track_quiet();
+      if (outstanding.size() == 0) uops_idle_seen = 1;
     end
     track_reset();
     drive_inputs();

@@ -481,6 +481,7 @@
     bit          completed;
     bit          idle_seen;
     bit          watching;
+    bit          status_checked;
 
     // Reset values and widths
     $display("[cycle %0d] register reset values", cycle);
@@ -508,6 +509,28 @@
     rp_write_register(REG_STATUS, 32'h0);
     rp_read_register(REG_STATUS, value);
     if (value[0] !== 1'b1 || value[15:8] < 4) fail($sformatf("a write changed STATUS to %08h", value));
+
+    // Start each access in the cycle in which the last acknowledge is seen low. The acknowledge
+    // synchronized into rp_clk falls a cycle later, so a request forwarded too early repeats the last command.
+    $display("[cycle %0d] back-to-back accesses", cycle);
+    begin
+      logic [3:0]  addresses[7] = '{REG_AGE_LIMIT, REG_AGE_LIMIT, REG_AGE_LIMIT, REG_CONTROL, REG_AGE_LIMIT,
+                                    REG_STATUS, 4'h3};
+      bit          writes[7] = '{1, 0, 1, 0, 0, 0, 0};
+      logic [31:0] values[7] = '{32'h7, 32'h7, 32'h1c, 32'h1, 32'h1c, 32'h0, 32'h0};
+      int          tickets[7];
+      foreach (tickets[k]) tickets[k] = rp_queue(writes[k], addresses[k], values[k]);
+      foreach (tickets[k]) begin
+        rp_collect(tickets[k], value, completed);
+        if (!completed) fail($sformatf("back-to-back access %0d was not completed", k));
+        else if (addresses[k] == REG_STATUS) begin
+          if (value[0] !== 1'b1 || value[15:8] < 4)
+            fail($sformatf("back-to-back access %0d: STATUS reads %08h on an idle slice", k, value));
+        end else if (!writes[k] && value !== values[k])
+          fail($sformatf("back-to-back access %0d: register %0h reads %08h, expected %08h", k, addresses[k], value,
+                         values[k]));
+      end
+    end
 
     // Each hash mode with refills, loads, stores and evicts
     for (int hash = 0; hash < 2; hash++) begin
@@ -563,6 +586,26 @@
     // A write clears a counter
     rp_write_register(REG_CONFLICTS0 + 1, 32'h1234);
     rp_expect(REG_CONFLICTS0 + 1, 32'h0, "counter after a write");
+
+    // Fill the replay queues of lanes 2 and 3, then clear every counter. Under the hash, fields 2 and 3 start
+    // the next line on the bank of fields 0 and 1, so they lose every element.
+    $display("[cycle %0d] counters of lanes 2 and 3", cycle);
+    rp_write_register(REG_AGE_LIMIT, 31);
+    push_uop(make_uop(0, 4, 0, 4, 32, 254, 512));
+    drain("replay load on lanes 2 and 3");
+    read_counters(conflicts, replay_full);
+    for (int lane = 0; lane < lane_count; lane++)
+      $display("[cycle %0d] lane %0d: CONFLICTS %0d, REPLAY_FULL %0d", cycle, lane, conflicts[lane], replay_full[lane]);
+    for (int lane = 2; lane < lane_count; lane++)
+      if (conflicts[lane] == 0 || replay_full[lane] == 0)
+        fail($sformatf("lane %0d: CONFLICTS %0d and REPLAY_FULL %0d, both above 0 expected", lane, conflicts[lane],
+                       replay_full[lane]));
+    clear_counters();
+    read_counters(conflicts, replay_full);
+    for (int lane = 0; lane < lane_count; lane++)
+      if (conflicts[lane] !== 0 || replay_full[lane] !== 0)
+        fail($sformatf("lane %0d: CONFLICTS %0d and REPLAY_FULL %0d after the writes that clear them", lane,
+                       conflicts[lane], replay_full[lane]));
     rp_write_register(REG_AGE_LIMIT, 4);
 
     // CONTROL write under traffic waits for an idle slice
@@ -575,8 +618,19 @@
       random_uops(80, 30, 30, 0, 255);
       begin
         repeat (150) @(negedge clk);
-        rp_read_register(REG_STATUS, value);
-        if (value[0] !== 1'b0) fail("STATUS reads idle under traffic");
+
+        // Judge only a STATUS read made wholly while a micro-op was outstanding, since the traffic can pause
+        status_checked = 0;
+        for (int attempt = 0; attempt < 10 && !status_checked; attempt++) begin
+          uops_idle_seen = 0;
+          rp_read_register(REG_STATUS, value);
+          if (!uops_idle_seen) begin
+            status_checked = 1;
+            $display("[cycle %0d] STATUS %08h under traffic, read %0d", cycle, value, attempt + 1);
+            if (value[0] !== 1'b0) fail("STATUS reads idle under traffic");
+          end
+        end
+        if (!status_checked) fail("no STATUS read fell wholly within traffic");
         fork
           while (watching) begin
             @(negedge clk);
