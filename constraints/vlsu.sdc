@@ -91,11 +91,19 @@ if {$functional} {
     port_budget [at_mean_arrival tck] [expr {0.4 * $tck_period}] $tap_port
 } else {
     port_budget $clk_reference $clk_share $register_port
-    port_budget $clk_reference $clk_share $tap_port
+    port_budget $clk_reference $clk_share [get_ports {tms tdi}]
+
+    # The TAP shifts tdo out on the falling edge, and in the test modes clk takes tck's place, so tdo counts from clk's fall.
+    port_budget [concat $clk_reference -clock_fall] $clk_share [get_ports {tdo tdo_en}]
 }
 
 # Scan
 port_budget $clk_reference $clk_share {test_mode scan_en scan_in* scan_out*}
+
+# Capture holds scan_en low, so no scan flop takes its scan input and the scan ports' paths into the chains are not used.
+if {$sdc_mode eq "capture"} {
+    set_false_path -setup -from [get_ports scan_in*]
+}
 
 # Shift runs every register on clk, so scan_en reaches the rp_clk and tck registers only then, in the shift mode's own timing.
 if {$sdc_mode eq "flow"} {
