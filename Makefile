@@ -37,14 +37,19 @@ flow-place: synth
 
 equiv: equiv-synth equiv-place
 
+# SRAM views for power, with internal power and leakage removed
+SRAM_VIEWS := build/views/fakeram_256x64.lib build/views/fakeregfile_64x64.lib
+$(SRAM_VIEWS): scripts/sram_power_views.py
+	$(PYTHON) scripts/sram_power_views.py build/views
+
 # Constraints and taps of the placed design in every mode
-early: flow-place
+early: flow-place $(SRAM_VIEWS)
 	$(SIGNOFF) run signoff/vlsu.toml -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out build/signoff_early
 
-bench:
+bench: $(SRAM_VIEWS)
 	$(SIGNOFF) run signoff/vlsu.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_bench
 
-mutants:
+mutants: $(SRAM_VIEWS)
 	$(SIGNOFF) run signoff/vlsu.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_mutants
 
 model:
@@ -52,8 +57,10 @@ model:
 
 check-floorplan: flow-check flow-check-bad-input
 
-signoff: all
-	$(SIGNOFF) run signoff/vlsu.toml -j $(SIGNOFF_CORES)
+# Every level from a clean checkout to GDS, the sign-off command, then the project's own checks
+signoff: all flow-final $(SRAM_VIEWS)
+	$(SIGNOFF) run signoff/vlsu.toml -j $(SIGNOFF_CORES) --out build/signoff/vlsu
+	$(MAKE) own-checks
 
 ci:
 	bash .ci/run

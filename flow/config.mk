@@ -15,6 +15,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# Timing corners: SS for setup, FF for hold, the SRAMs' typical views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Repair may not add SLVT cells, which keeps their share at the synthesis
 # figure. The platform sets this list after us, hence the override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_SL
@@ -50,6 +55,19 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+
+# Clock tree: a buffered trunk on M6 and M7 to the centre of the register
+# mass, then one tree from its end. Timing is repaired in the closing hook,
+# after the constraints are read again against the built tree, with 15 ps
+# of hold kept in hand at FF.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+
+# Routing: signals on M2 to M7 as set above, a timing gate after global
+# route, fillers in every row
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_gate.tcl
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

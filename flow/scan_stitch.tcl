@@ -12,6 +12,7 @@ set region_height [expr {[$core dy] / double($region_rows)}]
 
 # Synchronizer first stages, which must never end a chain
 set first_stage_pattern {\.(first_stage|stage1)\M}
+set stage_pattern {\.(first_stage|second_stage|stage1|stage2)\M}
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -157,8 +158,38 @@ foreach entry $sorted {
     lappend sequence [list $branch {*}$member]
   }
 }
+
+# Keep each synchronizer's second stage right behind its first stage, on the
+# same branch, so that a first stage feeds nothing but its second stage
+set by_name {}
+foreach member $sequence {
+  dict set by_name [[lindex $member 1] getName] $member
+}
+set followers {}
+foreach name [dict keys $by_name] {
+  foreach {from to} {.first_stage .second_stage .stage1 .stage2} {
+    set partner [string map [list $from $to] $name]
+    if {$partner ne $name && [dict exists $by_name $partner]} {
+      dict set followers $name $partner
+    }
+  }
+}
+set partners [dict values $followers]
+set paired {}
+foreach member $sequence {
+  set name [[lindex $member 1] getName]
+  if {$name in $partners} {
+    continue
+  }
+  lappend paired $member
+  if {[dict exists $followers $name]} {
+    lappend paired [lreplace [dict get $by_name [dict get $followers $name]] 0 0 [lindex $member 0]]
+  }
+}
+set sequence $paired
+
 set total [llength $sequence]
-puts "Scan stitch: $total flops in [dict size $flops] branches"
+puts "Scan stitch: $total flops in [dict size $flops] branches, [dict size $followers] synchronizers kept in pairs"
 
 # Find or make the net of a port
 proc port_net {name} {
@@ -221,9 +252,21 @@ set chain_count 16
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set lockups 0
+
+# Move a cut that would part a synchronizer's two stages one flop later
+set cuts {0}
+for {set chain 1} {$chain < $chain_count} {incr chain} {
+  set cut [expr {$chain * $total / $chain_count}]
+  if {[dict exists $followers [[lindex $sequence [expr {$cut - 1}] 1] getName]]} {
+    incr cut
+  }
+  lappend cuts $cut
+}
+lappend cuts $total
+
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $total / $chain_count}]
-  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  set first [lindex $cuts $chain]
+  set last [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]
   set members [lrange $sequence $first $last]
 
   # Start and end the chain on clk registers, since the scan ports are timed
@@ -232,7 +275,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set count [llength $members]
   if {![lindex $members 0 4] && ![lindex $members 0 6]} {
     for {set index 1} {$index < $count} {incr index} {
-      if {[lindex $members $index 6]} {
+      if {[lindex $members $index 6] && ![regexp $stage_pattern [[lindex $members $index 1] getName]]} {
         set members [linsert [lreplace $members $index $index] 0 [lindex $members $index]]
         break
       }
@@ -240,7 +283,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   for {set index [expr {$count - 1}]} {$index > 0} {incr index -1} {
     set member [lindex $members $index]
-    if {[lindex $member 6] && ![regexp $first_stage_pattern [[lindex $member 1] getName]]} {
+    if {[lindex $member 6] && ![regexp $stage_pattern [[lindex $member 1] getName]]} {
       set members [linsert [lreplace $members $index $index] end $member]
       break
     }
@@ -290,3 +333,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 puts "Scan stitch: $chain_count chains, $lockups lockup latches"
+
+# Tie the new lockup latches to the supplies
+global_connect
