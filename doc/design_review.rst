@@ -156,3 +156,63 @@ the project's own scripts on the layout.
      - Four image entries a lane (2,048 more flops), and eight-field stores are measured in the
        workload run.
      - workload (eight-field store rate), review (eight-field stores back to back)
+
+Later findings
+--------------
+
+These came from the protocol models, the testbench, the equivalence check and sign-off after the
+plan was fixed. None changed the architecture, so none needed a new review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A stream of byte stores held a waiting refill or evict off for ever, because each new partial
+       write reserved the next cycle of its bank (pipeline model).
+     - High
+     - No lane request is granted while a line transfer waits.
+     - ``make model``, review (the evict under a byte-store stream)
+   * - L2
+     - A lane that presented a store field a cycle late let an older field merge into a younger
+       field's reserved write, breaking the per-bank age order (arbitration model).
+     - High
+     - Every holding register loads the next store element in the same edge.
+     - ``make model``, review (two 8-bit fields at stride 0), the per-bank commit-order assertion
+   * - L3
+     - An evict request was taken one edge after a store micro-op was accepted, while that store was
+       outstanding (testbench).
+     - Medium
+     - The evict ready register clears at every edge that takes a store.
+     - random, regport, reset
+   * - L4
+     - Back-to-back eight-field 64-bit stores ran at 2.46 elements per cycle, because a store was
+       accepted only once its images fitted at that moment (testbench).
+     - Medium
+     - A store is accepted when its images will fit once the store being written has taken its
+       elements, and ``st_ready`` counts free entries.
+     - workload (``store8_elements_per_cycle`` 4.0)
+   * - L5
+     - At a replay depth of 12 the queue's head select read four entries that do not exist, so the
+       RTL gave an unknown and the equivalence proof was inconclusive.
+     - Low
+     - The select codes past the last entry read zero.
+     - the equivalence check of the synthesized and placed netlists
+   * - L6
+     - A synchronizer's first stage fed a lockup latch in its scan chain, which breaks the
+       synchronizer structure that the crossing check requires.
+     - Medium
+     - The scan stitch keeps each synchronizer's second stage right behind its first.
+     - the crossing check at sign-off, the scan shift simulation
+   * - L7
+     - In capture mode, ``tdo`` left the falling-edge TAP flop half a clk cycle before the next
+       rising edge, 82 ps short of its budget at SS.
+     - Low
+     - In the test modes ``tdo`` and ``tdo_en`` count from clk's falling edge, the edge that shifts
+       them out.
+     - the setup check of capture mode at sign-off
