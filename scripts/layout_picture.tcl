@@ -9,13 +9,21 @@ read_lef $lef_dir/fakeram_256x64.lef
 read_lef $lef_dir/fakeregfile_64x64.lef
 read_def $::env(DEF_FILE)
 
-# Show cells, macros and pins, with the supply straps hidden
+# Show cells, macros and pins, with the supply straps hidden, and the signal
+# wires unless the picture is only of the placement
 proc draw {} {
   gui::fit
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
-  save_image -resolution 0.1 $::env(IMAGE_FILE)
+  if {[info exists ::env(PLACEMENT_ONLY)]} {
+    gui::set_display_controls "Nets/*" visible false
+  }
+  set resolution 0.1
+  if {[info exists ::env(IMAGE_RESOLUTION)]} {
+    set resolution $::env(IMAGE_RESOLUTION)
+  }
+  save_image -resolution $resolution $::env(IMAGE_FILE)
 }
 
 # Draw in a window of its own, which closes when done

@@ -106,6 +106,30 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latches where a chain changes clock or clock branch"
 
+[[allow]]
+what = "unread_input"
+names = [
+    "uop_data[51]", "uop_data[52]", "uop_data[53]", "uop_data[54]", "uop_data[55]", "uop_data[56]",
+    "uop_data[57]", "uop_data[58]", "uop_data[59]", "uop_data[60]", "uop_data[61]", "uop_data[62]",
+    "uop_data[63]", "uop_data[64]", "uop_data[65]", "uop_data[66]", "uop_data[67]", "uop_data[68]",
+    "uop_data[69]", "uop_data[70]", "uop_data[71]", "uop_data[72]", "uop_data[73]", "uop_data[74]",
+    "uop_data[75]", "uop_data[76]", "uop_data[77]", "uop_data[78]", "uop_data[79]", "uop_data[80]",
+    "uop_data[81]", "uop_data[82]", "uop_data[83]", "uop_data[84]", "uop_data[85]", "uop_data[86]",
+    "uop_data[87]", "uop_data[88]", "uop_data[89]", "uop_data[90]", "uop_data[91]", "uop_data[92]",
+    "uop_data[93]", "uop_data[94]", "uop_data[95]", "uop_data[96]", "uop_data[97]", "uop_data[98]",
+    "uop_data[99]", "uop_data[100]", "uop_data[101]", "uop_data[102]", "uop_data[103]", "uop_data[104]",
+    "uop_data[105]", "uop_data[106]", "uop_data[107]", "uop_data[108]", "uop_data[109]", "uop_data[110]",
+    "uop_data[111]", "uop_data[112]", "uop_data[113]", "uop_data[114]", "uop_data[115]", "uop_data[116]",
+    "uop_data[117]", "uop_data[118]", "uop_data[119]", "uop_data[120]", "uop_data[121]", "uop_data[122]",
+    "uop_data[123]", "uop_data[124]", "uop_data[125]", "uop_data[126]", "uop_data[127]", "rp_wdata[5]",
+    "rp_wdata[6]", "rp_wdata[7]", "rp_wdata[8]", "rp_wdata[9]", "rp_wdata[10]", "rp_wdata[11]",
+    "rp_wdata[12]", "rp_wdata[13]", "rp_wdata[14]", "rp_wdata[15]", "rp_wdata[16]", "rp_wdata[17]",
+    "rp_wdata[18]", "rp_wdata[19]", "rp_wdata[20]", "rp_wdata[21]", "rp_wdata[22]", "rp_wdata[23]",
+    "rp_wdata[24]", "rp_wdata[25]", "rp_wdata[26]", "rp_wdata[27]", "rp_wdata[28]", "rp_wdata[29]",
+    "rp_wdata[30]", "rp_wdata[31]",
+]
+reason = "The interface reserves uop_data bits 127 to 51 and ignores them, and no register takes write data above bit 4"
+
 # Power
 
 [power]
