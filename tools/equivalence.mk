@@ -17,7 +17,7 @@ EQ_LIB_LIST := $(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBS),'$(lib
 
 # Reference: the RTL as word-level cells, with and without the scan outputs
 $(EQ_DIR)/reference/inputs.sha256: FORCE
-	@$(call content_stamp,$@,design.json $(RTL_FILES) tools/eqcheck.mk,$(EQ_VERSION))
+	@$(call content_stamp,$@,design.json $(RTL_FILES) tools/equivalence.mk,$(EQ_VERSION))
 
 $(EQ_DIR)/reference/vlsu.v: $(EQ_DIR)/reference/inputs.sha256
 	@echo "equivalence: writing the reference"
@@ -70,7 +70,7 @@ endef
 
 # Synthesis netlist
 $(EQ_DIR)/synth/inputs.sha256: FORCE $(EQ_DIR)/reference/vlsu.v $(SYNTH_NETLIST)
-	@$(call content_stamp,$@,$(EQ_DIR)/reference/vlsu.v $(SYNTH_NETLIST) tools/eqcheck.mk,$(EQ_VERSION))
+	@$(call content_stamp,$@,$(EQ_DIR)/reference/vlsu.v $(SYNTH_NETLIST) tools/equivalence.mk,$(EQ_VERSION))
 
 $(EQ_DIR)/synth/passed: $(EQ_DIR)/synth/inputs.sha256
 	$(call eq_prepare,$(EQ_DIR)/synth,$(EQ_DIR)/reference/vlsu.v,$(SYNTH_NETLIST),)
@@ -88,7 +88,7 @@ $(PLACED_NETLIST): $(EQ_DIR)/netlist/inputs.sha256
 
 # Check of the placed netlist: scan_en held low, and the stitched scan outputs taken off both sides
 $(EQ_DIR)/place/inputs.sha256: FORCE $(EQ_DIR)/reference/vlsu_functional.v $(SYNTH_NETLIST) $(PLACED_NETLIST)
-	@$(call content_stamp,$@,$(EQ_DIR)/reference/vlsu_functional.v $(SYNTH_NETLIST) $(PLACED_NETLIST) tools/eqcheck.mk,$(EQ_VERSION))
+	@$(call content_stamp,$@,$(EQ_DIR)/reference/vlsu_functional.v $(SYNTH_NETLIST) $(PLACED_NETLIST) tools/equivalence.mk,$(EQ_VERSION))
 
 $(EQ_DIR)/place/passed: $(EQ_DIR)/place/inputs.sha256
 	$(call eq_prepare,$(EQ_DIR)/place,$(EQ_DIR)/reference/vlsu_functional.v,$(PLACED_NETLIST),echo "constants: {scan_en: 0}";)
