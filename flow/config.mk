@@ -25,10 +25,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_SL
 
 # Floorplan: a 3:2 die standing on its short side, core 2.16 um inside. The
-# placed design held 6,978 um2 of cells and taps and 6,554 um2 of macros,
-# which fill 53% of a 129.60 x 196.56 um core.
-export DIE_AREA = 0 0 133.92 200.88
-export CORE_AREA = 2.16 2.16 131.76 198.72
+# placed design at REPLAY_DEPTH 12 holds 7,444 um2 of cells and taps and
+# 6,554 um2 of macros, which fill 53.2% of a 131.76 x 199.80 um core. The
+# die is a multiple of 0.54 um wide, so that its height, 1.5 times the
+# width, is a whole number of 0.27 um rows.
+export DIE_AREA = 0 0 136.08 204.12
+export CORE_AREA = 2.16 2.16 133.92 201.96
 export TARGET_UTILIZATION = 53
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

@@ -139,7 +139,7 @@ to_ns = "power_to_ns"
 
 # Bumps on a 50 um grid per rail, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um
 # from the die origin. Each feeds the M9 strap under it at points 8 um apart across a pad about 20 um
-# wide. The straps end at the core edge (y = 198.72 um), which cuts the top row of VSS pads short.
+# wide. The straps end at the core edge (y = 201.96 um), which cuts the top row of VSS pads short.
 sources.VDD = [
     ["M9", 25.0, 17.0], ["M9", 25.0, 25.0], ["M9", 25.0, 33.0],
     ["M9", 75.0, 17.0], ["M9", 75.0, 25.0], ["M9", 75.0, 33.0],
@@ -161,6 +161,6 @@ sources.VSS = [
     ["M9", 100.0, 92.0], ["M9", 100.0, 100.0], ["M9", 100.0, 108.0],
     ["M9", 50.0, 142.0], ["M9", 50.0, 150.0], ["M9", 50.0, 158.0],
     ["M9", 100.0, 142.0], ["M9", 100.0, 150.0], ["M9", 100.0, 158.0],
-    ["M9", 50.0, 192.0], ["M9", 50.0, 198.0], ["M9", 100.0, 192.0],
-    ["M9", 100.0, 198.0],
+    ["M9", 50.0, 192.0], ["M9", 50.0, 200.0], ["M9", 100.0, 192.0],
+    ["M9", 100.0, 200.0],
 ]
