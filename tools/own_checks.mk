@@ -35,8 +35,10 @@ own-bad-inputs:
 own-slvt: $(OWN_DEF)
 	python3 scripts/check_floorplan.py --def $(OWN_DEF) --config $(OWN_CONFIG) --only slvt
 
-own-outline: $(OWN_DEF)
-	python3 scripts/check_floorplan.py --def $(OWN_DEF) --config $(OWN_CONFIG) --only outline,utilization
+# The outline is sized at 53% of the placed design; the tree and repair buffers come later
+own-outline: $(OWN_DEF) $(OWN_PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(OWN_DEF) --config $(OWN_CONFIG) --only outline
+	python3 scripts/check_floorplan.py --def $(OWN_PLACED_DEF) --config $(OWN_CONFIG) --only utilization
 
 own-chains: $(OWN_DEF)
 	python3 scripts/check_floorplan.py --def $(OWN_DEF) --config $(OWN_CONFIG) --chains $(OWN_CHAINS) --only chains
