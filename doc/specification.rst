@@ -671,6 +671,25 @@ western bank column (16.7 um), the shared channel (20 um), the eastern bank colu
 10 um edge channel, with the halos between them. The middle field holds about 4,700 um2 of cells in
 about 10,300 um2.
 
+The outline was fixed at RTL freeze from the placed design at ``REPLAY_DEPTH`` 12, whose cells and
+taps take 7,444 um2. With the macros they fill 53.2% of the core below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Value
+   * - Die, width x height
+     - 136.08 x 204.12 um (3:2), 27,776.7 um2
+   * - Core, 2.16 um inside the die
+     - 131.76 x 199.80 um, 26,325.6 um2
+   * - Utilization at placement
+     - 53.2%
+
+The die width is a multiple of 0.54 um, so that its height, 1.5 times the width, is a whole number of
+0.27 um rows.
+
 Pins per edge
 ~~~~~~~~~~~~~
 

@@ -98,8 +98,32 @@ flow as it then stood; their scripts landed in the commit named.
      - 7,908
      - 46,934
      - the flow closes in 5 minutes from synthesis; sign-off slack fails only capture-mode TAP paths (`final-9`_)
+   * - ``final-10``
+     - 0d78175
+     - sign-off
+     - +73 (flow, extracted); sign-off met in every mode (`final-10`_)
+     - 0
+     - no violation (flow)
+     - 25 edges one track over 75%
+     - 0
+     - 7,860
+     - 46,934
+     - synchronizers kept whole in the chains, tdo timed from clk's fall in the test modes; sign-off slack 90 of 90
+   * - ``final-11``
+     - 148c84c
+     - sign-off
+     - +60 (flow, extracted); +65.9 at sign-off (`final-11`_)
+     - 0
+     - +0.5 (sign-off, FF)
+     - 175 edges over 75%, all with free tracks
+     - 0
+     - 7,444 at placement
+     - 46,982
+     - outline resized to 53.2% at placement for ``REPLAY_DEPTH`` 12: 136.08 x 204.12 um
 
 .. _place-1: place-1.rst
 .. _depth: depth.rst
 .. _clock tree: clock-tree.rst
 .. _final-9: final-9.rst
+.. _final-10: final-10.rst
+.. _final-11: final-11.rst

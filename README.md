@@ -11,45 +11,64 @@ scan in 16 chains, March C- MBIST of all 12 macros through an IEEE 1149.1 TAP, a
 
 <img src="doc/images/vlsu_routed.png" alt="Routed layout of the slice" width="300">
 
-Routed layout, 133.92 x 200.88 um: the eight banks in two mirrored columns on the east around their
+Routed layout, 136.08 x 204.12 um: the eight banks in two mirrored columns on the east around their
 shared channel, the four return buffers on the west, the lanes, arbiter and crossbars between them.
 
-**Status: not signed off.** The design is routed to GDS and the full sign-off run has been made on it
-(run `final-10`); what it still fails stands in `signoff/pending`, listed under [Open](#open).
+**Status: not signed off yet.** The design is routed to GDS on its frozen outline (run `final-11`).
+Every check of the sign-off command that has finished on it passes: function, logic, layout, power,
+IR drop, DRC, LVS and setup and hold slack in all five modes at every corner. The timing audits
+(clocks, sdc, constrained, exceptions) and the goals and record checks were still running when these
+figures were written; on the previous outline (run `final-10`) clocks, sdc, constrained and
+exceptions are reported in its record.
 
 ## Targets and measured results
 
-Figures come from run `final-10` (commit 0d78175: RTL de70c70, flow 3e75194) unless the row says
-otherwise. Runs are recorded in [runs/](runs/README.rst).
+Figures come from run `final-11` (commit 148c84c: RTL de70c70, the frozen outline) unless the row
+says otherwise. Runs are recorded in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock `clk` | 937.5 MHz (1.0667 ns) at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | flow: setup met, minimum period 993.9 ps (extracted, flow constraints) | `final-10` flow report |
-| Hold | at FF, 8 ps uncertainty | flow: no hold violation | `final-10` flow report |
-| Throughput | 4 elements per cycle, conflict-free | 4.000 | bench `workload` |
+| Clock `clk` | 937.5 MHz (1.0667 ns) at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +65.9 ps on clk in func, mbist and tap; every mode met | sign-off `slack`, 90 of 90 |
+| Hold | at FF, 8 ps uncertainty | met in every mode; least +0.5 ps (shift and capture at FF), +3.5 ps in func | sign-off `slack` |
+| Throughput | 4 elements per cycle, conflict-free | 4.000 (also 4.000 for short loads, eight-field and byte stores) | bench `workload` |
 | Load latency | at most 8 cycles to the return buffer | 7 | bench `latency` |
-| Clock insertion | at most 350 ps | 312.9 ps (every mode) | own clock script, `final-9` |
-| Clock skew | at most 80 ps | 40.8 ps (func, mbist, tap), 45.7 ps (shift, capture) | own clock script, `final-9` |
-| SLVT share | at most 28% of cells | 3.8% at synthesis, 0.4% placed | synthesis report, floorplan check |
-| Outline | 3:2 at 53% utilization | 133.92 x 200.88 um (1.500), 54% placed | floorplan check, `final-9` |
-| Placed cells | about 50,000 (estimate) | 46,934 after routing at `REPLAY_DEPTH` 12 | `final-9` |
-| Scan | 16 chains within 1% | 16 chains of 672 to 673 flops, 92 lockup latches | `final-10` chain report |
-| MBIST | passing on the final netlist, under 40,000 cycles | 2,852 cycles on the placed netlist | own netlist simulation |
+| Clock insertion | at most 350 ps, every mode | 300.4 ps | own clock script |
+| Clock skew | at most 80 ps, every mode | 39.2 ps | own clock script |
+| SLVT share | at most 28% of cells | 0.1% of placed cells (3.8% at synthesis) | floorplan check, synthesis report |
+| Outline | 3:2 at 53% utilization | 136.08 x 204.12 um (1.500), 53.2% placed | floorplan check |
+| Placed cells | about 50,000 (estimate) | 46,982 after routing at `REPLAY_DEPTH` 12 | floorplan check |
+| Scan | 16 chains within 1%, lockups at every change of branch or clock | 16 chains of 672 to 673 flops, 92 lockup latches, every chain shifts on the final netlist | chain report, own scan simulation |
+| MBIST | passing on the final netlist, under 40,000 cycles | pass in 2,852 cycles; a planted fault names its macro | own netlist simulation |
+| Static IR drop | at most 2.4% per rail at peak | 1.16% VDD, 2.13% VSS (estimate: SRAM power as specified) | sign-off `ir` |
+| DRC, LVS | no error beyond a stock block's | pass, pass | sign-off `drc`, `lvs` |
+| Equivalence | final netlist equal to the RTL | pass (equiv, rtl) | sign-off |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.2% branches | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | sign-off `mutants` |
-| Static IR drop | at most 2.4% per rail at peak | see `final-10` sign-off | sign-off `ir` |
 
 ## Open
 
-See `signoff/pending` for every item that the sign-off command still fails, each with its figure.
-Known weaknesses that are not sign-off items:
+No sign-off item is known to fail. Known weaknesses:
 
 - Four mutants survive. Three of them (in the arbiter's store order term, a return buffer's output
   enable and the completion pop) cannot change any port under any input, as traced in the RTL. The
   fourth, the clearing of the MBIST sticky fail bits at the start of a run, can only be seen with an
   intermittent macro fault, which the macro models do not yet offer.
-- The die was sized at `REPLAY_DEPTH` 8 to 53% and holds 54% at placement at depth 12; the tree, hold
-  and repair buffers take it to 57% after routing.
+- Hold slack in the test modes at FF is thin (+0.5 ps), and the timing views of both SRAMs are
+  typical only, so every path through them is an estimate with a 10% derate.
+- The VSS rail has eight bumps over the die against VDD's twelve, so its drop (2.13%) is the closer
+  one to the 2.4% limit.
+
+## RTL freeze
+
+The RTL is frozen at commit de70c70. From then on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit. The outline that 53% utilization gives for the placed
+design at `REPLAY_DEPTH` 12 (run `final-11`) is fixed with it:
+
+| Outline | Width x height | Area |
+|---|---|---|
+| Die | 136.08 x 204.12 um (3:2) | 27,776.7 um2 |
+| Core | 131.76 x 199.80 um | 26,325.6 um2 |
+| Utilization at placement | | 53.2% (cells and taps 7,444 um2, macros 6,554 um2) |
 
 ## Using the repository
 
