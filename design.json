@@ -75,7 +75,7 @@
       "+test=regport",
       "+test=mbist",
       "+test=mbist_fault +fault_macro=g_bank[5]",
-      "+test=mbist_fault +fault_macro=g_retbuf[2]",
+      "+test=mbist_fault +fault_macro=g_retbuf[2] +fault_reads=5",
       "+test=mbist_fault +fault_macro=u_macro",
       "+test=reset"
     ]

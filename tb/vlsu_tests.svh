@@ -954,6 +954,12 @@
     if (expected == 0) fail("no macro named by +fault_macro");
     tap_read_idcode("after Test-Logic-Reset");
     mbist_run(expected, $sformatf("fault in %s", macro));
+
+    // An intermittent fault (+fault_reads) is gone by the second run, whose start must clear the sticky fail bits
+    if ($value$plusargs("fault_reads=%d", index)) begin
+      $display("[cycle %0d] second MBIST run, the intermittent fault gone", cycle);
+      mbist_run(12'h0, "second run after an intermittent fault");
+    end
   endtask
 
   task automatic test_reset();

@@ -20,6 +20,7 @@ module fakeram_256x64 (
   reg [8*256-1:0] fault_text;
   reg [8*256-1:0] own_path;
   reg             fault_here;
+  integer         fault_reads;
   reg             match;
   integer         text_length;
   integer         path_length;
@@ -29,6 +30,9 @@ module fakeram_256x64 (
   // Plant a stuck-at-1 cell when +fault_macro names this instance
   initial begin
     fault_here = 1'b0;
+    // With +fault_reads=N the cell fails only on the first N reads of its row, an intermittent fault
+    if (!$value$plusargs("fault_reads=%d", fault_reads))
+      fault_reads = -1;
     fault_text = 0;
     own_path   = 0;
     if ($value$plusargs("fault_macro=%s", fault_text)) begin
@@ -53,7 +57,9 @@ module fakeram_256x64 (
   // Read the old word, write the new one
   always @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= mem[addr_in] | {63'd0, fault_here && addr_in == 8'd5};
+      rd_out <= mem[addr_in] | {63'd0, fault_here && fault_reads != 0 && addr_in == 8'd5};
+      if (fault_here && fault_reads > 0 && !we_in && addr_in == 8'd5)
+        fault_reads = fault_reads - 1;
       if (we_in)
         mem[addr_in] <= wd_in;
     end

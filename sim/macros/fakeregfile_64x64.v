@@ -26,6 +26,7 @@ module fakeregfile_64x64 (
   reg [8*256-1:0] fault_text;
   reg [8*256-1:0] own_path;
   reg             fault_here;
+  integer         fault_reads;
   reg             match;
   integer         text_length;
   integer         path_length;
@@ -35,6 +36,9 @@ module fakeregfile_64x64 (
   // Plant a stuck-at-1 cell when +fault_macro names this instance
   initial begin
     fault_here = 1'b0;
+    // With +fault_reads=N the cell fails only on the first N reads of its row, an intermittent fault
+    if (!$value$plusargs("fault_reads=%d", fault_reads))
+      fault_reads = -1;
     fault_text = 0;
     own_path   = 0;
     if ($value$plusargs("fault_macro=%s", fault_text)) begin
@@ -58,8 +62,11 @@ module fakeregfile_64x64 (
 
   // Read port, registered
   always @(posedge rclk) begin
-    if (ren_in)
-      rdata_out <= mem[raddr_in] | {63'd0, fault_here && raddr_in == 6'd5};
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in] | {63'd0, fault_here && fault_reads != 0 && raddr_in == 6'd5};
+      if (fault_here && fault_reads > 0 && raddr_in == 6'd5)
+        fault_reads = fault_reads - 1;
+    end
   end
 
   // Write port, bit mask
