@@ -49,10 +49,12 @@ says otherwise. Runs are recorded in [runs/](runs/README.rst).
 
 No sign-off item is known to fail. Known weaknesses:
 
-- Four mutants survive. Three of them (in the arbiter's store order term, a return buffer's output
-  enable and the completion pop) cannot change any port under any input, as traced in the RTL. The
-  fourth, the clearing of the MBIST sticky fail bits at the start of a run, can only be seen with an
-  intermittent macro fault, which the macro models do not yet offer.
+- Three mutants of run `final-11` survive that cannot change any port under any input, as traced in
+  the RTL: the arbiter's store order term for lanes whose keys are always equal, a return buffer's
+  output enable while MBIST owns the macros, and the completion pop when the count is zero. A fourth
+  survivor of that run, the clearing of the MBIST sticky fail bits at a start, is caught since commit
+  8c56db8 by a run with an intermittent macro fault; that was checked on a mutated copy of the RTL,
+  and the mutants check has not been run again since.
 - Hold slack in the test modes at FF is thin (+0.5 ps), and the timing views of both SRAMs are
   typical only, so every path through them is an estimate with a 10% derate.
 - The VSS rail has eight bumps over the die against VDD's twelve, so its drop (2.13%) is the closer
