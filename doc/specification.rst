@@ -879,15 +879,19 @@ transaction-level reference model.
      - Mixed loads and stores of every shape, conflicting strides, full replay queues, all 16 tags,
        refills and evicts, and back-pressure on every port.
    * - review
-     - The failing cases of the design review, each as a directed case.
+     - The failing cases of the design review and every counterexample of the protocol models, each
+       as a directed case, with refills and evicts swept over the cycles around acceptance.
    * - regport
      - Both hash modes under traffic, the age limit, the counters, a ``CONTROL`` write under traffic,
-       and ``rp_rst_n`` in mid-traffic with an access in the first cycle after it.
+       ``rp_rst_n`` in mid-traffic with an access in the first cycle after it, back-to-back accesses,
+       and counters cleared after they have counted.
    * - mbist
      - IDCODE, an MBIST run through the TAP, a start in mid-traffic, a start across ``rst_n``, and a
        TAP reset from the middle of a shift. Prints ``FIGURE mbist_cycles``.
-   * - mbist_fault
-     - A stuck bit planted in one macro is reported with that macro's fail bit alone.
+   * - mbist_fault (three runs)
+     - A stuck bit planted in one bank, in one return buffer, or in all twelve macros is reported
+       with exactly those fail bits. The return-buffer fault is intermittent, so a second run must
+       pass, which shows that a start clears the sticky fail bits.
    * - reset
      - Each reset alone in mid-traffic, an access in the first cycle after each reset ends, and no
        ready high while its logic is in reset.
