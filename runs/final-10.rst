@@ -23,8 +23,16 @@ edge in the test modes (commit 0d78175). The full sign-off run then ran every ch
      - pass (slack 90 of 90 items over five modes and three corners)
    * - power, ir
      - pass: static drop 1.39% on VDD and 2.21% on VSS against 2.4%
-   * - clocks, sdc, constrained, exceptions, goals, record
-     - see the run's verdict in the table of runs
+   * - clocks, sdc, constrained, exceptions
+     - pass (clocks 43 of 43, sdc 49 of 49, constrained 40 of 40, exceptions 3 of 3)
+   * - goals
+     - pass (4.0 elements per cycle, 7 cycles of load latency)
+   * - record
+     - fail: no ``runs/signoff.csv`` yet, since the run was made without ``--record``
+
+The verdict was SIGNOFF FAIL with 27 checks passed and structure and record failed. The power of the
+workload's window came to 44.4 mW, 26 mW of it the SRAMs. The timing audits behind clocks, sdc,
+constrained and exceptions took about 70 minutes of the run's 111.
 
 The drop on VSS is the larger one because VSS has eight bumps over the die against VDD's twelve, and
 the top row of VSS pads is cut by the core edge. The IR figures rest on the SRAM power of the

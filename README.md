@@ -14,12 +14,15 @@ scan in 16 chains, March C- MBIST of all 12 macros through an IEEE 1149.1 TAP, a
 Routed layout, 136.08 x 204.12 um: the eight banks in two mirrored columns on the east around their
 shared channel, the four return buffers on the west, the lanes, arbiter and crossbars between them.
 
-**Status: not signed off yet.** The design is routed to GDS on its frozen outline (run `final-11`).
-Every check of the sign-off command that has finished on it passes: function, logic, layout, power,
-IR drop, DRC, LVS and setup and hold slack in all five modes at every corner. The timing audits
-(clocks, sdc, constrained, exceptions) and the goals and record checks were still running when these
-figures were written; on the previous outline (run `final-10`) clocks, sdc, constrained and
-exceptions are reported in its record.
+**Status: not signed off.** The design is routed to GDS on its frozen outline (run `final-11`), and
+every check of the sign-off command that has finished on it passes: function, logic, layout, power,
+IR drop, DRC, LVS and setup and hold slack in all five modes at every corner. Its timing audits
+(clocks, sdc, constrained, exceptions), which take about 40 minutes a mode on one core, and with them
+the run's record of figures (`runs/signoff.csv`), had not finished, so `signoff/pending` lists the
+record. The complete run before it, `final-10`, on the previous outline of 133.92 x 200.88 um, ended
+in SIGNOFF FAIL with 27 checks passed, clocks, sdc, constrained and exceptions among them, and two
+failed: structure, on 104 reserved input bits that the configuration now lists and that pass in
+`final-11`, and record. Its verdict lines are in `runs/excerpts/final-10-signoff.txt`.
 
 ## Targets and measured results
 
@@ -30,6 +33,7 @@ says otherwise. Runs are recorded in [runs/](runs/README.rst).
 |---|---|---|---|
 | Clock `clk` | 937.5 MHz (1.0667 ns) at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +65.9 ps on clk in func, mbist and tap; every mode met | sign-off `slack`, 90 of 90 |
 | Hold | at FF, 8 ps uncertainty | met in every mode; least +0.5 ps (shift and capture at FF), +3.5 ps in func | sign-off `slack` |
+| Power | at the two-phase workload's power window | 44.4 mW with the SRAMs at 2.5 and 1.5 mW (`final-10`, estimate) | sign-off `power` |
 | Throughput | 4 elements per cycle, conflict-free | 4.000 (also 4.000 for short loads, eight-field and byte stores) | bench `workload` |
 | Load latency | at most 8 cycles to the return buffer | 7 | bench `latency` |
 | Clock insertion | at most 350 ps, every mode | 300.4 ps | own clock script |
@@ -47,7 +51,7 @@ says otherwise. Runs are recorded in [runs/](runs/README.rst).
 
 ## Open
 
-No sign-off item is known to fail. Known weaknesses:
+`signoff/pending` holds the one open sign-off item, the record of figures. Known weaknesses:
 
 - Three mutants of run `final-11` survive that cannot change any port under any input, as traced in
   the RTL: the arbiter's store order term for lanes whose keys are always equal, a return buffer's
