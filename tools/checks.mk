@@ -14,6 +14,6 @@ check-placed: flow-place
 # Installed tools that the flow and sign-off call
 .PHONY: tools-check
 tools-check:
-	@status=0; for tool in gatesyn laypnr eqcheck poppy signoff openroad verilator; do \
+	@status=0; for tool in gatesyn laypnr eqcheck poppy signoff openroad; do \
 	  if command -v $$tool > /dev/null; then echo "found $$tool"; else echo "missing $$tool"; status=1; fi; \
 	done; exit $$status

@@ -1,4 +1,4 @@
-# Testbench runs on Verilator and Poppy
+# Testbench runs on Poppy
 
 BENCH_BUILD ?= $(CURDIR)/build/bench
 BENCH_THREADS ?= 4
@@ -37,18 +37,7 @@ define BENCH_RUN_ALL
 	exit $$failed
 endef
 
-.PHONY: bench-verilator bench-poppy bench-clean
-
-$(BENCH_BUILD)/verilator/Vvlsu_tb: $(BENCH_SOURCES) design.json tools/sim.mk
-	@mkdir -p $(BENCH_BUILD)/verilator
-	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module vlsu_tb --timescale 1ns/1ps --threads 1 -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) \
-	  --Mdir $(BENCH_BUILD)/verilator -o Vvlsu_tb $(addprefix -I,$(BENCH_INC)) \
-	  $(BENCH_RTL) $(BENCH_MACROS) $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_FILES) > $(BENCH_BUILD)/verilator/build.log 2>&1 \
-	  || (tail -n 30 $(BENCH_BUILD)/verilator/build.log; exit 1)
-
-bench-verilator: $(BENCH_BUILD)/verilator/Vvlsu_tb
-	$(call BENCH_RUN_ALL,$(BENCH_BUILD)/verilator,$(BENCH_BUILD)/verilator/Vvlsu_tb)
+.PHONY: bench-poppy bench-clean
 
 # Poppy compiles once into its cache and runs in four states
 $(BENCH_BUILD)/poppy/files.f: $(BENCH_SOURCES) design.json tools/sim.mk
