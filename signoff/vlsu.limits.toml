@@ -90,3 +90,10 @@ min = 4.0
 [[goal]]
 figure = "bench_max_load_latency_cycles"
 max = 8
+
+# Outline, fixed at RTL freeze: 136.08 x 204.12 um (3:2), the placed design at 53% utilization
+
+[[goal]]
+figure = "die_area_um2"
+min = 27776
+max = 27777
