@@ -48,7 +48,7 @@ FLOW_INPUTS_3_1_place_gp_skip_io := flow/scan_stitch.tcl
 FLOW_INPUTS_3_2_place_iop := flow/pins.tcl
 FLOW_INPUTS_4_1_cts := flow/clock_trunk.tcl flow/cts_repair.tcl flow/scan_branches.tcl
 FLOW_INPUTS_5_1_grt := flow/route_gate.tcl
-FLOW_INPUTS_5_4_eco := flow/eco.tcl
+FLOW_INPUTS_5_4_eco := flow/eco.tcl flow/modes.tcl
 
 $(FLOW_STAMPS)/%.sha256: FORCE
 	@mkdir -p $(FLOW_STAMPS)
@@ -136,6 +136,8 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/5_4_eco.sha256
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@touch $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_modes \
+		MODE_TIMING_ODB=5_4_eco.odb MODE_TIMING_REPORT=$(FLOW_REPORTS)/5_4_eco_modes_after.tsv
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
 	cp $< $@
