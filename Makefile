@@ -57,9 +57,10 @@ model:
 
 check-floorplan: flow-check flow-check-bad-input
 
-# Every level from a clean checkout to GDS, the sign-off command, then the project's own checks
+# Every level from a clean checkout to GDS, the sign-off command with its figures recorded in
+# runs/signoff.csv, then the project's own checks
 signoff: all flow-final $(SRAM_VIEWS)
-	$(SIGNOFF) run signoff/vlsu.toml -j $(SIGNOFF_CORES) --out build/signoff/vlsu
+	$(SIGNOFF) run signoff/vlsu.toml -j $(SIGNOFF_CORES) --record --out build/signoff/vlsu
 	$(MAKE) own-checks
 
 ci:

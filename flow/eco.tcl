@@ -6,22 +6,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extract the routed wires and read them at both corners
+source [file join [file dirname [info script]] modes.tcl]
+set_cut_resistance
 define_process_corner -ext_model_index 0 X
-proc extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
 
-proc report_state {when} {
+# Hold kept in hand at FF in every mode. Sign-off read 1.4 to 2.4 ps less
+# hold than this stage on the same wires, and flat timing at the cluster
+# top takes another 4 to 6 ps from a block, against which sign-off asks 5 ps.
+set hold_margin 12
+
+proc report_limits {when} {
   puts "ECO $when:"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
@@ -43,11 +38,14 @@ proc net_signatures {} {
   return $signatures
 }
 
-# Time on the router's wires
-extract 5_4_eco_before
-report_state "on the routed wires"
-set setup_misses [expr {[worst_slack -max] < 0}]
-set hold_misses [expr {[worst_slack -min] < 0}]
+# Time every mode on the router's wires
+define_modes [extract_wires 5_4_eco_before]
+set before_table [mode_table]
+print_table "ECO on the routed wires, every mode" $before_table
+write_table $::env(REPORTS_DIR)/5_4_eco_modes_before.tsv $before_table
+report_limits "on the routed wires"
+set setup_misses [expr {[worst_of $before_table setup] < 0}]
+set hold_misses [expr {[worst_of $before_table hold] < $hold_margin}]
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 # Extraction drops the router's patches, so an unchanged design is passed
 # on as the file it was read from
@@ -67,8 +65,9 @@ if {$limit_misses} {
 if {$setup_misses} {
   repair_timing -setup -setup_margin 0
 }
+# Hold repair sees every mode's scenes together, and keeps setup met in all
 if {$hold_misses} {
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
 detailed_placement
 check_placement -verbose
@@ -94,7 +93,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Write the result before the extraction for the last report
+# Write the result. Its timing in every mode is taken in a session of its
+# own (mode_timing.tcl), since extraction drops the router's patches.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-extract 5_4_eco_after
-report_state "after the ECO"
