@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .DEFAULT_GOAL := all
-.PHONY: all synth flow-place equiv early bench mutants model check-floorplan signoff ci FORCE
+.PHONY: all synth flow-place equiv early bench mutants model check-floorplan signoff ci flow-floorplan-picture FORCE
 FORCE:
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -65,3 +65,14 @@ signoff: all flow-final $(SRAM_VIEWS)
 
 ci:
 	bash .ci/run
+
+# Floorplan picture of the final layout: macros, unit regions, clock trunk and pin sides. Made by
+# scripts/floorplan_picture.py, and doc/images/vlsu_floorplan.png is a copy of it.
+PYTHON_EXE ?= python3
+FLOORPLAN_DEF ?= $(FLOW_RESULTS)/6_final.def
+FLOORPLAN_PICTURE ?= $(FLOW_BUILD)/vlsu_floorplan.png
+
+flow-floorplan-picture: $(FLOORPLAN_PICTURE)
+
+$(FLOORPLAN_PICTURE): $(FLOORPLAN_DEF) scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOORPLAN_DEF) --out $@
