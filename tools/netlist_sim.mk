@@ -8,8 +8,11 @@ NETLIST_FILE ?= $(OWN_DIR)/netlist/vlsu.v
 NETLIST_SIM := $(OWN_DIR)/sim
 NETLIST_CELLS := $(OWN_DIR)/cells
 NETLIST_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-NETLIST_POPPY = poppy sim -f $(NETLIST_SIM)/files.f --top netlist_tb --seed 1 \
-	--threads $(OWN_THREADS) --build-threads $(OWN_THREADS) --cache $(NETLIST_SIM)/cache
+NETLIST_POPPY_OPTIONS = --top netlist_tb --seed 1 --threads $(OWN_THREADS) --build-threads $(OWN_THREADS) \
+	--cache $(NETLIST_SIM)/cache
+NETLIST_POPPY = poppy sim -f $(NETLIST_SIM)/files.f $(NETLIST_POPPY_OPTIONS)
+NETLIST_SOURCES := tests/netlist/netlist_tb.sv sim/macros/fakeram_256x64.v sim/macros/fakeregfile_64x64.v \
+	tools/netlist_sim.mk
 
 .PHONY: netlist-scan netlist-reset netlist-mbist netlist-mbist-fault netlist-sims
 
@@ -35,13 +38,17 @@ $(NETLIST_CELLS)/stamp: tools/netlist_sim.mk
 	done
 	@touch $@
 
-$(NETLIST_SIM)/files.f: $(NETLIST_CELLS)/stamp $(NETLIST_FILE) tests/netlist/netlist_tb.sv sim/macros/fakeram_256x64.v \
-		sim/macros/fakeregfile_64x64.v tools/netlist_sim.mk
-	@mkdir -p $(NETLIST_SIM)
+# List the bench's files: $(1) netlist, $(2) list
+define netlist_file_list
+	@mkdir -p $(dir $(2))
 	@{ echo "--timescale 1ns/1ps"; echo "-nospecify"; \
 	   for file in $(NETLIST_KIT_CELLS)/asap7sc7p5t_*_RVT_*.v $(NETLIST_CELLS)/*.v; do echo "-v $$file"; done; \
 	   echo sim/macros/fakeram_256x64.v; echo sim/macros/fakeregfile_64x64.v; \
-	   echo $(NETLIST_FILE); echo tests/netlist/netlist_tb.sv; } > $@
+	   echo $(1); echo tests/netlist/netlist_tb.sv; } > $(2)
+endef
+
+$(NETLIST_SIM)/files.f: $(NETLIST_CELLS)/stamp $(NETLIST_FILE) $(NETLIST_SOURCES)
+	$(call netlist_file_list,$(NETLIST_FILE),$@)
 
 # Run the netlist bench once: $(1) run name, $(2) plusargs and options
 define netlist_run

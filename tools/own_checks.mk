@@ -6,10 +6,12 @@ OWN_CONFIG ?= flow/config.mk
 OWN_PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
 OWN_CHECK_STEPS := netlist-scan netlist-reset netlist-mbist netlist-mbist-fault own-slvt own-outline own-chains \
 	own-clock-tree
-OWN_BAD_INPUTS := own-slvt-bad-input own-outline-bad-input own-chains-bad-input own-clock-tree-bad-input
+OWN_BAD_INPUTS := own-slvt-bad-input own-outline-bad-input own-chains-bad-input own-clock-tree-bad-input \
+	own-scan-bad-input own-reset-bad-input
 
 .PHONY: own-checks own-bad-inputs own-slvt own-outline own-chains own-clock-tree own-clock-tree-smoke \
-	own-slvt-bad-input own-outline-bad-input own-chains-bad-input own-clock-tree-bad-input
+	own-slvt-bad-input own-outline-bad-input own-chains-bad-input own-clock-tree-bad-input \
+	own-scan-bad-input own-reset-bad-input
 
 # Run every step, go on after a failure, and sum up
 own-checks:
@@ -68,7 +70,7 @@ own-clock-tree-smoke: $(OWN_PLACED_DEF)
 define expect_failure
 	@mkdir -p $(OWN_DIR)/bad_inputs
 	@$(2) > $(OWN_DIR)/bad_inputs/$(1).log 2>&1; status=$$?; \
-	  grep -E "^(PASS|FAIL)" $(OWN_DIR)/bad_inputs/$(1).log | sed 's/^/  /'; \
+	  grep -E "^(PASS|FAIL|ERROR|NETLIST)" $(OWN_DIR)/bad_inputs/$(1).log | awk '!/^ERROR/ || errors++ < 3' | sed 's/^/  /'; \
 	  if [ $$status -ne 0 ] && grep -q "$(3)" $(OWN_DIR)/bad_inputs/$(1).log; then \
 	    echo "$(1): rejected as expected"; \
 	  else \
@@ -92,3 +94,36 @@ own-clock-tree-bad-input:
 	$(call expect_failure,clock_tree,env CLOCK_MODE=func CLOCK_DESIGN=tests/cases/clock_skew.def \
 	  CLOCK_SDC=tests/cases/clock_skew.sdc REPORT_DIR=$(OWN_DIR)/bad_inputs/clock \
 	  $(LAYPNR) -exit -threads $(OWN_THREADS) scripts/check_clock_tree.tcl,^FAIL skew func)
+
+# Netlist of the bad-input layout, by default the placed one that CI has, with one defect planted
+# by a script of tests/cases. The layout is hashed, not made, so that these targets never start the flow.
+OWN_BAD_DEF ?= $(OWN_PLACED_DEF)
+OWN_BAD_NETLISTS := $(OWN_DIR)/bad_inputs/netlist
+.PRECIOUS: $(OWN_BAD_NETLISTS)/%/vlsu.v
+
+$(OWN_BAD_NETLISTS)/inputs.sha256: FORCE
+	@$(call content_stamp,$@,$(OWN_BAD_DEF) $(OWN_CHAINS) tools/write_placed_netlist.tcl,$(shell $(LAYPNR) -version 2>&1 | tail -1))
+
+$(OWN_BAD_NETLISTS)/%/vlsu.v: tests/cases/%.tcl $(OWN_BAD_NETLISTS)/inputs.sha256
+	@mkdir -p $(dir $@) && rm -f $@
+	@echo "netlist: writing $@ from $(OWN_BAD_DEF) with the defect of $<"
+	@PLACED_DEF=$(OWN_BAD_DEF) NETLIST=$@ NETLIST_DEFECT=$< CHAIN_REPORT=$(OWN_CHAINS) \
+	  $(LAYPNR) -exit -threads $(OWN_THREADS) tools/write_placed_netlist.tcl > $(dir $@)write.log 2>&1 \
+	  || { tail -20 $(dir $@)write.log; rm -f $@; exit 1; }
+	@grep "^defect: " $(dir $@)write.log | sed 's/^/  /'
+
+$(OWN_BAD_NETLISTS)/%/files.f: $(OWN_BAD_NETLISTS)/%/vlsu.v $(NETLIST_CELLS)/stamp $(NETLIST_SOURCES)
+	$(call netlist_file_list,$<,$@)
+
+# Two scan inputs of chain 5 exchanged, which leaves one flop out of the chain
+OWN_SCAN_BAD_LINE = ^ERROR: .* chain 5: [0-9]* flops in the report.* the pattern leaves after [0-9]* cycles
+
+own-scan-bad-input: $(OWN_BAD_NETLISTS)/scan_links_swapped/files.f
+	$(call expect_failure,scan,poppy sim -f $< $(NETLIST_POPPY_OPTIONS) +test=scan +chains=$(OWN_CHAINS),$(OWN_SCAN_BAD_LINE))
+
+# The refill ready register without its reset, from the unknown start, where rf_ready alone stays unknown
+OWN_RESET_BAD_LINE = unknown control output: uop_ready [01] st_ready [01] rf_ready x ev_req_ready [01] \
+	wb_valid [01]* uop_done [01] ev_valid [01] rp_ack [01] tdo_en [01]$$
+
+own-reset-bad-input: $(OWN_BAD_NETLISTS)/refill_ready_unreset/files.f
+	$(call expect_failure,reset,poppy sim -f $< $(NETLIST_POPPY_OPTIONS) +test=reset,$(OWN_RESET_BAD_LINE))

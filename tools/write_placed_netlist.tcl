@@ -9,6 +9,11 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(PLACED_DEF)
 
+# Plant the defect of a bad-input run
+if {[info exists ::env(NETLIST_DEFECT)]} {
+    source $::env(NETLIST_DEFECT)
+}
+
 # Leave out taps, fill and decaps, which have no function
 set physical {}
 foreach inst [[ord::get_db_block] getInsts] {
