@@ -14,7 +14,7 @@ NETLIST_POPPY = poppy sim -f $(NETLIST_SIM)/files.f $(NETLIST_POPPY_OPTIONS)
 NETLIST_SOURCES := tests/netlist/netlist_tb.sv sim/macros/fakeram_256x64.v sim/macros/fakeregfile_64x64.v \
 	tools/netlist_sim.mk
 
-.PHONY: netlist-scan netlist-reset netlist-mbist netlist-mbist-fault netlist-sims
+.PHONY: netlist-scan netlist-reset netlist-mbist netlist-mbist-fault netlist-sims netlist-record
 
 # Write the netlist of a layout, taps and fill left out
 $(OWN_DIR)/netlist/inputs.sha256: FORCE $(OWN_DEF)
@@ -91,3 +91,20 @@ netlist-mbist-fault: $(NETLIST_SIM)/files.f
 	  fi
 
 netlist-sims: netlist-scan netlist-reset netlist-mbist
+
+# Excerpts of the scan and BIST runs for their run record, with the hashes of what was run
+NETLIST_EXCERPTS ?= runs/excerpts/scan-bist
+netlist-record: netlist-sims netlist-mbist-fault
+	@inputs="layout sha256 $$(sha256sum < $(OWN_DEF) | cut -c1-16), chain report sha256 $$(sha256sum < $(OWN_CHAINS) | cut -c1-16), netlist sha256 $$(sha256sum < $(NETLIST_FILE) | cut -c1-16)"; \
+	{ echo "Scan shift through every chain (make netlist-record, netlist-scan)"; echo "$$inputs"; echo; \
+	  grep -E "^(scan shift: [0-9]+ chains|chain +[0-9]+:|NETLIST)" $(NETLIST_SIM)/scan.log; } > $(NETLIST_EXCERPTS)-scan.txt; \
+	{ echo "Control outputs after reset from four start states (make netlist-record, netlist-reset)"; echo "$$inputs"; \
+	  for run in reset_unknown reset_ones reset_zeros reset_random; do \
+	    echo; echo "$$run"; grep -E "^(reset: rst_n|reset: [0-9]+ cycles watched|NETLIST)" $(NETLIST_SIM)/$$run.log; \
+	  done; } > $(NETLIST_EXCERPTS)-reset.txt; \
+	{ echo "MBIST through the TAP, and with a stuck cell planted in g_retbuf[2] (make netlist-record, netlist-mbist and netlist-mbist-fault)"; \
+	  echo "$$inputs"; \
+	  for run in mbist mbist_fault; do \
+	    echo; echo "$$run"; grep -E "^(mbist: |ERROR|NETLIST)" $(NETLIST_SIM)/$$run.log; \
+	  done; } > $(NETLIST_EXCERPTS)-mbist.txt
+	@echo "netlist record: excerpts written to $(NETLIST_EXCERPTS)-scan.txt, -reset.txt and -mbist.txt"
