@@ -8,7 +8,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .DEFAULT_GOAL := all
-.PHONY: all synth flow-place equiv early bench mutants model check-floorplan signoff ci flow-floorplan-picture FORCE
+.PHONY: all synth flow-place equiv early bench mutants model check-floorplan signoff ci flow-floorplan-picture \
+	handoff handoff-check-model handoff-pin-order pin-order handoff-abstract-bad-input FORCE
 FORCE:
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -76,3 +77,55 @@ flow-floorplan-picture: $(FLOORPLAN_PICTURE)
 
 $(FLOORPLAN_PICTURE): $(FLOORPLAN_DEF) scripts/floorplan_picture.py
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOORPLAN_DEF) --out $@
+
+# Hand-off views from the final layout of $(FLOW_BUILD), into $(HANDOFF_DIR)
+HANDOFF_VIEWS = $(HANDOFF_DIR)/vlsu.gds $(HANDOFF_DIR)/vlsu.v $(HANDOFF_DIR)/vlsu_physical.v $(HANDOFF_DIR)/vlsu.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vlsu_$(corner).lib $(HANDOFF_DIR)/vlsu_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode).sdc)
+
+handoff: $(HANDOFF_VIEWS) handoff-check-model handoff-pin-order
+	@echo "handoff: views of $(FLOW_RESULTS) in $(HANDOFF_DIR)"
+
+$(HANDOFF_DIR)/vlsu.gds: $(HANDOFF_STAMPS)/gds.sha256
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+$(HANDOFF_DIR)/vlsu.lef: $(HANDOFF_DIR)/work/vlsu_abstract.lef $(HANDOFF_DIR)/work/supply_shapes.tsv scripts/finish_abstract.py
+	$(PYTHON) scripts/finish_abstract.py --lef $< --shapes $(HANDOFF_DIR)/work/supply_shapes.tsv \
+	  --def $(HANDOFF_DEF) --out $@.new
+	mv $@.new $@
+
+# The abstract check must reject an abstract whose supplies have no grid shapes
+handoff-abstract-bad-input: $(HANDOFF_DIR)/work/vlsu_abstract.lef
+	@mkdir -p $(HANDOFF_DIR)/bad
+	@$(PYTHON) scripts/finish_abstract.py --lef $< --shapes tests/cases/supply_shapes_empty.tsv \
+	  --def $(HANDOFF_DEF) --out $(HANDOFF_DIR)/bad/vlsu_no_grid.lef > $(HANDOFF_DIR)/bad/abstract_no_grid.txt; \
+	status=$$?; cat $(HANDOFF_DIR)/bad/abstract_no_grid.txt; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL abstract: no VDD shape on M8" $(HANDOFF_DIR)/bad/abstract_no_grid.txt; then \
+	  echo "PASS: the abstract check rejects supplies without their grid"; \
+	else \
+	  echo "FAIL: the abstract check let supplies without their grid through"; exit 1; \
+	fi
+
+# Timing models against the flat block's own port timing, each corner
+handoff-check-model: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vlsu_$(corner).lib $(HANDOFF_DIR)/check/ports_$(corner).tsv)
+	@failed=0; for corner in $(HANDOFF_CORNERS); do \
+	  $(PYTHON) scripts/check_timing_model.py --model $(HANDOFF_DIR)/vlsu_$$corner.lib \
+	    --ports $(HANDOFF_DIR)/check/ports_$$corner.tsv --corner $$corner > $(HANDOFF_DIR)/check/model_$$corner.txt \
+	    || failed=1; \
+	  grep -E "FAIL|^timing model|^PASS" $(HANDOFF_DIR)/check/model_$$corner.txt; \
+	done; exit $$failed
+
+# Pin order of the final layout, which must match the committed table
+handoff-pin-order:
+	@mkdir -p $(HANDOFF_DIR)
+	@$(PYTHON) scripts/pin_order.py --def $(HANDOFF_DEF) --out $(HANDOFF_DIR)/pin_order.csv
+	@if cmp -s $(HANDOFF_DIR)/pin_order.csv doc/pin_order.csv; then \
+	  echo "PASS pin order: doc/pin_order.csv matches the final layout"; \
+	else \
+	  diff doc/pin_order.csv $(HANDOFF_DIR)/pin_order.csv | head -10; \
+	  echo "FAIL pin order: doc/pin_order.csv differs from the final layout, run make pin-order"; exit 1; \
+	fi
+
+# Write the committed table from the final layout
+pin-order:
+	$(PYTHON) scripts/pin_order.py --def $(HANDOFF_DEF) --out doc/pin_order.csv

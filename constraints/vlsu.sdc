@@ -51,7 +51,10 @@ foreach port [all_inputs] {
         lappend data_inputs $port
     }
 }
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk rp_clk tck}]
+# Timing views leave the clock ports undriven, so that no driver delay can reach the model's clock arcs.
+if {![info exists timing_view] || !$timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk rp_clk tck}]
+}
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 set_load 10 [all_outputs]
 
