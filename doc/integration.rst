@@ -1,0 +1,639 @@
+Integration notes of the VLSU bank slice
+========================================
+
+The slice (top module ``vlsu``) is one flat ASAP7 block of 136.08 x 204.12 um, clocked by ``clk`` at
+937.5 MHz, with 12 SRAM macros and about 47,000 placed cells. Vector issue and the register file
+meet it on the west edge, the cache controller on the east edge, and the register port, the TAP and
+the scan ports on the south edge. ``clk`` and ``rst_n`` enter at the southwest corner, where the
+cluster clock spine ends. Signals use M1 to M7, and M8 and M9 carry the power grid. This page tells
+you what you need to place the slice in the cluster top: its clock, port budgets, power, supply
+bumps, resets and test access. The ports and protocols themselves are in *Interface of the VLSU bank
+slice*.
+
+Every figure below names the run that made it, as listed in *Runs*. The current layout is run
+``final-11`` (commit 148c84c, the frozen outline). Its sign-off timing, power and IR drop outputs
+are the source unless a table says otherwise. Tables are laid out by figure and source, so that the
+figures of a later layout can replace them row by row.
+
+Floorplan
+---------
+
+.. image:: images/vlsu_floorplan.png
+   :alt: Floorplan of the slice with the SRAM macros, the unit regions, the pins by edge and the clock trunk
+   :width: 100%
+
+The data flows from west to east. The four return buffers stand in a column near the west edge, the
+lanes, arbiter and crossbars fill the middle, and the eight banks stand in two mirrored columns on
+the east with their pins facing a shared channel. The clock trunk runs from the ``clk`` pin to the
+centre of the register mass. Every macro keeps 10 um from the die edge.
+
+.. list-table:: Macro placement, run ``final-11`` (lower left corner from the die origin)
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - x (um)
+     - y (um)
+     - Orientation
+   * - ``g_bank[0,2,4,6].u_bank.u_ram.u_macro``
+     - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 68.58
+     - 12.96, 58.32, 103.68, 149.04
+     - MY
+   * - ``g_bank[1,3,5,7].u_bank.u_ram.u_macro``
+     - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 109.35
+     - 12.96, 58.32, 103.68, 149.04
+     - R0
+   * - ``g_retbuf[0..3].u_retbuf.u_ram.u_macro``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - 19.17
+     - 19.44, 64.80, 110.16, 155.52
+     - R0
+
+Clock
+-----
+
+The ``clk`` pin is on M5 at the south edge, 6.01 um from the southwest corner (pin centre at x =
+6.012 um, y = 0), and ``rst_n`` is beside it at x = 7.020 um. Both are fixed by the pin placement
+script. A buffered trunk of ``BUFx16f_ASAP7_75t_L`` cells on M6 and M7, with double width and
+spacing, carries the clock to the centre of the register mass, and one tree is built from its end.
+The macro clock pins hang on that tree, so the macros are balanced with the registers.
+
+You balance the slice against the register file and the cache controller by its mean clock arrival
+at the registers, because every port budget counts from that arrival. Treat the slice's ``clk`` pin
+as a clock sink with the insertion delay below, and arrange your tree so that the edge reaches the
+``clk`` pin that much earlier than your own registers.
+
+.. list-table:: Clock arrival of ``clk`` at the registers, from the ``clk`` pin, run ``final-11``
+   :header-rows: 1
+
+   * - Figure
+     - SS (0.63 V, 100 C)
+     - FF
+     - Source
+   * - Mean arrival (insertion delay)
+     - 256.5 ps
+     - 151.3 ps (151.2 in shift and capture)
+     - sign-off timing, every mode
+   * - Earliest and latest register
+     - 242.3 to 270.6 ps
+     - 139.6 to 162.6 ps
+     - sign-off timing, every mode
+   * - Skew over the register clock pins
+     - 28.3 ps
+     - 22.9 ps
+     - sign-off timing, every mode
+   * - Port registers, largest distance from the mean
+     - 13.9 ps
+     - 11.1 ps
+     - sign-off timing audit, func, mbist and tap
+   * - Latest sink with the macros' clock pins and the 5% late derate
+     - 300.4 ps
+     -
+     - project's clock script, every mode
+   * - Skew with the macros' clock pins and the 5% late derate
+     - 39.2 ps
+     -
+     - project's clock script, every mode
+
+The sign-off figures cover the 10,750 register and latch clock pins of the functional modes and the
+10,857 of shift and capture, where ``clk`` also clocks the ``rp_clk`` and ``tck`` registers through
+the test clock muxes. The project's clock script adds the 16 macro clock pins and counts late
+arrivals, which is why its figures are the larger. The specification's limits are 350 ps of
+insertion and 80 ps of skew, and registers on port paths must be clocked within 30 ps of the mean.
+The audit that lists the port registers had not finished in shift and capture for ``final-11``. In
+the previous run, ``final-10``, the largest distance was 17.9 ps, at SS in capture.
+
+The two slow clocks reach fewer than 60 registers each. Their mean arrivals are the references of
+the register port and TAP budgets.
+
+.. list-table:: Mean arrival of the slow clocks, run ``final-11``, sign-off timing
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - SS
+     - FF
+   * - ``rp_clk`` (100 MHz)
+     - M5, south edge, x = 5.052 um
+     - 90.4 ps
+     - 47.3 ps
+   * - ``tck`` (25 MHz)
+     - M5, south edge, x = 5.148 um
+     - 144.3 ps
+     - 75.3 ps
+
+Port budgets
+------------
+
+Each port budget is an input or output delay of the constraints, and counts from the mean clock
+arrival at the slice's registers, not from the clock pin. At SS the reference is the register whose
+clock arrives nearest the mean, 256.5 ps after the edge at the ``clk`` pin. An input budget of 375
+ps therefore means that your data must reach the pin no later than 631.5 ps after the edge at the
+``clk`` pin, and an output budget of 375 ps leaves your logic 375 ps before the next edge at that same
+reference. The minimum delays are 0, so your inputs must not change before the edge at the
+reference, and the slice's outputs do not change before it. Every data port has a register with no
+logic between it and the pin, except the gate that holds readies and valids low in reset.
+
+.. list-table:: Port budgets of the constraints
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+     - Modes
+   * - Micro-op in
+     - ``uop_valid``, ``uop_data``, ``uop_ready``, ``uop_done``, ``uop_done_id``
+     - ``clk``
+     - 375 ps, 0
+     - 375 ps, 0
+     - func, mbist, tap, capture
+   * - Writeback out
+     - ``wb_*``
+     - ``clk``
+     -
+     - 420 ps, 0
+     - func, mbist, tap, capture
+   * - Store data in
+     - ``st_valid``, ``st_data``, ``st_ready``
+     - ``clk``
+     - 420 ps, 0
+     - 420 ps, 0
+     - func, mbist, tap, capture
+   * - Refill in, evict out
+     - ``rf_*``, ``ev_*``
+     - ``clk``
+     - 470 ps, 0
+     - 470 ps, 0
+     - func, mbist, tap, capture
+   * - Register port
+     - ``rp_*``
+     - ``rp_clk``
+     - 4.0 ns (40% of 10 ns), 0
+     - 4.0 ns, 0
+     - func, mbist, tap
+   * - TAP
+     - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - ``tck``
+     - 16 ns (40% of 40 ns), 0
+     - 16 ns, 0
+     - func, mbist, tap
+   * - Scan and test
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 40% of the ``clk`` period, 0
+     - 40% of the ``clk`` period, 0
+     - all
+   * - Every ``clk`` data port in shift
+     - ``uop_*``, ``wb_*``, ``st_*``, ``rf_*``, ``ev_*``
+     - ``clk`` at 10 ns
+     - 4.0 ns, 0
+     - 4.0 ns, 0
+     - shift
+   * - Register port and TAP in test
+     - ``rp_*``, ``tms``, ``tdi``, and ``tdo``, ``tdo_en`` from the falling edge
+     - ``clk``
+     - 40% of the ``clk`` period, 0
+     - 40% of the ``clk`` period, 0
+     - shift, capture
+
+Forty percent of the ``clk`` period is 426.7 ps in capture and 4.0 ns in shift. Data inputs are
+timed as driven by a ``BUFx2_ASAP7_75t_R`` and clocks by a ``BUFx4_ASAP7_75t_R``, and every output
+drives 10 fF. Your drivers must be at least that strong and your loads no larger.
+
+``rst_n`` and ``rp_rst_n`` are asynchronous. Each must reach the first stage of its three-stage
+synchronizer within one period of its clock (1.0667 ns for ``rst_n``, 10 ns for ``rp_rst_n``, which
+takes the ``clk`` period in the test modes), and neither has a hold check.
+
+Power
+-----
+
+The table gives the power of each phase of the testbench's workload run, analysed on the routed
+layout of ``final-11`` at the typical corner (0.7 V, 25 C). The activity comes from the workload run
+on the routed netlist in the simulator, dumped whole and windowed on each phase. Parasitics are
+extracted from the routed wires. Register, clock and logic power are OpenROAD's Sequential, Clock
+and Combinational groups. The SRAM column is the specification's figure for this analysis, 2.5 mW
+for each bank and 1.5 mW for each return buffer (26 mW in all), the same in every phase. The kit's
+SRAM views are used with their internal power and leakage removed, so that the specified figure is
+not counted twice. What remains of the macros (the Macro group) is the switching of their read data
+nets, in its own column.
+
+``make power-phases`` builds the table (``scripts/power_phases.tcl``, with ``POWER_DEF`` naming the
+layout). The script takes its windows from the phase lines of the workload run's log. The peak
+window is the testbench's power window, 1,500 cycles of loads on all four lanes alternating with
+refills, which is the one that the sign-off power and IR drop checks use.
+
+.. list-table:: Power by phase, run ``final-11``, typical corner (generated by ``make power-phases``)
+   :header-rows: 1
+
+   * - Phase
+     - Window (ns)
+     - Cycles
+     - Registers (mW)
+     - Clock (mW)
+     - Logic (mW)
+     - SRAM outputs (mW)
+     - SRAMs, specified (mW)
+     - Total (mW)
+   * - Refill of all 256 lines
+     - 292.1 to 843.2
+     - 517
+     - 5.51
+     - 3.08
+     - 3.51
+     - 0.00
+     - 26.00
+     - 38.09
+   * - Loads back to back (four-field, short and mixed, with bubbles)
+     - 843.2 to 1753.6
+     - 854
+     - 6.21
+     - 3.06
+     - 4.74
+     - 0.85
+     - 26.00
+     - 40.87
+   * - Loads alternating with refills (the peak power window)
+     - 1860.2 to 3459.2
+     - 1500
+     - 6.80
+     - 3.08
+     - 7.57
+     - 1.37
+     - 26.00
+     - 44.82
+   * - Eight-field 64-bit stores
+     - 3533.8 to 3758.7
+     - 211
+     - 7.76
+     - 3.16
+     - 7.47
+     - 0.81
+     - 26.00
+     - 45.21
+   * - Four-field 8-bit stores
+     - 3758.7 to 4593.4
+     - 783
+     - 6.07
+     - 3.05
+     - 4.33
+     - 0.11
+     - 26.00
+     - 39.56
+   * - Evicts of the stored lines
+     - 4593.4 to 5287.4
+     - 651
+     - 5.57
+     - 3.13
+     - 2.23
+     - 0.43
+     - 26.00
+     - 37.37
+   * - Whole run after reset
+     - 292.1 to 5287.4
+     - 4686
+     - 6.24
+     - 3.08
+     - 5.26
+     - 0.75
+     - 26.00
+     - 41.33
+
+The peak window comes to 44.82 mW. The sign-off power check of ``final-11`` gave 44.5 mW over the
+testbench's power window, with activity from a workload run of its own in another simulator. Note
+that the eight-field stores draw 45.21 mW, 0.9% more than the peak window that the specification
+takes for the drop analysis, well within the factor of 1.25 of the drop limit. The clock tree takes
+about 3.1 mW in every phase. Glitch power is left out, because the simulation has no cell delays.
+The SRAM figure is specified, not measured, so every total here is an estimate.
+
+Power grid and bumps
+--------------------
+
+The grid has M1 and M2 rails on every row, M5 straps (0.12 um, 5.4 um pitch) and M6 straps (0.288
+um, 5.4 um pitch), M8 straps (1.6 um, 10.8 um pitch) and M9 straps (4.0 um, 50 um pitch). M7 carries
+no supply. Each vertical M9 strap lies under one column of bumps of its rail, so the bumps of the
+cluster top must land on these points of the slice, measured from its die origin:
+
+.. list-table:: Supply bumps over the slice
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres (um)
+     - Count
+     - M9 straps (x, um)
+   * - VDD
+     - x = 25, 75, 125 and y = 25, 75, 125, 175
+     - 12
+     - 25, 75, 125
+   * - VSS
+     - x = 50, 100 and y = 50, 100, 150, 200
+     - 8
+     - 50, 100
+
+The bumps are on a 50 um pitch for each rail, the VSS grid offset by (25, 25) um from the VDD grid.
+The drop analysis feeds each bump as a pad about 20 um across, with feed points on the M9 strap 8 um
+apart. The VSS bumps of the top row (y = 200 um) lie over the core edge at 201.96 um, so they feed
+the strap at two points instead of three. If your bumps fall elsewhere on the slice, its drop
+changes and must be analysed again with your positions.
+
+The specification's limit is 3% per rail at 1.25 times the peak power. The static drop is linear in
+power, so that is 2.4% (16.8 mV at 0.7 V) at the peak workload. The specification gives the whole
+limit to the slice, since it is fed straight from the bumps above it. In the cluster the drops of
+the levels add, so whatever your bumps, package and top grid add between the supply and the slice's
+M9 straps must stay within the remainder below.
+
+.. list-table:: Static IR drop at the peak window, run ``final-11``, sign-off IR check
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Mean drop
+     - Share of the 2.4% limit
+     - Left for the levels above
+   * - VDD
+     - 8.15 mV (1.16%)
+     - 3.87 mV
+     - 48%
+     - 8.6 mV (1.24%)
+   * - VSS
+     - 14.9 mV (2.13%)
+     - 6.36 mV
+     - 89%
+     - 1.9 mV (0.27%)
+
+The analysis took 44.5 mW, with the SRAM power as specified, so these drops are estimates. At 1.25
+times that power they scale to 1.45% on VDD and 2.66% on VSS, against the 3% of the specification.
+VSS has eight bumps against VDD's twelve, and its top row is cut by the core edge, so almost all of
+the VSS limit is taken inside the slice. In ``final-10``, on the previous outline, the drops were
+1.39% and 2.21%.
+
+Resets
+------
+
+Each clock domain has its own reset, and none depends on another. ``rst_n`` resets the ``clk``
+domain and ``rp_rst_n`` the register port side, each through a three-stage synchronizer. The TAP has
+no TRST pin and is reset from ``tms``. At power-up, with all three clocks running:
+
+#. Hold ``rst_n`` and ``rp_rst_n`` low.
+#. Reset the TAP: ``tms`` high for at least five rising edges of ``tck``, then low, which leaves the
+   TAP in Run-Test/Idle with ``IDCODE`` selected and the MBIST request cleared.
+#. Release ``rst_n``. It must have been low for at least four rising edges of ``clk``. The readies
+   rise at most four ``clk`` edges after it rises.
+#. Release ``rp_rst_n``, low for at least four rising edges of ``rp_clk``. ``rp_ack`` follows the
+   same rule on ``rp_clk``.
+
+This is the order that the netlist of ``final-11`` was checked in from an unknown state, with no
+control output unknown afterwards. Releasing ``rst_n`` while the TAP reset is still under way was
+checked from all-zero, all-one and random starts and is also safe, because the ``clk`` side starts
+MBIST only on a request that it has seen low since its own reset.
+
+Later, each reset may be used alone, also in mid-traffic. *Interface of the VLSU bank slice*,
+section Resets, lists what each one drops. While ``rst_n`` is low, and from two ``clk`` edges after
+it falls, every ready and ``wb_valid``, ``uop_done`` and ``ev_valid`` are low, so no port takes a
+transfer while its logic is in reset.
+
+After every ``rst_n`` reset, the cache controller must:
+
+- treat every line of the array as invalid and refill it before use, because the array contents are
+  undefined and the slice keeps no valid bit (the same holds after an MBIST run);
+- drop its record of every micro-op accepted without ``uop_done``, of a refill not yet written and of
+  an evict without ``ev_valid``, and issue them again if they are still wanted;
+- write ``CONTROL`` and ``AGE_LIMIT`` again if it uses values other than their resets (plain
+  interleaving, an age limit of 4), while no line is valid.
+
+``rp_rst_n`` leaves the control registers and the array as they are, and drops only a register
+access that the ``clk`` side has not yet performed. A TAP reset clears the instruction and the MBIST
+request, and lets a run that has already started go on to its end.
+
+Scan
+----
+
+Every register of the slice is a scan flop, stitched into 16 chains by location after placement.
+With ``test_mode`` high, the test clock muxes feed ``clk`` to the ``rp_clk`` and ``tck`` registers,
+so every register shifts and captures on ``clk``. Hold ``test_mode`` at 0 in every functional mode.
+
+.. list-table:: Scan modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+   * - Shift
+     - 1
+     - 1
+     - 100 MHz (10 ns)
+   * - Capture
+     - 1
+     - 0
+     - 937.5 MHz (1.0667 ns), at speed
+
+In shift, chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]`` and moves one place on each rising
+edge of ``clk``. Drive ``scan_in`` and sample ``scan_out`` within the port budgets above (4.0 ns
+from the mean arrival at 100 MHz). The scan flops have an inverting output, so a chain with an odd
+number of flops returns its pattern inverted. A ``DLLx1_ASAP7_75t_R`` lockup latch stands wherever a
+chain changes clock-tree branch or clock, 92 in all. Chain 0 begins with the two falling-edge
+registers of the TAP (``tdo``, ``tdo_en``), each of which passes a bit on in half a cycle, so its
+first bit leaves after 671 shifts. The synchronizer stages stay whole in their chains, and ``rst_n``
+and ``rp_rst_n`` may be at either level during shift (the netlist run held both low).
+
+.. list-table:: Chains of run ``final-11`` (chain report of the flow, and the project's scan shift run on the netlist)
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockup latches
+     - Shifts to the first bit out
+     - Pattern at ``scan_out``
+   * - 0
+     - 672
+     - 3
+     - 671
+     - upright
+   * - 1
+     - 673
+     - 0
+     - 673
+     - inverted
+   * - 2
+     - 673
+     - 3
+     - 673
+     - inverted
+   * - 3
+     - 673
+     - 31
+     - 673
+     - inverted
+   * - 4
+     - 673
+     - 21
+     - 673
+     - inverted
+   * - 5
+     - 672
+     - 2
+     - 672
+     - upright
+   * - 6
+     - 673
+     - 10
+     - 673
+     - inverted
+   * - 7
+     - 673
+     - 3
+     - 673
+     - inverted
+   * - 8
+     - 673
+     - 1
+     - 673
+     - inverted
+   * - 9
+     - 673
+     - 2
+     - 673
+     - inverted
+   * - 10
+     - 672
+     - 3
+     - 672
+     - upright
+   * - 11 to 15
+     - 673
+     - 3, 2, 3, 3, 2
+     - 673
+     - inverted
+
+A full load or unload takes 673 shifts, 6.73 us at 100 MHz. The chain lengths agree within 1% (672
+to 673). The shift run on the ``final-11`` netlist passed every chain. Sign-off timing met shift and
+capture at every corner, with the least hold slack +0.5 ps at FF.
+
+MBIST
+-----
+
+March C- runs on all 12 macros in parallel at speed, started and read through the TAP. The TAP
+follows IEEE 1149.1 without TRST. ``tms`` and ``tdi`` are sampled on the rising edge of ``tck``, so
+drive them on the falling edge. ``tdo`` changes on the falling edge and is driven while ``tdo_en``
+is high. Data registers shift least significant bit first.
+
+.. list-table:: TAP instructions (4-bit instruction register, captures 0001)
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 0001
+     - ``IDCODE``
+     - 32 bits, 0x00051001
+   * - 1000
+     - ``MBIST_CTRL``
+     - 1 bit, the start request. Capture-DR takes its value, Update-DR sets it.
+   * - 1001
+     - ``MBIST_STATUS``
+     - 16 bits: bit 0 done, bit 1 pass, bit 2 busy, bit 3 zero, bits 11:4 fail bits of banks 0 to 7,
+       bits 15:12 fail bits of return buffers 0 to 3
+   * - 1111 and the rest
+     - ``BYPASS``
+     - 1 bit, captures 0
+
+The sequence starts with the slice out of reset and the TAP in Run-Test/Idle. The ``tms`` values are
+given from Run-Test/Idle back to it, one per rising edge of ``tck``.
+
+.. list-table:: MBIST through the TAP
+   :header-rows: 1
+
+   * - Step
+     - ``tms``
+     - ``tdi``, first bit first
+     - What you see
+   * - Load ``MBIST_CTRL``
+     - 1 1 0 0, then 0 0 0 1, then 1 0
+     - 0 0 0 1 on the four shift edges
+     - ``tdo`` gives 1 0 0 0, the captured 0001
+   * - Clear the request, if it may be 1
+     - 1 0 0, then 1, then 1 0
+     - 0
+     - ``tdo`` gives the request as it was
+   * - Set the request (start)
+     - 1 0 0, then 1, then 1 0
+     - 1
+     - ``tdo`` gives 0. The run starts within a few ``clk`` cycles of Update-DR.
+   * - Load ``MBIST_STATUS``
+     - 1 1 0 0, then 0 0 0 1, then 1 0
+     - 1 0 0 1
+     - ``tdo`` gives 1 0 0 0
+   * - Poll the status
+     - 1 0 0, then fifteen 0 and a 1, then 1 0
+     - 16 zeros
+     - 16 status bits, taken at Capture-DR. Repeat until done is 1.
+   * - Read the result
+     -
+     -
+     - done 1, busy 0, pass 1 and every fail bit 0 on a good part
+
+The ``clk`` side starts a run only on a request that it has seen at 0 since its own reset and since
+the last run. A TAP reset clears the request, so the first run after it needs no clearing step, and
+every later run does. Once the start is seen, ``uop_ready`` stays low until the slice is idle, and
+then every ready, ``wb_valid``, ``uop_done`` and ``ev_valid`` stay low until the run ends. The
+register port's ``STATUS`` register shows bit 1 (MBIST busy) meanwhile. Afterwards the array and the
+return buffers hold no valid data, so the cache controller must refill every line before use.
+``rst_n`` ends a run without a result, and a TAP reset does not end it.
+
+.. list-table:: MBIST cycle counts
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Run, from the Update-DR of the start to the end of the quiet ports
+     - 2,558 ``clk`` cycles (2,576 for a start in mid-traffic)
+     - sign-off bench on the RTL, ``final-11``
+   * - From the start to the first status read with done set, polling as above
+     - 2,852 ``clk`` cycles
+     - project's MBIST run on the ``final-11`` netlist
+   * - Whole sequence, from the end of reset to the result
+     - about 3,450 ``clk`` cycles (start at cycle 807, reset released at cycle 211)
+     - project's MBIST run on the ``final-11`` netlist
+
+A status poll takes 21 ``tck`` cycles, about 790 ``clk`` cycles, so the run's end is seen at the
+fourth poll. The specification's bound is 40,000 cycles. A planted stuck cell in return buffer 2 was
+reported with its fail bit on the same netlist.
+
+Hand-off views
+--------------
+
+.. note::
+
+   Placeholder, to be completed. The hand-off views (GDS, LEF, Liberty timing model, netlist, SPEF,
+   SDC and pin order) and the commands that build them will be described here.
+
+Known limits
+------------
+
+- **Not signed off.** The layout of ``final-11`` is routed to GDS on the frozen outline, and every
+  check of the sign-off command that has finished on it passes. Its timing audits (clocks, sdc,
+  constrained, exceptions) and with them the run's record of figures had not finished, so the record
+  stands on the pending list. The last complete run, ``final-10`` on the previous outline, ended in
+  SIGNOFF FAIL on the structure check (since fixed) and the record.
+- **Typical-only SRAM views.** The kit gives both macros a typical timing view only. Their timing is
+  derated by 10%, and every timing figure through them is an estimate, the slack of the bank read
+  paths and of the return buffer writes and reads among them. The SRAM power is the specification's
+  figure, so the power and IR drop figures are estimates too.
+- **VSS drop.** The slice takes 89% of the VSS drop limit, which leaves 1.9 mV for the levels above
+  at the peak workload.
+- **Thin hold in test.** Hold slack in shift and capture at FF is +0.5 ps.
+- **Power.** The table is at the typical corner, from a simulation without cell delays, so glitch
+  power is not counted.
+- **IDCODE.** The manufacturer field of ``IDCODE`` is 0, pending its assignment by integration.
+- **DRC and LVS on ASAP7.** The kit's DRC deck leaves markers in 11 rules that stock blocks break too,
+  and ASAP7 has no LVS deck, so the metal was traced to the cells' pins with the macros taken as their
+  LEF pins.
