@@ -160,8 +160,9 @@ the project's own scripts on the layout.
 Later findings
 --------------
 
-These came from the protocol models, the testbench, the equivalence check and sign-off after the
-plan was fixed. None changed the architecture, so none needed a new review.
+These came from the protocol models, the testbench, the equivalence check, sign-off and a reading
+of the layout scripts after the plan was fixed. None changed the architecture, so none needed a new
+review.
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +217,37 @@ plan was fixed. None changed the architecture, so none needed a new review.
      - In the test modes ``tdo`` and ``tdo_en`` count from clk's falling edge, the edge that shifts
        them out.
      - the setup check of capture mode at sign-off
+   * - L8
+     - Hold at FF in the shift and capture modes was 0.5 ps at sign-off (run final-11), and 3.5 ps in
+       the functional modes. The post-tree repair and the ECO stage read only the flow's merged
+       constraints, in which the test clock muxes select the functional clocks, so paths that exist
+       only in the test modes (``rp_clk`` and ``tck`` registers on ``clk``, lockup hops, chain ends)
+       were never repaired.
+     - High
+     - The ECO stage times all five modes at SS and FF together on the extracted wires and repairs
+       hold to 12 ps wherever it is short, with setup kept met in every mode (12 buffers, 2 cells
+       resized). The post-tree repair keeps the merged constraints, since its wires are estimates.
+     - the slack check at sign-off in every mode (run final-12), the ECO stage's table of modes
+   * - L9
+     - No whole sign-off run had ended on the frozen outline. The timing audits take about 50 minutes
+       a mode on one thread, and run final-11 was stopped before they ended, so the record of its
+       figures was never written.
+     - Medium
+     - ``make signoff`` records the figures, and one run from a clean checkout (final-12) was started
+       at the beginning of a working session.
+     - the record check at sign-off (run final-12)
+   * - L10
+     - The README's layout picture showed only wires, so neither the macros nor the unit regions could
+       be told apart in it.
+     - Low
+     - A floorplan picture is drawn from the final DEF with routing hidden, named macros, unit
+       regions, the clock trunk and the pins by side.
+     - ``make flow-floorplan-picture``
+   * - L11
+     - The arbitration loop (a lane's replay due flag, the grant and the request crossbar into a
+       bank's write register) is the critical path, at +65.9 ps at SS (run final-11). A hold repair
+       that buffers it would eat that margin.
+     - Low
+     - None to the logic. The hold repair buffers only ends short of hold, none on this loop, and the
+       run record lists every setup group within 10% of the period.
+     - the slack check at sign-off (run final-12)

@@ -121,9 +121,34 @@ flow as it then stood; their scripts landed in the commit named.
      - 46,982
      - outline resized to 53.2% at placement for ``REPLAY_DEPTH`` 12: 136.08 x 204.12 um
 
+   * - ``final-12``
+     - 4aabf9e
+     - sign-off, SIGNOFF PASS
+     - +60.1 (flow, extracted); +65.9 at sign-off (`final-12`_)
+     - 0
+     - +13.5 (flow); +10.4 (sign-off, FF, every mode at least that)
+     - 175 edges over 75%, all with free tracks
+     - 0
+     - 7,725 (sign-off's cell area)
+     - 46,994
+     - ECO stage repairs hold in all five modes' own constraints (12 buffers); ``make signoff`` from a clean checkout passes, record written
+   * - ``scan-bist``
+     - 4aabf9e
+     - netlist simulations
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan shift, reset and MBIST on the ``final-12`` netlist, each with a bad input that fails (`scan-bist`_)
+
 .. _place-1: place-1.rst
 .. _depth: depth.rst
 .. _clock tree: clock-tree.rst
 .. _final-9: final-9.rst
 .. _final-10: final-10.rst
 .. _final-11: final-11.rst
+.. _final-12: final-12.rst
+.. _scan-bist: scan-bist.rst

@@ -1,22 +1,23 @@
-scan-bist: scan and BIST simulations of the final-11 netlist
+scan-bist: scan and BIST simulations of the release netlist
 ============================================================
 
-The netlist of run ``final-11`` (commit 148c84c) was written from its routed DEF, with taps and fill
-left out, and run in the four-state simulator with the kit's cell models, no timing, and the
-behavioural SRAM models. The runs were a scan shift through every chain, the control outputs after
-reset from four start states, and MBIST started and read through the TAP, once clean and once with a
-stuck cell planted in return buffer 2. All passed.
+The netlist of run ``final-12`` (commit 4aabf9e, the layout of release 1.0) was written from its
+routed DEF, with taps and fill left out, and run in the four-state simulator with the kit's cell
+models, no timing, and the behavioural SRAM models. The runs were a scan shift through every chain,
+the control outputs after reset from four start states, and MBIST started and read through the TAP,
+once clean and once with a stuck cell planted in return buffer 2. All passed.
 
 You can regenerate every figure from another layout, the release included, with::
 
    make netlist-record FLOW_BUILD=<flow folder> OWN_DIR=<scratch folder>
 
 It writes the netlist of ``$(FLOW_BUILD)``'s ``6_final.def``, runs the scan, reset and MBIST targets
-and rewrites the three excerpts ``excerpts/scan-bist-scan.txt``, ``excerpts/scan-bist-reset.txt`` and
-``excerpts/scan-bist-mbist.txt`` from their logs, each headed by the hashes of the layout, the chain
-report and the netlist. The excerpts kept here came from the layout whose hash begins 28fe62e2,
-which is ``final-11``'s. Make brings the layout up to date first, so to take a layout as it stands,
-add ``-o`` with the full path of its DEF.
+and rewrites the three excerpts ``excerpts/scan-bist-scan.txt``, ``excerpts/scan-bist-reset.txt``
+and ``excerpts/scan-bist-mbist.txt`` from their logs, each headed by the hashes of the layout, the
+chain report and the netlist. The excerpts kept here came from the layout whose hash begins
+84709920, which is ``final-12``'s. The same runs on the ``final-11`` netlist (hash 28fe62e2), before
+the ECO stage's 12 hold buffers, gave the same figures. Make brings the layout up to date first, so
+to take a layout as it stands, add ``-o`` with the full path of its DEF.
 
 Scan shift
 ----------
