@@ -61,7 +61,7 @@ $(HANDOFF_DIR)/check/ports_%.tsv: $(HANDOFF_DIR)/vlsu_%.spef $(HANDOFF_STAMPS)/p
 	@grep "^port timing:" $(HANDOFF_DIR)/logs/ports_$*.log
 
 # One mode's constraints written out plain, then held to contain nothing
-# of the sign-off helper that the project's constraints source
+# of the sign-off command's SDC procedures that the project's constraints source
 $(HANDOFF_DIR)/sdc/%.sdc: $(HANDOFF_DIR)/vlsu_ss.spef $(HANDOFF_DIR)/vlsu_ff.spef $(HANDOFF_STAMPS)/sdc_%.sha256
 	@mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/logs
 	SDC_MODE=$* SDC_DESIGN=$(HANDOFF_ODB) SDC_OUT=$@.new \
@@ -69,10 +69,10 @@ $(HANDOFF_DIR)/sdc/%.sdc: $(HANDOFF_DIR)/vlsu_ss.spef $(HANDOFF_DIR)/vlsu_ff.spe
 	  $(HANDOFF_LAYPNR) scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1; }
 	@if grep -n -E '/opt/signoff|at_mean_arrival|mean_clock_arrival|clock_arrival|^[[:space:]]*source[[:space:]]' $@.new; then \
-	  echo "FAIL constraints $*: the written file still calls on the sign-off helper"; exit 1; \
+	  echo "FAIL constraints $*: the written file still calls on the sign-off command's SDC procedures"; exit 1; \
 	fi
 	@mv $@.new $@
-	@echo "constraints $*: $$(grep -c . $@) lines in $@, no call on the sign-off helper"
+	@echo "constraints $*: $$(grep -c . $@) lines in $@, no call on the sign-off command's SDC procedures"
 
 # Bad inputs of the model check. A model written without the routed wires
 # must be rejected. A driver on the clock ports is also tried: the notes on
