@@ -289,9 +289,11 @@ Clocks and modes
 The three clocks are asynchronous to each other. Crossings use two-flop synchronizers, with
 four-phase request/acknowledge handshakes for the register port and for the MBIST start and status.
 Uncertainty is 28 ps for setup and 8 ps for hold in every mode. Setup is timed at ASAP7 SS (0.63 V,
-100 C) and hold at SS and FF, with 5% OCV on cells and nets. The design needs no multicycle or false
-path inside a clock. Paths between clocks are bounded by a maximum delay, not cut. At most 28% of
-the cells may be SLVT, for the core's leakage budget.
+100 C) and hold at SS and FF, with 5% OCV on cells and nets. The design needs no multicycle path.
+The one false path inside a clock is the setup from the ``scan_in`` ports in capture mode:
+``scan_en`` is held at 0 there, so every scan flop takes its functional input, and these paths are
+timed in shift, the only mode that uses them. Paths between clocks are bounded by a maximum delay,
+not cut. At most 28% of the cells may be SLVT, for the core's leakage budget.
 
 .. list-table::
    :header-rows: 1
@@ -765,6 +767,16 @@ A flop-to-flop stage thus holds about 20 gate levels, and the RTL aims at 16 to 
 wire and repair. Stage 3 is the tightest, since it is a loop and its request select has to reach the
 bank input registers in the shared channel. Stage 5 carries the macro output across a bank column to
 the middle. If either misses after placement, edge 8 is spent on a bank output register.
+
+Hold margins
+~~~~~~~~~~~~
+
+Hold is checked at FF with 8 ps of uncertainty, and the block keeps at least 5 ps more at sign-off
+in every mode, because flat timing at the cluster top reads hold inside a block 4 to 6 ps worse than
+the block alone. The post-tree repair aims at 15 ps on placement estimates with the flow's merged
+constraints. The ECO stage times all five modes on the extracted wires and repairs every end under
+12 ps, since sign-off read 1.4 to 3.1 ps less than that stage on the same wires (run ``final-12``).
+That leaves about 9 ps at sign-off, and the run gave +10.4 ps.
 
 Port budgets
 ~~~~~~~~~~~~
