@@ -62,8 +62,9 @@ Nothing of the sign-off command is open. The project's own items and known weakn
   the SS and FF timing models with the routed block's own port timing on 36 ports of every interface,
   within 2 ps or 2%. 142 of 144 figures a corner agree. The setup of `uop_data[0]` is 29.7 ps short
   at SS and 11.2 ps at FF, and a one-off run over every port found `uop_data[3]` short too. Their
-  paths pass a full adder's `CON` to `SN` arc, which the model writer does not follow; the open
-  OpenROAD writer gives the same figures (see [tools/README.rst](tools/README.rst)). The cluster top
+  paths pass a full adder's `CON` to `SN` arc, which the model writer does not follow. The open
+  timer's writer follows it, but places every setup and hold figure 21 to 32 ps below the block's
+  own, an offset not resolved here (see [tools/README.rst](tools/README.rst)). The cluster top
   must add 30 ps to the setup of these two inputs, or time them flat. The layout is frozen and signed
   off, so no netlist change was made for it.
 - The model check's bad input with a driving cell on `clk` passes, because in this tool version the
