@@ -143,6 +143,17 @@ flow as it then stood; their scripts landed in the commit named.
      -
      -
      - scan shift, reset and MBIST on the ``final-12`` netlist, each with a bad input that fails (`scan-bist`_)
+   * - ``release-1.0``
+     - c90a9db
+     - sign-off with ``--release``, SIGNOFF PASS
+     - +65.9 at sign-off
+     - 0
+     - +10.4 (sign-off, FF)
+     - as ``final-12``
+     - 0
+     - as ``final-12``
+     - 46,994
+     - the release run passes on the ``final-12`` layout, record compared 25 of 25 (`release-1.0`_)
 
 .. _place-1: place-1.rst
 .. _depth: depth.rst
@@ -152,3 +163,4 @@ flow as it then stood; their scripts landed in the commit named.
 .. _final-11: final-11.rst
 .. _final-12: final-12.rst
 .. _scan-bist: scan-bist.rst
+.. _release-1.0: release-1.0.rst

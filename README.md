@@ -21,7 +21,9 @@ it from the final DEF. The routed picture is kept in the run record, [runs/final
 commit 4aabf9e with an empty build folder, ended in **SIGNOFF PASS** (28 checks passed, the rest not
 applicable, in 5,315 s at 8 jobs), with its figures recorded in `runs/signoff.csv`, and the
 project's own checks passed on the same layout (8 of 8). Hold at FF is at least +10.4 ps and setup at
-SS is met in all five modes. The verdict lines are in `runs/excerpts/final-12-signoff.txt`.
+SS is met in all five modes. The verdict lines are in `runs/excerpts/final-12-signoff.txt`. The
+release run of 1.0 (`signoff run --release` at commit c90a9db on the same layout) also ended in
+SIGNOFF PASS, with the record compared 25 of 25 ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
 One item of the hand-off stays open, in `signoff/pending` under a key of the project's own, added
 after that run: the timing model misses the routed block's setup on `uop_data[0]` by 29.7 ps at SS,
