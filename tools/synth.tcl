@@ -14,8 +14,10 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_64x64.lib
 
-# Bar the cells the layout flow bars, and the flops that have no scan twin
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*}
+# Bar the cells the layout flow bars, and the flops that have no scan twin.
+# The full adder is barred too: its CON to SN arc runs output to output, and
+# the timing model writer follows no path through it.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*}
 
 # Keep every register under its RTL name and polarity, for the equivalence check
 set_thread_count 4
