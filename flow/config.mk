@@ -21,8 +21,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Repair may not add SLVT cells, which keeps their share at the synthesis
-# figure. The platform sets this list after us, hence the override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_SL
+# figure. The full adder stays barred as in synthesis, because the timing
+# model follows no path through its output-to-output arc. The platform sets
+# this list after us, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_SL
 
 # Floorplan: a 3:2 die standing on its short side, core 2.16 um inside. The
 # placed design at REPLAY_DEPTH 12 holds 7,444 um2 of cells and taps and
