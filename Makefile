@@ -9,7 +9,7 @@ export FLOW_HOME
 
 .DEFAULT_GOAL := all
 .PHONY: all synth flow-place equiv early bench mutants model check-floorplan signoff ci flow-floorplan-picture \
-	handoff handoff-check-model handoff-pin-order pin-order handoff-abstract-bad-input FORCE
+	handoff handoff-check-model handoff-pin-order pin-order handoff-abstract-bad-input ir-patterns FORCE
 FORCE:
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -66,6 +66,23 @@ signoff: all flow-final $(SRAM_VIEWS)
 
 ci:
 	bash .ci/run
+
+# Static drop with the other bump patterns. signoff/vlsu.toml holds the feed points of the
+# checkerboard assignment that gives the larger drop. The other assignment and the row pattern each
+# take a drop run of their own on the same layout, with a copy of the configuration whose feed
+# points scripts/bump_sources.py writes from the final DEF.
+IR_SIGNED_PATTERN := odd
+IR_OTHER_PATTERNS := even rows
+
+ir-patterns: $(FLOW_RESULTS)/6_final.def $(SRAM_VIEWS)
+	@mkdir -p build/ir
+	@failed=0; for pattern in $(IR_OTHER_PATTERNS); do \
+	  $(PYTHON) scripts/bump_sources.py --def $< --pattern $$pattern --config signoff/vlsu.toml \
+	    --out build/ir/vlsu_$$pattern.toml || exit 1; \
+	  $(SIGNOFF) run build/ir/vlsu_$$pattern.toml -v --only ir --out build/ir/$$pattern > build/ir/$$pattern.log 2>&1; \
+	  grep -E "drop/|^SIGNOFF" build/ir/$$pattern.log; \
+	  grep -q "^PASS  ir" build/ir/$$pattern.log || failed=1; \
+	done; exit $$failed
 
 # Floorplan picture of the final layout: macros, unit regions, clock trunk and pin sides. Made by
 # scripts/floorplan_picture.py, and doc/images/vlsu_floorplan.png is a copy of it.

@@ -460,11 +460,22 @@ The grid has M1 and M2 rails on every row, M5 and M6 straps, and wide M8 and M9 
 signals only, and the M6 straps join M8 through via stacks. The M5 straps run over the macros and
 reach their M4 supply pins. Signals stay on M1 to M7.
 
-The bumps form one 50 um grid for each rail, VDD at (25 + 50i, 25 + 50j) um and VSS at
-(50 + 50i, 50 + 50j) um from the die origin. On a 140 x 210 um die that gives 12 VDD bumps and 8 VSS
-bumps. Each bump is modelled as a pad about 20 um wide with feed points on the M9 straps under it,
-so a vertical M9 strap of each rail runs under every bump column (VDD at x = 25, 75 and 125 um, VSS
-at x = 50 and 100 um), and M8 straps run under every bump row.
+The bumps are one array on a 50 um pitch over the block, shared by the two rails, with sites at
+(25 + 50i, 25 + 50j) um from the die origin. The 136.08 x 204.12 um die holds 12 sites in three
+columns (x = 25, 75 and 125 um) and four rows (y = 25, 75, 125 and 175 um). The rails alternate like
+a checkerboard, so each rail has six bumps, and the nearest bump of the same rail is 70.7 um away on
+the diagonal. Both assignments (VDD where i + j is even, or where it is odd) are analysed, and the
+worse one is signed off. The sites hold only for an unmirrored instance with the array at (25, 25)
+um modulo 50 in the block's frame, which the integration notes state as a requirement on the top.
+
+Each bump is modelled as a pad about 20 um wide that feeds only its own rail, so every pad needs M9
+straps of both rails under it. M9 therefore carries 2.96 um straps 4.16 um apart across the whole
+core, two of VDD and then two of VSS, with the group of four repeated every 50/3 um. Every pad then
+sits over exactly two straps of each rail wherever it falls on the array, and each rail has about
+46 um of M9. The rule deck flags M9 wider than 4 um, so the metal goes into many narrow straps
+rather than a few wide ones. M8 carries 2.0 um straps, the kit's widest, one of each rail every
+10.8 um, so that every bump row has two straps of each rail under its pads. The sizes follow from
+the drop budget under IR drop below.
 
 The drop analysis takes its activity from the second phase of the workload run (conflict-free loads
 on all four lanes alternating with line refills). The kit's macro Liberty carries about 2.5 mW of
@@ -834,8 +845,10 @@ IR drop
 
 The limit is 3% of the supply at 1.25 times the peak power. The static drop is linear in power, so
 the limit at the peak workload is 3% / 1.25 = 2.4%, which is 16.8 mV at the typical 0.7 V, on each
-rail. The slice is fed straight from the bumps above it, so the whole limit is its own. The peak
-power is an estimate until the power run.
+rail. The budget below takes the peak power of the release 1.0 sign-off run with 10% added, and
+shares the drop out between the layers of the grid. Sheet resistances are those of the sign-off
+analysis (0.401 ohm per square on M8 and M9, 6.3 ohm a V8 or V9 cut, 8.2 ohm a V6 or V7 cut and
+11.8 ohm a V5 cut).
 
 .. list-table::
    :header-rows: 1
@@ -843,29 +856,45 @@ power is an estimate until the power run.
 
    * - Item
      - Value
-   * - SRAM power (8 x 2.5 mW + 4 x 1.5 mW)
-     - 26 mW
-   * - Logic and clock at peak (estimate)
-     - about 25 mW
-   * - Peak power
-     - about 51 mW
-   * - Power density over 140 x 210 um
-     - about 1.7 W/mm2
+   * - Peak power (release 1.0 sign-off power run, SRAM power as specified)
+     - 44.5 mW
+   * - Design power, 10% added
+     - 49 mW
    * - Current a rail at 0.7 V
-     - about 73 mA
-   * - Current a VDD bump (12 bumps)
-     - about 6 mA
-   * - Current a VSS bump (8 bumps)
-     - about 9 mA
-   * - Drop allowed from the bump to the M8 and M9 straps
-     - 6 mV
-   * - Drop allowed through the via stacks and the M5 and M6 straps
-     - 5 mV
-   * - Drop allowed in the M1 and M2 rails and their vias
-     - 5.8 mV
+     - 70 mA
+   * - Bumps a rail
+     - 6
+   * - Current a bump
+     - 11.7 mA
+   * - Drop allowed from the pad through the M8 and M9 mesh
+     - 8 mV
+   * - Drop allowed through the M5 to M8 via stacks and the M5 and M6 straps
+     - 4 mV
+   * - Drop allowed in the M1 and M2 rails and the via stacks down to them
+     - 1.5 mV
+   * - Margin for uneven activity
+     - 3.3 mV
 
-VSS has fewer bumps and carries the larger drop, so the strap widths are set for VSS and used for
-both rails.
+The M8 and M9 mesh acts as a sheet. One rail's M8 (2.0 um every 10.8 um) gives
+0.401 x 10.8 / 2.0 = 2.2 ohm per square across the block, and one rail's M9 (46 um of the 131.76 um
+core) gives 0.401 x 131.76 / 46 = 1.15 ohm per square along it. With the checkerboard, each bump
+feeds a tile of 4,390 um2, about a circle of 37 um radius, from a pad about 8 um in radius. A
+uniformly loaded sheet drops I x R / (2 pi) x (ln(37 / 8) - 1/2) across such a tile, which is
+3.1 mV at 11.7 mA and the mean sheet of 1.6 ohm per square. Tiles at the die's edges are longer
+than they are wide, and twice that is still well inside the 8 mV share.
+
+The row pattern sizes M9. If the top alternates the rails by rows, the rail with rows at y = 25 and
+125 um has 77 um of core above its last row, and the current of that strip (27 mA) climbs the M9
+straps. Fed from one end, the drop at the far end is I x (0.401 / W) x 77 um / 2, which stays within
+8 mV for W of 52 um or more. The widest M9 that leaves both rails under every pad gives 46 um, so
+the row pattern takes about 9 mV in the mesh and sits close to the limit. The checkerboard is the
+pattern that the block is built for.
+
+The via stacks join M5 to M8 where the straps of a rail cross, about 24 x 18 = 440 stacks a rail.
+Each level has two cuts, to keep the stacks' M6 and M7 pads to a few signal tracks, which makes a
+stack 14 ohm. At the mean current of 0.16 mA a stack drops 2.2 mV, so the 4 mV share allows 1.8
+times the mean current under the SRAMs and the densest logic. The rails and the stacks down to them
+carry only the current of one row over 5.4 um and take a fraction of a millivolt.
 
 Verification
 ------------

@@ -16,14 +16,18 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # Lay the M8 straps in the gaps between M6 straps, one rail to a gap, so
 # that the M5 to M8 via stacks never land on an M6 strap of the other rail.
-# Offsets count from the core edge to the strap's centre line.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.749 -starts_with GROUND
+# Offsets count from the core edge to the strap's centre line. At 10.8 um a
+# rail, every bump row has two straps of each rail under its pads.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.749 -starts_with GROUND
 
-# Centre the M9 straps under the bump columns: VDD at x = 25 + 50i um, VSS at 50 + 50i um
-set core [[ord::get_db_block] getCoreArea]
-set core_left [expr {[$core xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 21.0 -pitch 50.0 -offset [expr {25.0 - $core_left}] \
-  -starts_with POWER
+# Cover M9 with 2.96 um straps 4.16 um apart, in groups of four repeated
+# every 50/3 um, so that every 20 um pad of the shared 50 um bump array sits
+# over exactly two straps of each rail. That gives each rail 46 um of M9,
+# which carries the core beyond a rail's last bump row when the top
+# alternates the rails by rows. The rule deck flags M9 wider than 4 um, so
+# the metal goes into many straps.
+add_pdn_stripe -grid core -layer M9 -width 2.96 -spacing 1.2 -pitch 16.667 -offset 4.093 \
+  -nets {VDD VSS VSS VDD}
 
 # Stitch M5 to M8 by via stacks alone, with no M7 straps. Two rows of cuts
 # keep the stacks' M6 and M7 pads to a few tracks, where a full-width stack

@@ -137,30 +137,87 @@ workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
-# Bumps on a 50 um grid per rail, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um
-# from the die origin. Each feeds the M9 strap under it at points 8 um apart across a pad about 20 um
-# wide. The straps end at the core edge (y = 201.96 um), which cuts the top row of VSS pads short.
+# One bump array on a 50 um pitch, shared by the two rails, at (25 + 50i, 25 + 50j) um from the die
+# origin. The rails alternate like a checkerboard. Of the two assignments, VDD on the sites where
+# i + j is odd gives the larger drop, and is the one signed off here; make ir-patterns runs the other
+# and the row pattern. Each pad is about 20 um wide and feeds only the M9 straps of its own rail under
+# it, at points 8 um apart.
+# Bump feed points, written by scripts/bump_sources.py
+# Pattern odd: VDD at (75, 25) (25, 75) (125, 75) (75, 125) (25, 175) (125, 175), VSS at (25, 25) (125, 25) (75, 75) (25, 125) (125, 125) (75, 175)
 sources.VDD = [
-    ["M9", 25.0, 17.0], ["M9", 25.0, 25.0], ["M9", 25.0, 33.0],
-    ["M9", 75.0, 17.0], ["M9", 75.0, 25.0], ["M9", 75.0, 33.0],
-    ["M9", 125.0, 17.0], ["M9", 125.0, 25.0], ["M9", 125.0, 33.0],
-    ["M9", 25.0, 67.0], ["M9", 25.0, 75.0], ["M9", 25.0, 83.0],
-    ["M9", 75.0, 67.0], ["M9", 75.0, 75.0], ["M9", 75.0, 83.0],
-    ["M9", 125.0, 67.0], ["M9", 125.0, 75.0], ["M9", 125.0, 83.0],
-    ["M9", 25.0, 117.0], ["M9", 25.0, 125.0], ["M9", 25.0, 133.0],
-    ["M9", 75.0, 117.0], ["M9", 75.0, 125.0], ["M9", 75.0, 133.0],
-    ["M9", 125.0, 117.0], ["M9", 125.0, 125.0], ["M9", 125.0, 133.0],
-    ["M9", 25.0, 167.0], ["M9", 25.0, 175.0], ["M9", 25.0, 183.0],
-    ["M9", 75.0, 167.0], ["M9", 75.0, 175.0], ["M9", 75.0, 183.0],
-    ["M9", 125.0, 167.0], ["M9", 125.0, 175.0], ["M9", 125.0, 183.0],
+    ["M9", 72.921, 17],
+    ["M9", 72.921, 25],
+    ["M9", 72.921, 33],
+    ["M9", 68.734, 17],
+    ["M9", 68.734, 25],
+    ["M9", 68.734, 33],
+    ["M9", 22.92, 67],
+    ["M9", 22.92, 75],
+    ["M9", 22.92, 83],
+    ["M9", 18.733, 67],
+    ["M9", 18.733, 75],
+    ["M9", 18.733, 83],
+    ["M9", 122.922, 67],
+    ["M9", 122.922, 75],
+    ["M9", 122.922, 83],
+    ["M9", 118.735, 67],
+    ["M9", 118.735, 75],
+    ["M9", 118.735, 83],
+    ["M9", 72.921, 117],
+    ["M9", 72.921, 125],
+    ["M9", 72.921, 133],
+    ["M9", 68.734, 117],
+    ["M9", 68.734, 125],
+    ["M9", 68.734, 133],
+    ["M9", 22.92, 167],
+    ["M9", 22.92, 175],
+    ["M9", 22.92, 183],
+    ["M9", 18.733, 167],
+    ["M9", 18.733, 175],
+    ["M9", 18.733, 183],
+    ["M9", 122.922, 167],
+    ["M9", 122.922, 175],
+    ["M9", 122.922, 183],
+    ["M9", 118.735, 167],
+    ["M9", 118.735, 175],
+    ["M9", 118.735, 183],
 ]
 sources.VSS = [
-    ["M9", 50.0, 42.0], ["M9", 50.0, 50.0], ["M9", 50.0, 58.0],
-    ["M9", 100.0, 42.0], ["M9", 100.0, 50.0], ["M9", 100.0, 58.0],
-    ["M9", 50.0, 92.0], ["M9", 50.0, 100.0], ["M9", 50.0, 108.0],
-    ["M9", 100.0, 92.0], ["M9", 100.0, 100.0], ["M9", 100.0, 108.0],
-    ["M9", 50.0, 142.0], ["M9", 50.0, 150.0], ["M9", 50.0, 158.0],
-    ["M9", 100.0, 142.0], ["M9", 100.0, 150.0], ["M9", 100.0, 158.0],
-    ["M9", 50.0, 192.0], ["M9", 50.0, 200.0], ["M9", 100.0, 192.0],
-    ["M9", 100.0, 200.0],
+    ["M9", 31.24, 17],
+    ["M9", 31.24, 25],
+    ["M9", 31.24, 33],
+    ["M9", 27.08, 17],
+    ["M9", 27.08, 25],
+    ["M9", 27.08, 33],
+    ["M9", 131.242, 17],
+    ["M9", 131.242, 25],
+    ["M9", 131.242, 33],
+    ["M9", 127.082, 17],
+    ["M9", 127.082, 25],
+    ["M9", 127.082, 33],
+    ["M9", 81.241, 67],
+    ["M9", 81.241, 75],
+    ["M9", 81.241, 83],
+    ["M9", 77.081, 67],
+    ["M9", 77.081, 75],
+    ["M9", 77.081, 83],
+    ["M9", 31.24, 117],
+    ["M9", 31.24, 125],
+    ["M9", 31.24, 133],
+    ["M9", 27.08, 117],
+    ["M9", 27.08, 125],
+    ["M9", 27.08, 133],
+    ["M9", 131.242, 117],
+    ["M9", 131.242, 125],
+    ["M9", 131.242, 133],
+    ["M9", 127.082, 117],
+    ["M9", 127.082, 125],
+    ["M9", 127.082, 133],
+    ["M9", 81.241, 167],
+    ["M9", 81.241, 175],
+    ["M9", 81.241, 183],
+    ["M9", 77.081, 167],
+    ["M9", 77.081, 175],
+    ["M9", 77.081, 183],
 ]
+# End of bump feed points
