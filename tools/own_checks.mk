@@ -5,13 +5,13 @@ own_comma := ,
 OWN_CONFIG ?= flow/config.mk
 OWN_PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
 OWN_CHECK_STEPS := netlist-scan netlist-reset netlist-mbist netlist-mbist-fault own-slvt own-outline own-chains \
-	own-clock-tree
+	own-clock-tree own-bump-sources
 OWN_BAD_INPUTS := own-slvt-bad-input own-outline-bad-input own-chains-bad-input own-clock-tree-bad-input \
-	own-scan-bad-input own-reset-bad-input
+	own-scan-bad-input own-reset-bad-input own-bump-sources-bad-input
 
 .PHONY: own-checks own-bad-inputs own-slvt own-outline own-chains own-clock-tree own-clock-tree-smoke \
 	own-slvt-bad-input own-outline-bad-input own-chains-bad-input own-clock-tree-bad-input \
-	own-scan-bad-input own-reset-bad-input
+	own-scan-bad-input own-reset-bad-input own-bump-sources own-bump-sources-bad-input
 
 # Run every step, go on after a failure, and sum up
 own-checks:
@@ -127,3 +127,17 @@ OWN_RESET_BAD_LINE = unknown control output: uop_ready [01] st_ready [01] rf_rea
 
 own-reset-bad-input: $(OWN_BAD_NETLISTS)/refill_ready_unreset/files.f
 	$(call expect_failure,reset,poppy sim -f $< $(NETLIST_POPPY_OPTIONS) +test=reset,$(OWN_RESET_BAD_LINE))
+
+# The drop analysis must feed the bumps on the grid that the layout has
+own-bump-sources: $(OWN_DEF)
+	$(PYTHON) scripts/bump_sources.py --def $(OWN_DEF) --pattern $(IR_SIGNED_PATTERN) --config signoff/vlsu.toml --check
+
+# Feed points of another pattern must be rejected. The placed layout has the same grid as the final one.
+own-bump-sources-bad-input: $(OWN_PLACED_DEF)
+	@$(PYTHON) scripts/bump_sources.py --def $(OWN_PLACED_DEF) --pattern rows --config signoff/vlsu.toml --check \
+	  > $(FLOW_BUILD)/bump_sources_bad_input.log; status=$$?; cat $(FLOW_BUILD)/bump_sources_bad_input.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL bump sources" $(FLOW_BUILD)/bump_sources_bad_input.log; then \
+	  echo "PASS: the check rejects the feed points of the row pattern"; \
+	else \
+	  echo "FAIL: the check let the feed points of the row pattern through"; exit 1; \
+	fi
