@@ -112,7 +112,7 @@ handoff-check-model: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vlsu_$(c
 	  $(PYTHON) scripts/check_timing_model.py --model $(HANDOFF_DIR)/vlsu_$$corner.lib \
 	    --ports $(HANDOFF_DIR)/check/ports_$$corner.tsv --corner $$corner > $(HANDOFF_DIR)/check/model_$$corner.txt \
 	    || failed=1; \
-	  grep -E "FAIL|^timing model|^PASS" $(HANDOFF_DIR)/check/model_$$corner.txt; \
+	  sed -n '/failing ports/,$$p' $(HANDOFF_DIR)/check/model_$$corner.txt; \
 	done; exit $$failed
 
 # Pin order of the final layout, which must match the committed table

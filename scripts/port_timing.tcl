@@ -9,36 +9,77 @@ set table $::env(PORT_TIMING)
 source [file join [file dirname [info script]] corner_libraries.tcl]
 read_db $design
 
-# Read the constraints with plain clock references, so that the budgets of
-# the checked ports can be replaced below
+# Read the constraints with plain clock references, so that the port budgets
+# can be replaced below
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 puts "port timing: $design at $corner on $spef"
 
-# Ports checked on each interface, with their clock
-set checked {
-    clk {uop_valid uop_data[0] uop_data[50] uop_ready uop_done
-         wb_valid[0] wb_data[0] wb_data[255] wb_be[31]
-         st_valid st_data[0] st_data[255] st_ready
-         rf_valid rf_data[0] rf_data[511] rf_ready
-         ev_valid ev_data[0] ev_data[511] ev_req_ready
-         scan_in[1] scan_in[15] scan_out[1] scan_out[15]}
-    rp_clk {rp_req rp_write rp_addr[0] rp_wdata[0] rp_wdata[4] rp_ack rp_rdata[0] rp_rdata[31]}
-    tck {tms tdi tdo}
-}
+# Take no clock uncertainty, since the model carries none and the top adds
+# its own. The derates of the constraints stay in, as they do in the model.
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
 
-# Zero the budget of each checked port against its clock's rising edge, so
-# that a path starts or ends at the port's own edge
-dict for {clock ports} $checked {
-    foreach name $ports {
-        set port [get_ports $name]
-        if {[get_property $port direction] eq "input"} {
-            set_input_delay 0 -clock $clock $port
-        } else {
-            set_output_delay 0 -clock $clock $port
+# Clocks of the registers and macros among some cells
+proc cell_clocks {cells} {
+    set names {}
+    foreach pin [get_pins -quiet -of_objects $cells -filter "is_clock == 1"] {
+        foreach clock [get_property $pin clocks] {
+            lappend names [get_name $clock]
         }
     }
+    lsort -unique $names
+}
+
+# Find the clocks that capture each data input and launch each output
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_clocks {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+        continue
+    }
+    if {[get_property $port direction] eq "input"} {
+        set cells [get_fanout -from $port -endpoints_only -only_cells]
+    } else {
+        set cells [get_fanin -to $port -startpoints_only -only_cells]
+    }
+    set clocks [cell_clocks $cells]
+    if {[llength $clocks]} {
+        dict set port_clocks $name $clocks
+    }
+}
+puts "port timing: [dict size $port_clocks] ports reach a register"
+
+# Clear the budgets of the constraints, then zero the budget of every port
+# against its first clock's rising edge, so that a path starts or ends at
+# the port's own edge
+foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+}
+proc set_budget {port clock} {
+    if {[get_property $port direction] eq "input"} {
+        set_input_delay 0 -clock $clock $port
+    } else {
+        set_output_delay 0 -clock $clock $port
+    }
+}
+proc unset_budget {port clock} {
+    if {[get_property $port direction] eq "input"} {
+        unset_input_delay -clock $clock $port
+    } else {
+        unset_output_delay -clock $clock $port
+    }
+}
+dict for {name clocks} $port_clocks {
+    set_budget [get_ports $name] [lindex $clocks 0]
 }
 
 proc edge_time {clock edge} {
@@ -46,43 +87,11 @@ proc edge_time {clock edge} {
     sta::time_sta_ui [lindex $waveform [expr {$edge eq "rise" ? 0 : 1}]]
 }
 
-# Write one row for each check or delay that the model holds as an arc
-proc write_rows {out checked direction} {
-    set rows 0
-    dict for {clock ports} $checked {
-        set clock_port [get_ports -quiet $clock]
-        foreach name $ports {
-            set port [get_ports $name]
-            if {[get_property $port direction] ne $direction} {
-                continue
-            }
-            set found 0
-            foreach edge {rise fall} {
-                foreach data {rise fall} {
-                    foreach side {max min} {
-                        set row [port_row $port $clock $clock_port $edge $data $side]
-                        if {[llength $row]} {
-                            puts $out [join [linsert $row 0 $name] \t]
-                            incr found
-                        }
-                    }
-                }
-            }
-            if {!$found} {
-                puts "FAIL port timing: no timed path at $name"
-                exit 1
-            }
-            incr rows $found
-        }
-    }
-    return $rows
-}
-
 # Inputs: setup or hold against the capture edge, from the port's own
 # arrival, so that the driver in front of the port is left out. Outputs:
 # arrival at the port from the launch edge at the clock port, late and
 # early, with the load of the constraints.
-proc port_row {port clock clock_port edge data side} {
+proc port_row {port clock edge data side} {
     set input [expr {[get_property $port direction] eq "input"}]
     if {$input} {
         set check [expr {$side eq "max" ? "setup" : "hold"}]
@@ -97,6 +106,7 @@ proc port_row {port clock clock_port edge data side} {
     if {$path eq "" || [$path is_unconstrained]} {
         return {}
     }
+    set clock_port [lindex [get_property [get_clocks $clock] sources] 0]
     set clock_slew [format %.3f [get_property $clock_port slew_${side}_$edge]]
     set arrival [sta::time_sta_ui [$path data_arrival_time]]
     if {$input} {
@@ -118,14 +128,53 @@ proc port_row {port clock clock_port edge data side} {
               [get_full_name [[lindex [$path points] 0] pin]]]
 }
 
+# Write one row for each check or delay that the model holds as an arc
+proc write_rows {out port_clocks direction} {
+    set rows 0
+    set ports 0
+    dict for {name clocks} $port_clocks {
+        set port [get_ports $name]
+        if {[get_property $port direction] ne $direction} {
+            continue
+        }
+        foreach clock $clocks {
+            # Time a port of several clocks against one at a time, since a
+            # path launched from another clock's budget has another edge pair.
+            if {$clock ne [lindex $clocks 0]} {
+                unset_budget $port $previous
+                set_budget $port $clock
+            }
+            set previous $clock
+            foreach edge {rise fall} {
+                foreach data {rise fall} {
+                    foreach side {max min} {
+                        set row [port_row $port $clock $edge $data $side]
+                        if {[llength $row]} {
+                            puts $out [join [linsert $row 0 $name] \t]
+                            incr rows
+                        }
+                    }
+                }
+            }
+        }
+        incr ports
+        if {$ports % 200 == 0} {
+            puts "port timing: $ports ${direction}s, $rows rows"
+            flush stdout
+        }
+    }
+    puts "port timing: $ports ${direction}s, $rows rows"
+    return $rows
+}
+
 set out [open $table w]
 puts $out "port\tcheck\tclock\tclock_edge\tdata_edge\tvalue_ps\tdata_slew_ps\tload_ff\tclock_slew_ps\tpath_pin"
-set rows [write_rows $out $checked input]
+set rows [write_rows $out $port_clocks input]
 
 # Take the outputs without derates. The model holds its delays underated,
 # and a timer at the top derates the model like any cell, while the setup
 # and hold values of the model already hold the derates.
 unset_timing_derate
-incr rows [write_rows $out $checked output]
+incr rows [write_rows $out $port_clocks output]
 close $out
 puts "port timing: $rows rows in $table"
