@@ -656,25 +656,87 @@ The pin order of every pin by side, with its layer and position, is committed as
 
 Each timing model is written in a session that loads only its own corner's libraries, from
 constraints that leave the clock ports undriven, with ``scan_en`` free so that the scan ports keep
-their arcs. The model includes the slice's clock tree in its arcs. Its clock-to-output delays are
-underated, so your top-level derates apply to them, while its setup and hold values already include
-the slice's 5% derates. ASAP7 has one extraction rule set, so the SS and FF parasitics come from the
-same rules. The mode SDCs hold their port budgets as ``-reference_pin`` on a register clock pin of
-the slice, and need nothing beyond the netlist to be read.
+their arcs. The model includes the slice's clock tree in its arcs: a setup or hold value counts from
+the clock edge at the slice's clock port, and a clock-to-output delay runs from that edge to the
+output port. ASAP7 has one extraction rule set, so the SS and FF parasitics come from the same rules.
+The mode SDCs hold their port budgets as ``-reference_pin`` on a register clock pin of the slice, and
+need nothing beyond the netlist to be read.
 
-The model check times the routed slice with zero budgets on 36 ports of every interface and compares
-each setup, hold and clock-to-output figure with the model, within 2 ps or 2%. The model misses
-the slice's own timing on ``uop_data[0]`` (and, outside the checked set, ``uop_data[3]``), whose
-setup is up to 29.7 ps short at SS, because the model writer follows no path through a full adder's
-output-to-output arc. Add 30 ps to the setup of these two inputs, or time them flat.
+The model carries the slice's 5% derates in its setup and hold values and nothing else of the
+constraints' margins, as the table shows. Your top-level timer must add its own clock uncertainty to
+every check through the slice's ports, and derate the model's clock-to-output arcs like those of
+any cell. Apply no further derate to the model's setup and hold values.
+
+.. list-table:: What the timing model carries
+   :header-rows: 1
+
+   * - Figure
+     - Derates carried
+     - Clock uncertainty carried
+     - The top adds
+   * - Input setup
+     - Late (1.05) on the data path from the port, early (0.95) on the capture clock path
+     - None
+     - Setup uncertainty
+   * - Input hold
+     - Early (0.95) on the data path from the port, late (1.05) on the capture clock path
+     - None
+     - Hold uncertainty
+   * - Clock-to-output, late and early
+     - None
+     - None
+     - Its derates of the model's arcs, and the uncertainty at the capturing register
+
+This was read from the model's arcs against the slice's own path reports. With the slice's clock
+uncertainty set to zero (28 ps setup, 8 ps hold) the model is written unchanged. Without the derates on
+the clock paths, the setup of ``uop_valid`` drops by 11.7 ps at SS and 6.9 ps at FF, and its hold by
+12.8 ps and 7.6 ps, which is 5% of its capture clock latency. The clock-to-output delays do not change
+with either.
+
+The model check times the routed slice flat under the same convention: zero budgets on every port
+against each clock that captures or launches it, no clock uncertainty, the derates kept for the
+inputs and left out for the outputs. It compares every figure, setup and hold of each input against
+each clock and clock-to-output late and early of each output, at both data edges and at SS and FF,
+with the model within 2 ps or 2%. A figure that only one of the two holds fails, and so does a line of
+the flat table that cannot be read. About 1,770 ports have arcs, which gives about 7,000 figures a
+corner, and the flat timing takes about two minutes a corner.
 
 Known limits
 ------------
 
-- **Timing model of ``uop_data[0]`` and ``uop_data[3]``.** Their setup in the SS model is up to
-  29.7 ps short of the routed slice's own timing (11.2 ps at FF), as the section on the hand-off views
-  says. Add 30 ps to their setup at the top, or time them flat. Every other checked figure agrees
-  within 2 ps or 2%. The slice itself is signed off (run ``final-12``, SIGNOFF PASS).
+- **Timing model.** On the release 1.0 layout the model check fails as the table shows. The setup of
+  ``uop_data[0]`` and ``uop_data[3]`` is short because the model writer follows no path through a
+  full adder's output-to-output arc. Add 30 ps to their setup at the top, or time them flat. Nine
+  ``rf_data`` inputs, whose drivers give a 55 to 72 ps slew, sit up to 2.4 ps pessimistic at SS, which
+  is the error of interpolating the model's table between its 40 ps and 80 ps points. The model also
+  keeps a hold check on ``rst_n`` and ``rp_rst_n`` and checks of ``scan_en`` against ``rp_clk`` and
+  ``tck``, which the slice's constraints exclude, because the writer drops exceptions that name their
+  endpoints. These are pessimistic, and you can exclude them at the top with the same false paths.
+  Every other figure agrees within 2 ps or 2%. The slice itself is signed off (run ``final-12``,
+  SIGNOFF PASS).
+
+  .. list-table:: Model check on the release 1.0 layout
+     :header-rows: 1
+
+     * - Corner
+       - Figures compared
+       - Passed
+       - Outside 2 ps or 2%
+       - Only in the model
+       - Worst miss
+     * - SS
+       - 7,058
+       - 7,045
+       - 13 (``uop_data[0]``, ``uop_data[3]``, nine ``rf_data``)
+       - 16
+       - ``uop_data[0]`` setup, 29.7 ps short
+     * - FF
+       - 7,058
+       - 7,054
+       - 4 (``uop_data[0]``, ``uop_data[3]``)
+       - 16
+       - ``uop_data[0]`` setup, 11.2 ps short
+
 - **Typical-only SRAM views.** The kit gives both macros a typical timing view only. Their timing is
   derated by 10%, and every timing figure through them is an estimate, the slack of the bank read
   paths and of the return buffer writes and reads among them. The SRAM power is the specification's

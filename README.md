@@ -28,7 +28,7 @@ SIGNOFF PASS, with the record compared 25 of 25 ([runs/release-1.0.rst](runs/rel
 One item of the hand-off stays open, in `signoff/pending` under a key of the project's own, added
 after that run: the timing model misses the routed block's setup on `uop_data[0]` by 29.7 ps at SS,
 because the model writer follows no path through a full adder's output-to-output arc, so
-`make handoff` fails its model check on 2 of 144 figures a corner. See Open below.
+`make handoff` fails its model check, which compares all 7,058 figures a corner. See Open below.
 
 ## Targets and measured results
 
@@ -61,14 +61,15 @@ row says otherwise. Runs are recorded in [runs/](runs/README.rst).
 Nothing of the sign-off command is open. The project's own items and known weaknesses:
 
 - **Timing model of `uop_data[0]`** (`signoff/pending`, `timing-model`). The hand-off check compares
-  the SS and FF timing models with the routed block's own port timing on 36 ports of every interface,
-  within 2 ps or 2%. 142 of 144 figures a corner agree. The setup of `uop_data[0]` is 29.7 ps short
-  at SS and 11.2 ps at FF, and a one-off run over every port found `uop_data[3]` short too. Their
-  paths pass a full adder's `CON` to `SN` arc, which the model writer does not follow. The open
-  timer's writer follows it, but places every setup and hold figure 21 to 32 ps below the block's
-  own, an offset not resolved here (see [tools/README.rst](tools/README.rst)). The cluster top
-  must add 30 ps to the setup of these two inputs, or time them flat. The layout is frozen and signed
-  off, so no netlist change was made for it.
+  the SS and FF timing models with the routed block's own port timing on every port that has an arc,
+  7,058 figures a corner, within 2 ps or 2%. On the 1.0 layout 7,045 agree at SS and 7,054 at FF. The
+  setup of `uop_data[0]` is 29.7 ps short at SS and 11.2 ps at FF, and that of `uop_data[3]` 23.5 ps
+  and 11.2 ps. Their paths pass a full adder's `CON` to `SN` arc, which the model writer does not
+  follow. Nine `rf_data` inputs are up to 2.4 ps pessimistic at SS, and the model keeps 16 checks that
+  the constraints exclude (see the integration notes, Known limits). The cluster top must add 30 ps to
+  the setup of these two inputs, or time them flat. The layout is frozen and signed off, so no netlist
+  change was made for it. The open timer's writer is no substitute (see
+  [tools/README.rst](tools/README.rst)).
 - The model check's bad input with a driving cell on `clk` passes, because in this tool version the
   driver does not reach the model at all. The other bad input, a model written without the routed
   wires, is rejected.
@@ -106,8 +107,8 @@ Release 1.0 (git tag `v1.0`) hands the block to the cluster top as the layout of
 | Scan and BIST simulation results | [runs/scan-bist.rst](runs/scan-bist.rst) |
 | Sign-off record | [runs/final-12.rst](runs/final-12.rst), `runs/signoff.csv` |
 
-The views are built, not committed. The timing model check of `make handoff` fails on `uop_data[0]`,
-as Open says, and the other views pass their checks (abstract, pin order).
+The views are built, not committed. The timing model check of `make handoff` fails on `uop_data[0]` and
+`uop_data[3]`, as Open says, and the other views pass their checks (abstract, pin order).
 
 ## RTL freeze
 
