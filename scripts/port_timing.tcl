@@ -177,4 +177,8 @@ set rows [write_rows $out $port_clocks input]
 unset_timing_derate
 incr rows [write_rows $out $port_clocks output]
 close $out
+if {!$rows} {
+    puts "FAIL port timing: no timed path at any port"
+    exit 1
+}
 puts "port timing: $rows rows in $table"
