@@ -54,11 +54,11 @@ $(HANDOFF_DIR)/vlsu_%.lib $(HANDOFF_DIR)/vlsu_%.spef: $(HANDOFF_STAMPS)/views.sh
 # Port timing of the flat block on the same parasitics, for the model check
 $(HANDOFF_DIR)/check/ports_%.tsv: $(HANDOFF_DIR)/vlsu_%.spef $(HANDOFF_STAMPS)/ports.sha256
 	@mkdir -p $(HANDOFF_DIR)/check $(HANDOFF_DIR)/logs
-	VIEW_CORNER=$(call handoff_corner,$*) VIEW_DESIGN=$(HANDOFF_ODB) VIEW_SDC=constraints/views.sdc \
+	set -o pipefail; VIEW_CORNER=$(call handoff_corner,$*) VIEW_DESIGN=$(HANDOFF_ODB) VIEW_SDC=constraints/views.sdc \
 	  VIEW_SPEF=$(HANDOFF_DIR)/vlsu_$*.spef PORT_TIMING=$@ \
-	  $(HANDOFF_LAYPNR) scripts/port_timing.tcl > $(HANDOFF_DIR)/logs/ports_$*.log 2>&1 \
+	  $(HANDOFF_LAYPNR) scripts/port_timing.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/ports_$*.log \
+	  | grep --line-buffered "port timing:" \
 	  || { tail -20 $(HANDOFF_DIR)/logs/ports_$*.log; rm -f $@; exit 1; }
-	@grep "^port timing:" $(HANDOFF_DIR)/logs/ports_$*.log
 
 # One mode's constraints written out plain, then held to contain nothing
 # of the sign-off command's SDC procedures that the project's constraints source
