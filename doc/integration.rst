@@ -662,8 +662,8 @@ output port. ASAP7 has one extraction rule set, so the SS and FF parasitics come
 The mode SDCs hold their port budgets as ``-reference_pin`` on a register clock pin of the slice, and
 need nothing beyond the netlist to be read.
 
-The model carries the slice's 5% derates in its setup and hold values and nothing else of the
-constraints' margins, as the table shows. Your top-level timer must add its own clock uncertainty to
+The model carries the slice's derates (5%, and 10% on the SRAMs' own delays) in its setup and hold
+values and nothing else of the constraints' margins, as the table shows. Your top-level timer must add its own clock uncertainty to
 every check through the slice's ports, and derate the model's clock-to-output arcs like those of
 any cell. Apply no further derate to the model's setup and hold values.
 
@@ -685,7 +685,7 @@ any cell. Apply no further derate to the model's setup and hold values.
    * - Clock-to-output, late and early
      - None
      - None
-     - Its derates of the model's arcs, and the uncertainty at the capturing register
+     - Its own derates on the arcs, and its clock uncertainty at the register that captures the output
 
 This was read from the model's arcs against the slice's own path reports. With the slice's clock
 uncertainty set to zero (28 ps setup, 8 ps hold) the model is written unchanged. Without the derates on
@@ -699,7 +699,7 @@ inputs and left out for the outputs. It compares every figure, setup and hold of
 each clock and clock-to-output late and early of each output, at both data edges and at SS and FF,
 with the model within 2 ps or 2%. A figure that only one of the two holds fails, and so does a line of
 the flat table that cannot be read. About 1,770 ports have arcs, which gives about 7,000 figures a
-corner, and the flat timing takes about two minutes a corner.
+corner, and the flat timing takes two to three minutes a corner.
 
 Known limits
 ------------
