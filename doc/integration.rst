@@ -662,6 +662,15 @@ output port. ASAP7 has one extraction rule set, so the SS and FF parasitics come
 The mode SDCs hold their port budgets as ``-reference_pin`` on a register clock pin of the slice, and
 need nothing beyond the netlist to be read.
 
+The model writer leaves out every path exception with ``-to`` or ``-through``. The views'
+constraints therefore restate the slice's two such exceptions at the ports in forms that the writer
+keeps, and apply each only while it drops exactly the same paths. The hold false paths of ``rst_n``
+and ``rp_rst_n`` are given from the whole port, because each port's only endpoint is the first flop
+of its synchronizer. The false path from ``scan_en`` to the ``rp_clk`` and ``tck`` registers is given
+as disabled scan enable checks on those registers, because every such path ends on one of these
+checks and nothing else reaches them. The model has no hold arc on the two resets, and checks
+``scan_en`` against ``clk`` alone, as the slice's own constraints do.
+
 The model carries the slice's derates (5%, and 10% on the SRAMs' own delays) in its setup and hold
 values and nothing else of the constraints' margins, as the table shows. Your top-level timer must add its own clock uncertainty to
 every check through the slice's ports, and derate the model's clock-to-output arcs like those of
@@ -708,10 +717,11 @@ Known limits
   ``uop_data[0]`` and ``uop_data[3]`` is short because the model writer follows no path through a
   full adder's output-to-output arc. Add 30 ps to their setup at the top, or time them flat. Nine
   ``rf_data`` inputs, whose drivers give a 55 to 72 ps slew, sit up to 2.4 ps pessimistic at SS, which
-  is the error of interpolating the model's table between its 40 ps and 80 ps points. The model also
-  keeps a hold check on ``rst_n`` and ``rp_rst_n`` and checks of ``scan_en`` against ``rp_clk`` and
-  ``tck``, which the slice's constraints exclude, because the writer drops exceptions that name their
-  endpoints. These are pessimistic, and you can exclude them at the top with the same false paths.
+  is the error of interpolating the model's table between its 40 ps and 80 ps points. The release 1.0
+  model also keeps a hold check on ``rst_n`` and ``rp_rst_n`` and checks of ``scan_en`` against
+  ``rp_clk`` and ``tck``, which the slice's constraints exclude. These are pessimistic, and you can
+  exclude them at the top with the same false paths. A model written from the current views'
+  constraints leaves them out.
   Every other figure agrees within 2 ps or 2%. The slice itself is signed off (run ``final-12``,
   SIGNOFF PASS).
 
