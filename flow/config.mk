@@ -60,6 +60,10 @@ export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 
+# Input port buffers stand at their pins, with the port nets kept from
+# repair, so that the timing model's ports see no wire
+export PRE_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
+
 # Clock tree: a buffered trunk on M6 and M7 to the centre of the register
 # mass, then one tree from its end. Timing is repaired in the closing hook,
 # after the constraints are read again against the built tree, with 15 ps
