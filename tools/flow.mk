@@ -46,6 +46,7 @@ FLOW_INPUTS_2_3_floorplan_tapcell := flow/tapcell.tcl
 FLOW_INPUTS_2_4_floorplan_pdn := flow/pdn.tcl
 FLOW_INPUTS_3_1_place_gp_skip_io := flow/scan_stitch.tcl
 FLOW_INPUTS_3_2_place_iop := flow/pins.tcl
+FLOW_INPUTS_3_4_place_resized := flow/port_buffers.tcl
 FLOW_INPUTS_4_1_cts := flow/clock_trunk.tcl flow/cts_repair.tcl flow/scan_branches.tcl
 FLOW_INPUTS_5_1_grt := flow/route_gate.tcl
 FLOW_INPUTS_5_4_eco := flow/eco.tcl flow/modes.tcl
@@ -93,7 +94,7 @@ $(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FL
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb
 	$(ORFS) do-3_3_place_gp
 
-$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_STAMPS)/3_4_place_resized.sha256
 	$(ORFS) do-3_4_place_resized
 
 $(FLOW_RESULTS)/3_5_place_dp.odb: $(FLOW_RESULTS)/3_4_place_resized.odb
