@@ -77,10 +77,10 @@ foreach iterm [$clock_net getITerms] {
   puts [format "Clock trunk: clock mux %s moved to %.1f %.1f, by its %d registers" [$inst getName] $x $y [llength $loads]]
 }
 
-# Find the end of the trunk, the centre of the register mass
+# Find the end of the trunk, the centre of the clocked register mass
 set registers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend registers $inst
   }
 }
