@@ -46,6 +46,7 @@ FLOW_INPUTS_2_3_floorplan_tapcell := flow/tapcell.tcl
 FLOW_INPUTS_2_4_floorplan_pdn := flow/pdn.tcl
 FLOW_INPUTS_3_1_place_gp_skip_io := flow/scan_stitch.tcl
 FLOW_INPUTS_3_2_place_iop := flow/pins.tcl
+FLOW_INPUTS_3_3_place_gp := flow/spares.tcl
 FLOW_INPUTS_4_1_cts := flow/clock_trunk.tcl flow/cts_repair.tcl flow/scan_branches.tcl
 FLOW_INPUTS_5_1_grt := flow/route_gate.tcl
 FLOW_INPUTS_5_4_eco := flow/eco.tcl flow/modes.tcl
@@ -83,14 +84,14 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_4_floorplan_pdn.odb
 	$(ORFS) do-2_floorplan do-2_floorplan.sdc
 
 # Placement: a first global placement and the scan stitch, pins, timing-driven
-# global placement, repair, detailed placement and setup repair
+# global placement with the spare cells, repair, detailed placement and setup repair
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/3_1_place_gp_skip_io.sha256
 	$(ORFS) do-3_1_place_gp_skip_io
 
 $(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_STAMPS)/3_2_place_iop.sha256
 	$(ORFS) do-3_2_place_iop
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_STAMPS)/3_3_place_gp.sha256
 	$(ORFS) do-3_3_place_gp
 
 $(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
