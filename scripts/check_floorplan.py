@@ -392,7 +392,8 @@ def check_chains(design, chain_report):
         if last is not None and FIRST_STAGE.search(last):
             problems.append(f"chain {chain} ends on the synchronizer first stage {plain(last)}")
         lengths.append(length)
-    flops = sum(1 for m in masters.values() if m.startswith(("SDF", "DFF")))
+    # Spare flops stay unclocked until a metal-only change wires them, so no chain takes them
+    flops = sum(1 for n, m in masters.items() if m.startswith(("SDF", "DFF")) and not plain(n).startswith("spare_"))
     stitched = sum(lengths)
     spread = (max(lengths) - min(lengths)) / max(lengths) if max(lengths) else 1.0
     report(stitched == flops and flops > 0, f"{CHAINS} chains hold every flop", f"{stitched} of {flops} flops stitched")
