@@ -6,12 +6,12 @@ OWN_CONFIG ?= flow/config.mk
 OWN_PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
 OWN_CHECK_STEPS := netlist-scan netlist-reset netlist-mbist netlist-mbist-fault own-slvt own-outline own-chains \
 	own-clock-tree
-OWN_BAD_INPUTS := own-slvt-bad-input own-outline-bad-input own-chains-bad-input own-clock-tree-bad-input \
-	own-scan-bad-input own-reset-bad-input
+OWN_BAD_INPUTS := own-slvt-bad-input own-outline-bad-input own-chains-bad-input own-chains-stray-bad-input \
+	own-clock-tree-bad-input own-scan-bad-input own-reset-bad-input
 
 .PHONY: own-checks own-bad-inputs own-slvt own-outline own-chains own-clock-tree own-clock-tree-smoke \
-	own-slvt-bad-input own-outline-bad-input own-chains-bad-input own-clock-tree-bad-input \
-	own-scan-bad-input own-reset-bad-input
+	own-slvt-bad-input own-outline-bad-input own-chains-bad-input own-chains-stray-bad-input \
+	own-clock-tree-bad-input own-scan-bad-input own-reset-bad-input
 
 # Run every step, go on after a failure, and sum up
 own-checks:
@@ -89,6 +89,11 @@ own-outline-bad-input:
 own-chains-bad-input:
 	$(call expect_failure,chains,python3 scripts/check_floorplan.py --def tests/cases/chains_uneven.def \
 	  --config $(OWN_CONFIG) --only chains,^FAIL chain lengths within 1%)
+
+# A flop outside every chain, beside a spare flop that the count leaves out
+own-chains-stray-bad-input:
+	$(call expect_failure,chains_stray,python3 scripts/check_floorplan.py --def tests/cases/chains_stray_flop.def \
+	  --config $(OWN_CONFIG) --only chains,^FAIL 16 chains hold every flop: 16 of 17 flops stitched)
 
 own-clock-tree-bad-input:
 	$(call expect_failure,clock_tree,env CLOCK_MODE=func CLOCK_DESIGN=tests/cases/clock_skew.def \
