@@ -668,6 +668,66 @@ the slice's own timing on ``uop_data[0]`` (and, outside the checked set, ``uop_d
 setup is up to 29.7 ps short at SS, because the model writer follows no path through a full adder's
 output-to-output arc. Add 30 ps to the setup of these two inputs, or time them flat.
 
+Spare cells
+-----------
+
+The slice holds 448 spare cells and 64 tie cells for a metal-only fix. They stand in clusters of
+about seven cells over the placed logic of each main unit, and every one is named
+``spare_<unit>_<kind>_<n>``, so you find them all with ``get_cells spare_*`` and those of one unit
+with, for example, ``get_cells spare_lane2_*``. The kinds are ``dff``, ``nand2``, ``nor2``, ``inv``,
+``ao21``, ``ao22``, ``mux`` and ``buf``. A mux spare is a pair, ``spare_<unit>_mux_<n>_ao22`` and
+``spare_<unit>_mux_<n>_inv``, because the kit has no mux cell. Wire the select to the inverter's ``A``
+and the AO22's ``B1``, the inverter's ``Y`` to ``A1``, and the data inputs to ``A2`` (select low) and
+``B2`` (select high).
+
+.. list-table:: Units and their spares
+   :header-rows: 1
+
+   * - ``<unit>``
+     - Placed beside
+     - Cells
+   * - ``lane0`` to ``lane3``
+     - cells named ``g_lane[i].*``
+     - 28 each
+   * - ``arbiter``
+     - unnamed logic fed by the lanes that feeds the lanes and the banks
+     - 28
+   * - ``request_xbar``
+     - unnamed logic fed by the lanes that feeds only the banks
+     - 28
+   * - ``response_xbar``
+     - ``u_response_xbar.*``
+     - 28
+   * - ``sequencer``
+     - ``u_sequencer.*`` and ``u_uop_queue.*``
+     - 28
+   * - ``line_port``
+     - ``u_line_port.*``
+     - 28
+   * - ``regport``
+     - ``u_regport.*``, ``u_tap.*`` and ``u_mbist.*``
+     - 28
+   * - ``bank0`` to ``bank7``
+     - ``g_bank[i].*``
+     - 14 each
+   * - ``retbuf0`` to ``retbuf3``
+     - ``g_retbuf[i].*``
+     - 14 each
+
+Synthesis flattens the arbiter and the request crossbar into logic without names of their own, so
+their spares are placed by connectivity, with the rule that the floorplan picture uses.
+
+Every input of a spare, the flop's ``D`` and ``CLK`` included, is tied low by its cluster's
+``TIELOx1_ASAP7_75t_R`` (``spare_<unit>_tielo_<n>``, on the net ``spare_<unit>_low_<n>``). Every
+output is left open. The spares, their tie cells and the tie nets are dont_touch, so repair, resizing
+and buffer removal keep them as placed. The spare flops are clocked by nothing and belong to no scan
+chain, and the chain checks leave out cells named ``spare_*``. A flop that you connect to ``clk`` adds
+one sink to the tree, so check the skew after the change.
+
+A metal-only change takes an input off its tie net and wires it, and wires the output to its load.
+The cells keep their places, so the base layers do not change, and sign-off's frozen check with
+``keep = ["base_layers"]`` confirms it.
+
 Known limits
 ------------
 

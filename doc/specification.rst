@@ -692,6 +692,94 @@ taps take 7,444 um2. With the macros they fill 53.2% of the core below.
 The die width is a multiple of 0.54 um, so that its height, 1.5 times the width, is a whole number of
 0.27 um rows.
 
+Spare cells
+~~~~~~~~~~~
+
+The slice carries about 1% of its placed cells as spares, so that a late functional fix can be made in
+the metal layers alone. They are added after the timing-driven global placement and legalized with
+the rest, in clusters spread over the placed cells of each main unit. Every spare is an RVT cell, as
+most of the logic is, so the SLVT share is unchanged. ASAP7 has no two-input mux, so a mux spare is
+an ``AO22x1`` with an ``INVx1`` for the select, placed side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 14 16 12 16
+
+   * - Kind
+     - Cell
+     - Large unit
+     - Bank or return buffer
+     - Total
+     - Area (um2)
+   * - Flop
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - 4
+     - 2
+     - 64
+     - 18.7
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 4
+     - 2
+     - 64
+     - 5.6
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 4
+     - 2
+     - 64
+     - 5.6
+   * - Inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 4
+     - 2
+     - 64
+     - 2.8
+   * - AO21
+     - ``AO21x1_ASAP7_75t_R``
+     - 3
+     - 1
+     - 42
+     - 3.7
+   * - AO22
+     - ``AO22x1_ASAP7_75t_R``
+     - 3
+     - 1
+     - 42
+     - 5.5
+   * - Mux (pair)
+     - ``AO22x1`` and ``INVx1``
+     - 2
+     - 1
+     - 32 (64 cells)
+     - 5.6
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - 2
+     - 44
+     - 3.2
+   * - Spare cells
+     -
+     - 28
+     - 14
+     - 448
+     - 50.7
+   * - Tie cells
+     - ``TIELOx1_ASAP7_75t_R``
+     - 4
+     - 2
+     - 64
+     - 2.8
+
+The ten large units are the four lanes, the arbiter, the request and response crossbars, the sequencer
+with the micro-op queue, the line port, and the register port with the TAP and MBIST controller. The
+eight banks and four return buffers are the twelve small ones, each with a few hundred cells at most.
+Each cluster of about seven spares shares one tie cell, so a large unit has four clusters and a small
+one two. The 448 spares are 0.94% of the 47,459 placed cells of the final layout (512 cells and 1.1%
+with the tie cells), and their 53.5 um2 with the ties raise the utilization at placement from 53.2%
+to 53.4%.
+
 Pins per edge
 ~~~~~~~~~~~~~
 
