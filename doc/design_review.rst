@@ -251,3 +251,38 @@ review.
      - None to the logic. The hold repair buffers only ends short of hold, none on this loop, and the
        run record lists every setup group within 10% of the period.
      - the slack check at sign-off (run final-12)
+   * - L12
+     - The drop analysis of release 1.0 fed each rail from a 50 um grid of its own, offset by 25 um,
+       20 bumps in all, where the shared 50 um array over the die has 12 sites, six a rail. Measured
+       again on the 1.0 layout with the shared array, VSS dropped 2.76% and 2.61% with the two
+       checkerboard assignments, against 2.4%, because no VSS strap lay under half of the pads
+       (runs ir-1.0-even and ir-1.0-odd).
+     - High
+     - The M9 straps cover the core in groups of two VDD and two VSS straps, so every pad of the
+       shared array sits over two straps of each rail, and the M8 straps are 2.0 um. The sign-off
+       configuration feeds the worse checkerboard assignment, written from the layout's own straps,
+       and the other assignment and the row pattern have runs of their own. The integration notes
+       state the array's position, pattern, orientation and current a bump as requirements on the top.
+     - the ir check at sign-off (run final-13), ``make ir-patterns`` and ``own-bump-sources``
+       (release 1.1 record)
+   * - L13
+     - The timing model gave ``uop_data[0]`` 29.7 ps less setup than the routed block needs at SS, and
+       ``uop_data[3]`` was short too, because the model writer follows no path through a full adder's
+       output-to-output arc. The model check sampled 36 of about 1,770 ports. Over every port it
+       also found 16 checks that only the model had (reset hold and ``scan_en`` across clocks) and,
+       on the rebuilt layout, three ``scan_in`` ports up to 2.96 ps off, whose first cells the placer
+       had pulled up to 80 um from their pins.
+     - High
+     - The full adder is barred in synthesis and repair. The check compares all 7,058 figures of
+       every port with an arc at SS and FF. The views' constraints restate the two exceptions in forms
+       that the writer keeps, and the input port buffers stand at their pins with the port nets kept
+       from repair.
+     - ``make handoff`` (release 1.1 record)
+   * - L14
+     - The layout had no spare cells, so a functional fix after tape-out would need new base layers.
+     - Medium
+     - 448 spare cells (flops, NAND2, NOR2, inverters, AO21, AO22, mux pairs and buffers) with 64 tie
+       cells, spread over 22 unit regions after global placement, inputs tied low, dont_touch, named
+       ``spare_<unit>_<kind>_<n>``.
+     - the structure and equivalence checks at sign-off (run final-13), the chain count and its
+       bad input
