@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .DEFAULT_GOAL := all
-.PHONY: all synth flow-place equiv early bench mutants model check-floorplan signoff ci flow-floorplan-picture \
+.PHONY: all synth flow-place equiv early bench mutants model check-floorplan signoff ci flow-floorplan-picture bump-map \
 	handoff handoff-check-model handoff-pin-order pin-order handoff-abstract-bad-input ir-patterns FORCE
 FORCE:
 
@@ -94,6 +94,15 @@ flow-floorplan-picture: $(FLOORPLAN_PICTURE)
 
 $(FLOORPLAN_PICTURE): $(FLOORPLAN_DEF) scripts/floorplan_picture.py
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOORPLAN_DEF) --out $@
+
+# Bump pads of the signed-off pattern over the M9 and M8 straps of the final layout. Made by
+# scripts/bump_map.py, and doc/images/vlsu_bump_map.png is a copy of its output.
+BUMP_MAP ?= $(FLOW_BUILD)/vlsu_bump_map.png
+
+bump-map: $(BUMP_MAP)
+
+$(BUMP_MAP): $(FLOW_RESULTS)/6_final.def scripts/bump_map.py scripts/bump_sources.py scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/bump_map.py --def $< --pattern $(IR_SIGNED_PATTERN) --out $@
 
 # Hand-off views from the final layout of $(FLOW_BUILD), into $(HANDOFF_DIR)
 HANDOFF_VIEWS = $(HANDOFF_DIR)/vlsu.gds $(HANDOFF_DIR)/vlsu.v $(HANDOFF_DIR)/vlsu_physical.v $(HANDOFF_DIR)/vlsu.lef \
