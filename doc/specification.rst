@@ -833,6 +833,12 @@ Pitch is the edge length over the pin count. The west and east pins use horizont
 0.048 um, M6 at 0.064 um) and the south pins vertical ones (M5, M7), so every edge has room to spare
 and pins can be placed opposite the registers they feed.
 
+Each input's first cell, the port buffer, stands at its pin, and repair leaves the net between them
+alone. The timing model that the top reads takes a port as an ideal ramp into a lumped pin load, so
+a long wire between a pin and its first cell would be timed in the block and not in the model. With
+the buffers where the placer put them, up to 80 um in, three ``scan_in`` ports were up to 3 ps off
+in the model.
+
 Stage timing
 ~~~~~~~~~~~~
 
