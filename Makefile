@@ -71,8 +71,8 @@ ci:
 # checkerboard assignment that gives the larger drop. The other assignment and the row pattern each
 # take a drop run of their own on the same layout, with a copy of the configuration whose feed
 # points scripts/bump_sources.py writes from the final DEF.
-IR_SIGNED_PATTERN := odd
-IR_OTHER_PATTERNS := even rows
+IR_SIGNED_PATTERN := even
+IR_OTHER_PATTERNS := odd rows
 
 ir-patterns: $(FLOW_RESULTS)/6_final.def $(SRAM_VIEWS)
 	@mkdir -p build/ir

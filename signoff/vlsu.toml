@@ -139,85 +139,85 @@ to_ns = "power_to_ns"
 
 # One bump array on a 50 um pitch, shared by the two rails, at (25 + 50i, 25 + 50j) um from the die
 # origin. The rails alternate like a checkerboard. Of the two assignments, VDD on the sites where
-# i + j is odd gives the larger drop, and is the one signed off here; make ir-patterns runs the other
-# and the row pattern. Each pad is about 20 um wide and feeds only the M9 straps of its own rail under
-# it, at points 8 um apart.
+# i + j is even gives the larger drop on the final layout (VSS 1.653% against 1.650%), and is the one
+# signed off here; make ir-patterns runs the other and the row pattern. Each pad is about 20 um wide
+# and feeds only the M9 straps of its own rail under it, at points 8 um apart.
 # Bump feed points, written by scripts/bump_sources.py
-# Pattern odd: VDD at (75, 25) (25, 75) (125, 75) (75, 125) (25, 175) (125, 175), VSS at (25, 25) (125, 25) (75, 75) (25, 125) (125, 125) (75, 175)
+# Pattern even: VDD at (25, 25) (125, 25) (75, 75) (25, 125) (125, 125) (75, 175), VSS at (75, 25) (25, 75) (125, 75) (75, 125) (25, 175) (125, 175)
 sources.VDD = [
-    ["M9", 72.921, 17],
-    ["M9", 72.921, 25],
-    ["M9", 72.921, 33],
-    ["M9", 68.734, 17],
-    ["M9", 68.734, 25],
-    ["M9", 68.734, 33],
-    ["M9", 22.92, 67],
-    ["M9", 22.92, 75],
-    ["M9", 22.92, 83],
-    ["M9", 18.733, 67],
-    ["M9", 18.733, 75],
-    ["M9", 18.733, 83],
-    ["M9", 122.922, 67],
-    ["M9", 122.922, 75],
-    ["M9", 122.922, 83],
-    ["M9", 118.735, 67],
-    ["M9", 118.735, 75],
-    ["M9", 118.735, 83],
-    ["M9", 72.921, 117],
-    ["M9", 72.921, 125],
-    ["M9", 72.921, 133],
-    ["M9", 68.734, 117],
-    ["M9", 68.734, 125],
-    ["M9", 68.734, 133],
-    ["M9", 22.92, 167],
-    ["M9", 22.92, 175],
-    ["M9", 22.92, 183],
-    ["M9", 18.733, 167],
-    ["M9", 18.733, 175],
-    ["M9", 18.733, 183],
-    ["M9", 122.922, 167],
-    ["M9", 122.922, 175],
-    ["M9", 122.922, 183],
-    ["M9", 118.735, 167],
-    ["M9", 118.735, 175],
-    ["M9", 118.735, 183],
+    ["M9", 22.92, 17],
+    ["M9", 22.92, 25],
+    ["M9", 22.92, 33],
+    ["M9", 18.733, 17],
+    ["M9", 18.733, 25],
+    ["M9", 18.733, 33],
+    ["M9", 122.922, 17],
+    ["M9", 122.922, 25],
+    ["M9", 122.922, 33],
+    ["M9", 118.735, 17],
+    ["M9", 118.735, 25],
+    ["M9", 118.735, 33],
+    ["M9", 72.921, 67],
+    ["M9", 72.921, 75],
+    ["M9", 72.921, 83],
+    ["M9", 68.734, 67],
+    ["M9", 68.734, 75],
+    ["M9", 68.734, 83],
+    ["M9", 22.92, 117],
+    ["M9", 22.92, 125],
+    ["M9", 22.92, 133],
+    ["M9", 18.733, 117],
+    ["M9", 18.733, 125],
+    ["M9", 18.733, 133],
+    ["M9", 122.922, 117],
+    ["M9", 122.922, 125],
+    ["M9", 122.922, 133],
+    ["M9", 118.735, 117],
+    ["M9", 118.735, 125],
+    ["M9", 118.735, 133],
+    ["M9", 72.921, 167],
+    ["M9", 72.921, 175],
+    ["M9", 72.921, 183],
+    ["M9", 68.734, 167],
+    ["M9", 68.734, 175],
+    ["M9", 68.734, 183],
 ]
 sources.VSS = [
-    ["M9", 31.24, 17],
-    ["M9", 31.24, 25],
-    ["M9", 31.24, 33],
-    ["M9", 27.08, 17],
-    ["M9", 27.08, 25],
-    ["M9", 27.08, 33],
-    ["M9", 131.242, 17],
-    ["M9", 131.242, 25],
-    ["M9", 131.242, 33],
-    ["M9", 127.082, 17],
-    ["M9", 127.082, 25],
-    ["M9", 127.082, 33],
-    ["M9", 81.241, 67],
-    ["M9", 81.241, 75],
-    ["M9", 81.241, 83],
-    ["M9", 77.081, 67],
-    ["M9", 77.081, 75],
-    ["M9", 77.081, 83],
-    ["M9", 31.24, 117],
-    ["M9", 31.24, 125],
-    ["M9", 31.24, 133],
-    ["M9", 27.08, 117],
-    ["M9", 27.08, 125],
-    ["M9", 27.08, 133],
-    ["M9", 131.242, 117],
-    ["M9", 131.242, 125],
-    ["M9", 131.242, 133],
-    ["M9", 127.082, 117],
-    ["M9", 127.082, 125],
-    ["M9", 127.082, 133],
-    ["M9", 81.241, 167],
-    ["M9", 81.241, 175],
-    ["M9", 81.241, 183],
-    ["M9", 77.081, 167],
-    ["M9", 77.081, 175],
-    ["M9", 77.081, 183],
+    ["M9", 81.241, 17],
+    ["M9", 81.241, 25],
+    ["M9", 81.241, 33],
+    ["M9", 77.081, 17],
+    ["M9", 77.081, 25],
+    ["M9", 77.081, 33],
+    ["M9", 31.24, 67],
+    ["M9", 31.24, 75],
+    ["M9", 31.24, 83],
+    ["M9", 27.08, 67],
+    ["M9", 27.08, 75],
+    ["M9", 27.08, 83],
+    ["M9", 131.242, 67],
+    ["M9", 131.242, 75],
+    ["M9", 131.242, 83],
+    ["M9", 127.082, 67],
+    ["M9", 127.082, 75],
+    ["M9", 127.082, 83],
+    ["M9", 81.241, 117],
+    ["M9", 81.241, 125],
+    ["M9", 81.241, 133],
+    ["M9", 77.081, 117],
+    ["M9", 77.081, 125],
+    ["M9", 77.081, 133],
+    ["M9", 31.24, 167],
+    ["M9", 31.24, 175],
+    ["M9", 31.24, 183],
+    ["M9", 27.08, 167],
+    ["M9", 27.08, 175],
+    ["M9", 27.08, 183],
+    ["M9", 131.242, 167],
+    ["M9", 131.242, 175],
+    ["M9", 131.242, 183],
+    ["M9", 127.082, 167],
+    ["M9", 127.082, 175],
+    ["M9", 127.082, 183],
 ]
 # End of bump feed points
