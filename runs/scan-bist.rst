@@ -1,7 +1,7 @@
 scan-bist: scan and BIST simulations of the release netlist
 ============================================================
 
-The netlist of run ``final-12`` (commit 4aabf9e, the layout of release 1.0) was written from its
+The netlist of run ``final-13`` (commit ec2b8bb, the layout of release 1.1) was written from its
 routed DEF, with taps and fill left out, and run in the four-state simulator with the kit's cell
 models, no timing, and the behavioural SRAM models. The runs were a scan shift through every chain,
 the control outputs after reset from four start states, and MBIST started and read through the TAP,
@@ -15,9 +15,12 @@ It writes the netlist of ``$(FLOW_BUILD)``'s ``6_final.def``, runs the scan, res
 and rewrites the three excerpts ``excerpts/scan-bist-scan.txt``, ``excerpts/scan-bist-reset.txt``
 and ``excerpts/scan-bist-mbist.txt`` from their logs, each headed by the hashes of the layout, the
 chain report and the netlist. The excerpts kept here came from the layout whose hash begins
-84709920, which is ``final-12``'s. The same runs on the ``final-11`` netlist (hash 28fe62e2), before
-the ECO stage's 12 hold buffers, gave the same figures. Make brings the layout up to date first, so
-to take a layout as it stands, add ``-o`` with the full path of its DEF.
+9acec364, which is ``final-13``'s, with the chain report whose hash begins 8a713908. Make brings the
+layout up to date first, so to take a layout as it stands, add ``-o`` with the full path of its DEF.
+
+The figures of release 1.0, from the ``final-12`` layout (hash 84709920), are in the git history of
+this record and its excerpts, as commit e09c8cc wrote them. Its chains held the same flops with 92
+lockup latches, and its reset and MBIST figures were those below.
 
 Scan shift
 ----------
@@ -25,7 +28,7 @@ Scan shift
 The chains were shifted on ``clk`` at the shift period of 10 ns with ``test_mode`` and ``scan_en``
 high, 833 cycles of a random pattern per chain. Each chain must return its own first 160 bits after
 its length, inverted once per flop, with the falling-edge flops and the lockup latches of the chain
-report taken into account. The chains hold 10,765 flops and 92 lockup latches, and their lengths lie
+report taken into account. The chains hold 10,765 flops and 94 lockup latches, and their lengths lie
 within 1%.
 
 .. list-table::
@@ -40,7 +43,7 @@ within 1%.
    * - 0
      - 672
      - 2
-     - 3
+     - 17
      - 671, upright
      - pass
    * - 1
@@ -52,55 +55,55 @@ within 1%.
    * - 2
      - 673
      - 0
-     - 3
+     - 2
      - 673, inverted
      - pass
    * - 3
      - 673
      - 0
-     - 31
+     - 26
      - 673, inverted
      - pass
    * - 4
      - 673
      - 0
-     - 21
+     - 3
      - 673, inverted
      - pass
    * - 5
      - 672
      - 0
-     - 2
+     - 1
      - 672, upright
      - pass
    * - 6
      - 673
      - 0
-     - 10
+     - 21
      - 673, inverted
      - pass
    * - 7
      - 673
      - 0
-     - 3
+     - 4
      - 673, inverted
      - pass
    * - 8
      - 673
      - 0
-     - 1
+     - 0
      - 673, inverted
      - pass
    * - 9
      - 673
      - 0
-     - 2
+     - 5
      - 673, inverted
      - pass
    * - 10
      - 672
      - 0
-     - 3
+     - 2
      - 672, upright
      - pass
    * - 11
