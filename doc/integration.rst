@@ -390,7 +390,7 @@ no TRST pin and is reset from ``tms``. At power-up, with all three clocks runnin
 #. Release ``rp_rst_n``, low for at least four rising edges of ``rp_clk``. ``rp_ack`` follows the
    same rule on ``rp_clk``.
 
-This is the order that the netlist of ``final-12`` was checked in from an unknown state, with no
+This is the order that the netlist of ``final-13`` was checked in from an unknown state, with no
 control output unknown afterwards. Releasing ``rst_n`` while the TAP reset is still under way was
 checked from all-zero, all-one and random starts and is also safe, because the ``clk`` side starts
 MBIST only on a request that it has seen low since its own reset.
@@ -440,12 +440,12 @@ In shift, chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]`` and moves one 
 edge of ``clk``. Drive ``scan_in`` and sample ``scan_out`` within the port budgets above (4.0 ns
 from the mean arrival at 100 MHz). The scan flops have an inverting output, so a chain with an odd
 number of flops returns its pattern inverted. A ``DLLx1_ASAP7_75t_R`` lockup latch stands wherever a
-chain changes clock-tree branch or clock, 92 in all. Chain 0 begins with the two falling-edge
+chain changes clock-tree branch or clock, 94 in all. Chain 0 begins with the two falling-edge
 registers of the TAP (``tdo``, ``tdo_en``), each of which passes a bit on in half a cycle, so its
 first bit leaves after 671 shifts. The synchronizer stages stay whole in their chains, and ``rst_n``
 and ``rp_rst_n`` may be at either level during shift (the netlist run held both low).
 
-.. list-table:: Chains of run ``final-12`` (chain report of the flow, and the project's scan shift run on the netlist)
+.. list-table:: Chains of run ``final-13`` (chain report of the flow, and the project's scan shift run on the netlist)
    :header-rows: 1
 
    * - Chain
@@ -455,7 +455,7 @@ and ``rp_rst_n`` may be at either level during shift (the netlist run held both 
      - Pattern at ``scan_out``
    * - 0
      - 672
-     - 3
+     - 17
      - 671
      - upright
    * - 1
@@ -465,47 +465,47 @@ and ``rp_rst_n`` may be at either level during shift (the netlist run held both 
      - inverted
    * - 2
      - 673
-     - 3
+     - 2
      - 673
      - inverted
    * - 3
      - 673
-     - 31
+     - 26
      - 673
      - inverted
    * - 4
      - 673
-     - 21
+     - 3
      - 673
      - inverted
    * - 5
      - 672
-     - 2
+     - 1
      - 672
      - upright
    * - 6
      - 673
-     - 10
+     - 21
      - 673
      - inverted
    * - 7
      - 673
-     - 3
+     - 4
      - 673
      - inverted
    * - 8
      - 673
-     - 1
+     - 0
      - 673
      - inverted
    * - 9
      - 673
-     - 2
+     - 5
      - 673
      - inverted
    * - 10
      - 672
-     - 3
+     - 2
      - 672
      - upright
    * - 11 to 15
@@ -515,8 +515,8 @@ and ``rp_rst_n`` may be at either level during shift (the netlist run held both 
      - inverted
 
 A full load or unload takes 673 shifts, 6.73 us at 100 MHz. The chain lengths agree within 1% (672
-to 673). The shift run on the ``final-12`` netlist passed every chain. Sign-off timing met shift and
-capture at every corner, with the least hold slack +12.1 ps at FF.
+to 673). The shift run on the ``final-13`` netlist passed every chain. Sign-off timing met shift and
+capture at every corner, with the least hold slack +10.7 ps at FF.
 
 MBIST
 -----
@@ -597,13 +597,13 @@ return buffers hold no valid data, so the cache controller must refill every lin
      - Source
    * - Run, from the Update-DR of the start to the end of the quiet ports
      - 2,558 ``clk`` cycles (2,576 for a start in mid-traffic)
-     - sign-off bench on the RTL, ``final-12``
+     - sign-off bench on the RTL, ``final-13``
    * - From the start to the first status read with done set, polling as above
      - 2,852 ``clk`` cycles
-     - project's MBIST run on the ``final-12`` netlist
+     - project's MBIST run on the ``final-13`` netlist
    * - Whole sequence, from the end of reset to the result
      - about 3,450 ``clk`` cycles (start at cycle 807, reset released at cycle 211)
-     - project's MBIST run on the ``final-12`` netlist
+     - project's MBIST run on the ``final-13`` netlist
 
 A status poll takes 21 ``tck`` cycles, about 790 ``clk`` cycles, so the run's end is seen at the
 fourth poll. The specification's bound is 40,000 cycles. A planted stuck cell in return buffer 2 was
