@@ -10,11 +10,10 @@ you what you need to place the slice in the cluster top: its clock, port budgets
 bumps, resets and test access. The ports and protocols themselves are in *Interface of the VLSU bank
 slice*.
 
-Every figure below names the run that made it, as listed in *Runs*. The layout is that of run
-``final-12``, ``make signoff`` from a clean checkout of commit 4aabf9e on the frozen outline. Its
-sign-off timing, power and IR drop outputs are the source unless a table says otherwise. The
-clock, power and drop figures of ``final-11``, the same layout before 12 hold buffers were added,
-were the same to the digits given.
+Every figure below names the run that made it, as listed in *Runs*. The layout is that of release
+1.1, built by run ``final-13``, ``make signoff`` from a clean checkout of commit ec2b8bb on the
+frozen outline. Its sign-off timing, power and IR drop outputs are the source unless a table says
+otherwise.
 
 Floorplan
 ---------
@@ -28,7 +27,7 @@ lanes, arbiter and crossbars fill the middle, and the eight banks stand in two m
 the east with their pins facing a shared channel. The clock trunk runs from the ``clk`` pin to the
 centre of the register mass. Every macro keeps 10 um from the die edge.
 
-.. list-table:: Macro placement, run ``final-12`` (lower left corner from the die origin)
+.. list-table:: Macro placement, run ``final-13`` (lower left corner from the die origin)
    :header-rows: 1
 
    * - Instance
@@ -70,7 +69,7 @@ at the registers, because every port budget counts from that arrival. Treat the 
 as a clock sink with the insertion delay below, and arrange your tree so that the edge reaches the
 ``clk`` pin that much earlier than your own registers.
 
-.. list-table:: Clock arrival of ``clk`` at the registers, from the ``clk`` pin, run ``final-12``
+.. list-table:: Clock arrival of ``clk`` at the registers, from the ``clk`` pin, run ``final-13``
    :header-rows: 1
 
    * - Figure
@@ -78,16 +77,16 @@ as a clock sink with the insertion delay below, and arrange your tree so that th
      - FF
      - Source
    * - Mean arrival (insertion delay)
-     - 256.5 ps
-     - 151.3 ps (151.2 in shift and capture)
+     - 262.9 ps (262.8 in shift and capture)
+     - 154.2 ps
      - sign-off timing, every mode
    * - Earliest and latest register
-     - 242.3 to 270.6 ps
-     - 139.6 to 162.6 ps
+     - 245.2 to 277.5 ps
+     - 141.0 to 167.2 ps
      - sign-off timing, every mode
    * - Skew over the register clock pins
-     - 28.3 ps
-     - 22.9 ps
+     - 32.3 ps
+     - 26.1 ps
      - sign-off timing, every mode
    * - Port registers, largest distance from the mean
      - 13.9 ps
@@ -102,8 +101,8 @@ as a clock sink with the insertion delay below, and arrange your tree so that th
      -
      - project's clock script, every mode
 
-The sign-off figures cover the 10,750 register and latch clock pins of the functional modes and the
-10,857 of shift and capture, where ``clk`` also clocks the ``rp_clk`` and ``tck`` registers through
+The sign-off figures cover the 10,751 register and latch clock pins of the functional modes and the
+10,859 of shift and capture, where ``clk`` also clocks the ``rp_clk`` and ``tck`` registers through
 the test clock muxes. The project's clock script adds the 16 macro clock pins and counts late
 arrivals, which is why its figures are the larger. The specification's limits are 350 ps of
 insertion and 80 ps of skew, and registers on port paths must be clocked within 30 ps of the mean.
@@ -113,7 +112,7 @@ Over all five modes and every corner, the largest distance of a port register fr
 The two slow clocks reach fewer than 60 registers each. Their mean arrivals are the references of
 the register port and TAP budgets.
 
-.. list-table:: Mean arrival of the slow clocks, run ``final-12``, sign-off timing
+.. list-table:: Mean arrival of the slow clocks, run ``final-13``, sign-off timing
    :header-rows: 1
 
    * - Clock
@@ -122,24 +121,25 @@ the register port and TAP budgets.
      - FF
    * - ``rp_clk`` (100 MHz)
      - M5, south edge, x = 5.052 um
-     - 90.4 ps
-     - 47.3 ps
+     - 121.2 ps
+     - 64.5 ps
    * - ``tck`` (25 MHz)
      - M5, south edge, x = 5.148 um
-     - 144.3 ps
-     - 75.3 ps
+     - 134.1 ps
+     - 70.4 ps
 
 Port budgets
 ------------
 
 Each port budget is an input or output delay of the constraints, and counts from the mean clock
 arrival at the slice's registers, not from the clock pin. At SS the reference is the register whose
-clock arrives nearest the mean, 256.5 ps after the edge at the ``clk`` pin. An input budget of 375
-ps therefore means that your data must reach the pin no later than 631.5 ps after the edge at the
-``clk`` pin, and an output budget of 375 ps leaves your logic 375 ps before the next edge at that same
-reference. The minimum delays are 0, so your inputs must not change before the edge at the
-reference, and the slice's outputs do not change before it. Every data port has a register with no
-logic between it and the pin, except the gate that holds readies and valids low in reset.
+clock arrives nearest the mean, 262.9 ps after the edge at the ``clk`` pin in run ``final-13``. An
+input budget of 375 ps therefore means that your data must reach the pin no later than 637.9 ps
+after the edge at the ``clk`` pin, and an output budget of 375 ps leaves your logic 375 ps before the
+next edge at that same reference. The minimum delays are 0, so your inputs must not change before
+the edge at the reference, and the slice's outputs do not change before it. Every data port has a
+register with no logic between it and the pin, except the gate that holds readies and valids low in
+reset.
 
 .. list-table:: Port budgets of the constraints
    :header-rows: 1
