@@ -133,7 +133,7 @@ flow as it then stood; their scripts landed in the commit named.
      - 46,994
      - ECO stage repairs hold in all five modes' own constraints (12 buffers); ``make signoff`` from a clean checkout passes, record written
    * - ``scan-bist``
-     - 4aabf9e
+     - ec2b8bb
      - netlist simulations
      -
      -
@@ -142,7 +142,7 @@ flow as it then stood; their scripts landed in the commit named.
      -
      -
      -
-     - scan shift, reset and MBIST on the ``final-12`` netlist, each with a bad input that fails (`scan-bist`_)
+     - scan shift, reset and MBIST on the ``final-13`` netlist, each with a bad input that fails (`scan-bist`_)
    * - ``release-1.0``
      - c90a9db
      - sign-off with ``--release``, SIGNOFF PASS
