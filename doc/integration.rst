@@ -2,7 +2,7 @@ Integration notes of the VLSU bank slice
 ========================================
 
 The slice (top module ``vlsu``) is one flat ASAP7 block of 136.08 x 204.12 um, clocked by ``clk`` at
-937.5 MHz, with 12 SRAM macros and about 47,000 placed cells. Vector issue and the register file
+937.5 MHz, with 12 SRAM macros and about 49,000 placed cells. Vector issue and the register file
 meet it on the west edge, the cache controller on the east edge, and the register port, the TAP and
 the scan ports on the south edge. ``clk`` and ``rst_n`` enter at the southwest corner, where the
 cluster clock spine ends. Signals use M1 to M7, and M8 and M9 carry the power grid. This page tells
@@ -89,15 +89,15 @@ as a clock sink with the insertion delay below, and arrange your tree so that th
      - 26.1 ps
      - sign-off timing, every mode
    * - Port registers, largest distance from the mean
-     - 13.9 ps
-     - 11.1 ps
+     - 16.5 ps
+     - 12.0 ps
      - sign-off timing audit, func, mbist and tap
    * - Latest sink with the macros' clock pins and the 5% late derate
-     - 300.4 ps
+     - 306.9 ps
      -
      - project's clock script, every mode
    * - Skew with the macros' clock pins and the 5% late derate
-     - 39.2 ps
+     - 44.6 ps in shift and capture, 37.8 ps in func, mbist and tap
      -
      - project's clock script, every mode
 
@@ -107,7 +107,7 @@ the test clock muxes. The project's clock script adds the 16 macro clock pins an
 arrivals, which is why its figures are the larger. The specification's limits are 350 ps of
 insertion and 80 ps of skew, and registers on port paths must be clocked within 30 ps of the mean.
 Over all five modes and every corner, the largest distance of a port register from the mean is
-13.9 ps (sign-off figure ``port_skew_ns``, run ``final-12``).
+16.5 ps (sign-off figure ``port_skew_ns``, run ``final-13``).
 
 The two slow clocks reach fewer than 60 registers each. Their mean arrivals are the references of
 the register port and TAP budgets.
