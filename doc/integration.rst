@@ -2,7 +2,7 @@ Integration notes of the VLSU bank slice
 ========================================
 
 The slice (top module ``vlsu``) is one flat ASAP7 block of 136.08 x 204.12 um, clocked by ``clk`` at
-937.5 MHz, with 12 SRAM macros and about 47,000 placed cells. Vector issue and the register file
+937.5 MHz, with 12 SRAM macros and about 49,000 placed cells. Vector issue and the register file
 meet it on the west edge, the cache controller on the east edge, and the register port, the TAP and
 the scan ports on the south edge. ``clk`` and ``rst_n`` enter at the southwest corner, where the
 cluster clock spine ends. Signals use M1 to M7, and M8 and M9 carry the power grid. This page tells
@@ -10,11 +10,10 @@ you what you need to place the slice in the cluster top: its clock, port budgets
 bumps, resets and test access. The ports and protocols themselves are in *Interface of the VLSU bank
 slice*.
 
-Every figure below names the run that made it, as listed in *Runs*. The layout is that of run
-``final-12``, ``make signoff`` from a clean checkout of commit 4aabf9e on the frozen outline. Its
-sign-off timing, power and IR drop outputs are the source unless a table says otherwise. The
-clock, power and drop figures of ``final-11``, the same layout before 12 hold buffers were added,
-were the same to the digits given.
+Every figure below names the run that made it, as listed in *Runs*. The layout is that of release
+1.1, built by run ``final-13``, ``make signoff`` from a clean checkout of commit ec2b8bb on the
+frozen outline. Its sign-off timing, power and IR drop outputs are the source unless a table says
+otherwise.
 
 Floorplan
 ---------
@@ -28,7 +27,7 @@ lanes, arbiter and crossbars fill the middle, and the eight banks stand in two m
 the east with their pins facing a shared channel. The clock trunk runs from the ``clk`` pin to the
 centre of the register mass. Every macro keeps 10 um from the die edge.
 
-.. list-table:: Macro placement, run ``final-12`` (lower left corner from the die origin)
+.. list-table:: Macro placement, run ``final-13`` (lower left corner from the die origin)
    :header-rows: 1
 
    * - Instance
@@ -70,7 +69,7 @@ at the registers, because every port budget counts from that arrival. Treat the 
 as a clock sink with the insertion delay below, and arrange your tree so that the edge reaches the
 ``clk`` pin that much earlier than your own registers.
 
-.. list-table:: Clock arrival of ``clk`` at the registers, from the ``clk`` pin, run ``final-12``
+.. list-table:: Clock arrival of ``clk`` at the registers, from the ``clk`` pin, run ``final-13``
    :header-rows: 1
 
    * - Figure
@@ -78,42 +77,42 @@ as a clock sink with the insertion delay below, and arrange your tree so that th
      - FF
      - Source
    * - Mean arrival (insertion delay)
-     - 256.5 ps
-     - 151.3 ps (151.2 in shift and capture)
+     - 262.9 ps (262.8 in shift and capture)
+     - 154.2 ps
      - sign-off timing, every mode
    * - Earliest and latest register
-     - 242.3 to 270.6 ps
-     - 139.6 to 162.6 ps
+     - 245.2 to 277.5 ps
+     - 141.0 to 167.2 ps
      - sign-off timing, every mode
    * - Skew over the register clock pins
-     - 28.3 ps
-     - 22.9 ps
+     - 32.3 ps
+     - 26.1 ps
      - sign-off timing, every mode
    * - Port registers, largest distance from the mean
-     - 13.9 ps
-     - 11.1 ps
+     - 16.5 ps
+     - 12.0 ps
      - sign-off timing audit, func, mbist and tap
    * - Latest sink with the macros' clock pins and the 5% late derate
-     - 300.4 ps
+     - 306.9 ps
      -
      - project's clock script, every mode
    * - Skew with the macros' clock pins and the 5% late derate
-     - 39.2 ps
+     - 44.6 ps in shift and capture, 37.8 ps in func, mbist and tap
      -
      - project's clock script, every mode
 
-The sign-off figures cover the 10,750 register and latch clock pins of the functional modes and the
-10,857 of shift and capture, where ``clk`` also clocks the ``rp_clk`` and ``tck`` registers through
+The sign-off figures cover the 10,751 register and latch clock pins of the functional modes and the
+10,859 of shift and capture, where ``clk`` also clocks the ``rp_clk`` and ``tck`` registers through
 the test clock muxes. The project's clock script adds the 16 macro clock pins and counts late
 arrivals, which is why its figures are the larger. The specification's limits are 350 ps of
 insertion and 80 ps of skew, and registers on port paths must be clocked within 30 ps of the mean.
 Over all five modes and every corner, the largest distance of a port register from the mean is
-13.9 ps (sign-off figure ``port_skew_ns``, run ``final-12``).
+16.5 ps (sign-off figure ``port_skew_ns``, run ``final-13``).
 
 The two slow clocks reach fewer than 60 registers each. Their mean arrivals are the references of
 the register port and TAP budgets.
 
-.. list-table:: Mean arrival of the slow clocks, run ``final-12``, sign-off timing
+.. list-table:: Mean arrival of the slow clocks, run ``final-13``, sign-off timing
    :header-rows: 1
 
    * - Clock
@@ -122,24 +121,25 @@ the register port and TAP budgets.
      - FF
    * - ``rp_clk`` (100 MHz)
      - M5, south edge, x = 5.052 um
-     - 90.4 ps
-     - 47.3 ps
+     - 121.2 ps
+     - 64.5 ps
    * - ``tck`` (25 MHz)
      - M5, south edge, x = 5.148 um
-     - 144.3 ps
-     - 75.3 ps
+     - 134.1 ps
+     - 70.4 ps
 
 Port budgets
 ------------
 
 Each port budget is an input or output delay of the constraints, and counts from the mean clock
 arrival at the slice's registers, not from the clock pin. At SS the reference is the register whose
-clock arrives nearest the mean, 256.5 ps after the edge at the ``clk`` pin. An input budget of 375
-ps therefore means that your data must reach the pin no later than 631.5 ps after the edge at the
-``clk`` pin, and an output budget of 375 ps leaves your logic 375 ps before the next edge at that same
-reference. The minimum delays are 0, so your inputs must not change before the edge at the
-reference, and the slice's outputs do not change before it. Every data port has a register with no
-logic between it and the pin, except the gate that holds readies and valids low in reset.
+clock arrives nearest the mean, 262.9 ps after the edge at the ``clk`` pin in run ``final-13``. An
+input budget of 375 ps therefore means that your data must reach the pin no later than 637.9 ps
+after the edge at the ``clk`` pin, and an output budget of 375 ps leaves your logic 375 ps before the
+next edge at that same reference. The minimum delays are 0, so your inputs must not change before
+the edge at the reference, and the slice's outputs do not change before it. Every data port has a
+register with no logic between it and the pin, except the gate that holds readies and valids low in
+reset.
 
 .. list-table:: Port budgets of the constraints
    :header-rows: 1
@@ -217,7 +217,7 @@ Power
 -----
 
 The table gives the power of each phase of the testbench's workload run, analysed on the routed
-layout of ``final-12`` at the typical corner (0.7 V, 25 C). The activity comes from the workload run
+layout of ``final-13`` at the typical corner (0.7 V, 25 C). The activity comes from the workload run
 on the routed netlist in the simulator, dumped whole and windowed on each phase. Parasitics are
 extracted from the routed wires. Register, clock and logic power are OpenROAD's Sequential, Clock
 and Combinational groups. The SRAM column is the specification's figure for this analysis, 2.5 mW
@@ -231,7 +231,7 @@ layout). The script takes its windows from the phase lines of the workload run's
 window is the testbench's power window, 1,500 cycles of loads on all four lanes alternating with
 refills, which is the one that the sign-off power and IR drop checks use.
 
-.. list-table:: Power by phase, run ``final-12``, typical corner (generated by ``make power-phases``)
+.. list-table:: Power by phase, run ``final-13``, typical corner (generated by ``make power-phases``)
    :header-rows: 1
 
    * - Phase
@@ -246,72 +246,72 @@ refills, which is the one that the sign-off power and IR drop checks use.
    * - Refill of all 256 lines
      - 292.1 to 843.2
      - 517
-     - 5.51
-     - 3.08
-     - 3.51
+     - 5.48
+     - 3.20
+     - 3.74
      - 0.00
      - 26.00
-     - 38.09
+     - 38.42
    * - Loads back to back (four-field, short and mixed, with bubbles)
      - 843.2 to 1753.6
      - 854
-     - 6.21
-     - 3.06
-     - 4.74
-     - 0.85
+     - 6.23
+     - 3.18
+     - 5.04
+     - 0.74
      - 26.00
-     - 40.87
+     - 41.19
    * - Loads alternating with refills (the peak power window)
      - 1860.2 to 3459.2
      - 1500
      - 6.80
-     - 3.08
-     - 7.57
-     - 1.37
+     - 3.19
+     - 8.17
+     - 1.19
      - 26.00
-     - 44.82
+     - 45.35
    * - Eight-field 64-bit stores
      - 3533.8 to 3758.7
      - 211
-     - 7.76
-     - 3.16
-     - 7.47
-     - 0.81
+     - 7.73
+     - 3.28
+     - 8.05
+     - 0.69
      - 26.00
-     - 45.21
+     - 45.74
    * - Four-field 8-bit stores
      - 3758.7 to 4593.4
      - 783
-     - 6.07
-     - 3.05
-     - 4.33
-     - 0.11
+     - 6.00
+     - 3.16
+     - 4.63
+     - 0.09
      - 26.00
-     - 39.56
+     - 39.89
    * - Evicts of the stored lines
      - 4593.4 to 5287.4
      - 651
-     - 5.57
-     - 3.13
-     - 2.23
-     - 0.43
+     - 5.56
+     - 3.25
+     - 2.30
+     - 0.37
      - 26.00
-     - 37.37
+     - 37.49
    * - Whole run after reset
      - 292.1 to 5287.4
      - 4686
-     - 6.24
-     - 3.08
-     - 5.26
-     - 0.75
+     - 6.23
+     - 3.20
+     - 5.63
+     - 0.65
      - 26.00
-     - 41.33
+     - 41.71
 
-The peak window comes to 44.82 mW. The sign-off power check of ``final-12`` gave 44.5 mW over the
+The peak window comes to 45.35 mW. The sign-off power check of ``final-13`` gave 45.0 mW over the
 testbench's power window, with activity from a workload run of its own in another simulator. Note
-that the eight-field stores draw 45.21 mW, 0.9% more than the peak window that the specification
+that the eight-field stores draw 45.74 mW, 0.9% more than the peak window that the specification
 takes for the drop analysis, well within the factor of 1.25 of the drop limit. The clock tree takes
-about 3.1 mW in every phase. Glitch power is left out, because the simulation has no cell delays.
+about 3.2 mW in every phase. Glitch power is left out, because the simulation has no cell delays.
 The SRAM figure is specified, not measured, so every total here is an estimate.
 
 Power grid and bumps
@@ -390,7 +390,7 @@ no TRST pin and is reset from ``tms``. At power-up, with all three clocks runnin
 #. Release ``rp_rst_n``, low for at least four rising edges of ``rp_clk``. ``rp_ack`` follows the
    same rule on ``rp_clk``.
 
-This is the order that the netlist of ``final-12`` was checked in from an unknown state, with no
+This is the order that the netlist of ``final-13`` was checked in from an unknown state, with no
 control output unknown afterwards. Releasing ``rst_n`` while the TAP reset is still under way was
 checked from all-zero, all-one and random starts and is also safe, because the ``clk`` side starts
 MBIST only on a request that it has seen low since its own reset.
@@ -440,12 +440,12 @@ In shift, chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]`` and moves one 
 edge of ``clk``. Drive ``scan_in`` and sample ``scan_out`` within the port budgets above (4.0 ns
 from the mean arrival at 100 MHz). The scan flops have an inverting output, so a chain with an odd
 number of flops returns its pattern inverted. A ``DLLx1_ASAP7_75t_R`` lockup latch stands wherever a
-chain changes clock-tree branch or clock, 92 in all. Chain 0 begins with the two falling-edge
+chain changes clock-tree branch or clock, 94 in all. Chain 0 begins with the two falling-edge
 registers of the TAP (``tdo``, ``tdo_en``), each of which passes a bit on in half a cycle, so its
 first bit leaves after 671 shifts. The synchronizer stages stay whole in their chains, and ``rst_n``
 and ``rp_rst_n`` may be at either level during shift (the netlist run held both low).
 
-.. list-table:: Chains of run ``final-12`` (chain report of the flow, and the project's scan shift run on the netlist)
+.. list-table:: Chains of run ``final-13`` (chain report of the flow, and the project's scan shift run on the netlist)
    :header-rows: 1
 
    * - Chain
@@ -455,7 +455,7 @@ and ``rp_rst_n`` may be at either level during shift (the netlist run held both 
      - Pattern at ``scan_out``
    * - 0
      - 672
-     - 3
+     - 17
      - 671
      - upright
    * - 1
@@ -465,47 +465,47 @@ and ``rp_rst_n`` may be at either level during shift (the netlist run held both 
      - inverted
    * - 2
      - 673
-     - 3
+     - 2
      - 673
      - inverted
    * - 3
      - 673
-     - 31
+     - 26
      - 673
      - inverted
    * - 4
      - 673
-     - 21
+     - 3
      - 673
      - inverted
    * - 5
      - 672
-     - 2
+     - 1
      - 672
      - upright
    * - 6
      - 673
-     - 10
+     - 21
      - 673
      - inverted
    * - 7
      - 673
-     - 3
+     - 4
      - 673
      - inverted
    * - 8
      - 673
-     - 1
+     - 0
      - 673
      - inverted
    * - 9
      - 673
-     - 2
+     - 5
      - 673
      - inverted
    * - 10
      - 672
-     - 3
+     - 2
      - 672
      - upright
    * - 11 to 15
@@ -515,8 +515,8 @@ and ``rp_rst_n`` may be at either level during shift (the netlist run held both 
      - inverted
 
 A full load or unload takes 673 shifts, 6.73 us at 100 MHz. The chain lengths agree within 1% (672
-to 673). The shift run on the ``final-12`` netlist passed every chain. Sign-off timing met shift and
-capture at every corner, with the least hold slack +12.1 ps at FF.
+to 673). The shift run on the ``final-13`` netlist passed every chain. Sign-off timing met shift and
+capture at every corner, with the least hold slack +10.7 ps at FF.
 
 MBIST
 -----
@@ -597,13 +597,13 @@ return buffers hold no valid data, so the cache controller must refill every lin
      - Source
    * - Run, from the Update-DR of the start to the end of the quiet ports
      - 2,558 ``clk`` cycles (2,576 for a start in mid-traffic)
-     - sign-off bench on the RTL, ``final-12``
+     - sign-off bench on the RTL, ``final-13``
    * - From the start to the first status read with done set, polling as above
      - 2,852 ``clk`` cycles
-     - project's MBIST run on the ``final-12`` netlist
+     - project's MBIST run on the ``final-13`` netlist
    * - Whole sequence, from the end of reset to the result
      - about 3,450 ``clk`` cycles (start at cycle 807, reset released at cycle 211)
-     - project's MBIST run on the ``final-12`` netlist
+     - project's MBIST run on the ``final-13`` netlist
 
 A status poll takes 21 ``tck`` cycles, about 790 ``clk`` cycles, so the run's end is seen at the
 fourth poll. The specification's bound is 40,000 cycles. A planted stuck cell in return buffer 2 was
