@@ -317,63 +317,83 @@ The SRAM figure is specified, not measured, so every total here is an estimate.
 Power grid and bumps
 --------------------
 
-The grid has M1 and M2 rails on every row, M5 straps (0.12 um, 5.4 um pitch) and M6 straps (0.288
-um, 5.4 um pitch), M8 straps (1.6 um, 10.8 um pitch) and M9 straps (4.0 um, 50 um pitch). M7 carries
-no supply. Each vertical M9 strap lies under one column of bumps of its rail, so the bumps of the
-cluster top must land on these points of the slice, measured from its die origin:
+The grid has M1 and M2 rails on every row, M5 straps (0.12 um, 5.4 um pitch), M6 straps (0.288 um,
+5.4 um pitch), M8 straps (2.0 um, one of each rail every 10.8 um) and M9 straps (2.96 um, 4.16 um
+apart, two of VDD and then two of VSS, the group of four repeated every 50/3 um). M7 carries no
+supply. The M9 straps cover the whole core, so a pad of either rail anywhere on the bump array below
+lands on two straps of its own rail.
 
-.. list-table:: Supply bumps over the slice
+The slice is fed from one bump array on a 50 um pitch, shared by VDD and VSS. The drop was analysed,
+and the slice signed off, only for the placement below, so the cluster top must meet all of it.
+
+.. image:: images/vlsu_bump_map.png
+   :alt: Bump pads of the shared array by rail, checkerboard with VDD where i + j is even, over the M9 and M8 straps
+   :width: 100%
+
+The picture (``make bump-map``) shows the signed-off assignment over the final layout's straps, with
+the feed points that the drop analysis uses.
+
+.. list-table:: Requirements on the cluster top's bumps over the slice
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Requirement
+   * - Array
+     - One array on a 50 um pitch, shared by VDD and VSS, pads about 20 um wide
+   * - Position
+     - Sites at (25 + 50i, 25 + 50j) um from the slice's die origin, that is at (25, 25) um modulo
+       50 um in the slice's own frame: x = 25, 75 and 125 um, y = 25, 75, 125 and 175 um (12 sites)
+   * - Pattern
+     - Checkerboard, either assignment: VDD where i + j is even and VSS where it is odd, or the
+       reverse. Six bumps a rail.
+   * - Orientation
+     - R0 only. A mirrored, rotated or shifted instance meets a different set of sites (8 to 15 on
+       this die) and must be analysed again.
+   * - Current a bump
+     - 10.7 mA at the peak power of 45.0 mW (one rail's 64 mA over six bumps, run ``final-13``)
+
+.. list-table:: Static IR drop at the peak window on the layout of run ``final-13``, by bump pattern
    :header-rows: 1
 
-   * - Rail
-     - Bump centres (um)
-     - Count
-     - M9 straps (x, um)
-   * - VDD
-     - x = 25, 75, 125 and y = 25, 75, 125, 175
-     - 12
-     - 25, 75, 125
-   * - VSS
-     - x = 50, 100 and y = 50, 100, 150, 200
-     - 8
-     - 50, 100
-
-The bumps are on a 50 um pitch for each rail, the VSS grid offset by (25, 25) um from the VDD grid.
-The drop analysis feeds each bump as a pad about 20 um across, with feed points on the M9 strap 8 um
-apart. The VSS bumps of the top row (y = 200 um) lie over the core edge at 201.96 um, so they feed
-the strap at two points instead of three. If your bumps fall elsewhere on the slice, its drop
-changes and must be analysed again with your positions.
-
-The specification's limit is 3% per rail at 1.25 times the peak power. The static drop is linear in
-power, so that is 2.4% (16.8 mV at 0.7 V) at the peak workload. The specification gives the whole
-limit to the slice, since it is fed straight from the bumps above it. In the cluster the drops of
-the levels add, so whatever your bumps, package and top grid add between the supply and the slice's
-M9 straps must stay within the remainder below.
-
-.. list-table:: Static IR drop at the peak window, run ``final-12``, sign-off IR check
-   :header-rows: 1
-
-   * - Rail
-     - Worst drop
-     - Mean drop
-     - Share of the 2.4% limit
+   * - Pattern
+     - VDD
+     - VSS
+     - Share of the 2.4% limit, worse rail
      - Left for the levels above
-   * - VDD
-     - 8.15 mV (1.16%)
-     - 3.87 mV
-     - 48%
-     - 8.6 mV (1.24%)
-   * - VSS
-     - 14.9 mV (2.13%)
-     - 6.36 mV
-     - 89%
-     - 1.9 mV (0.27%)
+     - Source
+   * - Checkerboard, VDD where i + j is even
+     - 10.35 mV (1.48%)
+     - 11.57 mV (1.65%)
+     - 69%
+     - 5.2 mV (0.75%)
+     - ``make ir-patterns``, and the sign-off ``ir`` check of the release run
+   * - Checkerboard, VDD where i + j is odd
+     - 10.53 mV (1.50%)
+     - 11.55 mV (1.65%)
+     - 69%
+     - 5.2 mV (0.75%)
+     - sign-off ``ir`` check of ``final-13``
+   * - Rows, VDD at y = 25 and 125 um
+     - 10.81 mV (1.54%)
+     - 11.38 mV (1.63%)
+     - 68%
+     - 5.4 mV (0.77%)
+     - ``make ir-patterns``
 
-The analysis took 44.5 mW, with the SRAM power as specified, so these drops are estimates. At 1.25
-times that power they scale to 1.45% on VDD and 2.66% on VSS, against the 3% of the specification.
-VSS has eight bumps against VDD's twelve, and its top row is cut by the core edge, so almost all of
-the VSS limit is taken inside the slice. In ``final-10``, on the previous outline, the drops were
-1.39% and 2.21%.
+The specification's limit is 3% per rail at 1.25 times the peak power, which is 2.4% (16.8 mV at
+0.7 V) at the peak workload. The specification gives the whole limit to the slice, since it is fed
+straight from the bumps above it. In the cluster the drops of the levels add, so whatever your bumps,
+package and top grid add between the supply and the slice's M9 straps must stay within the remainder
+above. The analysis took the SRAM power as specified, so these drops are estimates.
+
+A top that alternates the rails by rows (VDD on the rows at y = 25 and 125 um) also stays within the
+limit, with about the same margin, because each rail's 46 um of M9 carries the 77 um of core beyond
+its last bump row. The worst drop of every pattern lies at the same cells near the middle of the die,
+between the bumps. Release 1.0 was analysed on a grid of 20 bumps, a 50 um array for each rail offset by
+25 um, which the shared array cannot give. Measured again on the 1.0 layout with the shared array,
+its VSS rail dropped 2.76% and 2.61% with the two assignments, over the limit (runs ``ir-1.0-even``
+and ``ir-1.0-odd``), because no VSS strap lay under half of the pads.
 
 Resets
 ------
@@ -773,46 +793,20 @@ The cells keep their places, so the base layers do not change, and sign-off's fr
 Known limits
 ------------
 
-- **Timing model.** On the release 1.0 layout the model check fails as the table shows. The setup of
-  ``uop_data[0]`` and ``uop_data[3]`` is short because the model writer follows no path through a
-  full adder's output-to-output arc. Add 30 ps to their setup at the top, or time them flat. Nine
-  ``rf_data`` inputs, whose drivers give a 55 to 72 ps slew, sit up to 2.4 ps pessimistic at SS, which
-  is the error of interpolating the model's table between its 40 ps and 80 ps points. The release 1.0
-  model also keeps a hold check on ``rst_n`` and ``rp_rst_n`` and checks of ``scan_en`` against
-  ``rp_clk`` and ``tck``, which the slice's constraints exclude. These are pessimistic, and you can
-  exclude them at the top with the same false paths. A model written from the current views'
-  constraints leaves them out.
-  Every other figure agrees within 2 ps or 2%. The slice itself is signed off (run ``final-12``,
-  SIGNOFF PASS).
-
-  .. list-table:: Model check on the release 1.0 layout
-     :header-rows: 1
-
-     * - Corner
-       - Figures compared
-       - Passed
-       - Outside 2 ps or 2%
-       - Only in the model
-       - Worst miss
-     * - SS
-       - 7,058
-       - 7,045
-       - 13 (``uop_data[0]``, ``uop_data[3]``, nine ``rf_data``)
-       - 16
-       - ``uop_data[0]`` setup, 29.7 ps short
-     * - FF
-       - 7,058
-       - 7,054
-       - 4 (``uop_data[0]``, ``uop_data[3]``)
-       - 16
-       - ``uop_data[0]`` setup, 11.2 ps short
-
+- **Timing model.** On the release 1.1 layout (run ``final-13``) the model check compares all 7,058
+  figures of each corner within 2 ps or 2%, the largest difference 1.74 ps at SS and 1.13 ps at FF.
+  The release 1.0 model was optimistic on ``uop_data[0]`` and ``uop_data[3]`` setup (29.7 ps and
+  23.5 ps at SS), because the model writer follows no path through a full adder's output-to-output
+  arc, and held 16 checks that the slice's constraints exclude. If you still hold the 1.0 views, add
+  30 ps to the setup of those two inputs, or take the 1.1 views. Synthesis and repair now leave the
+  full adder out, the views' constraints restate the two exceptions in forms that the writer keeps,
+  and every input's first cell stands at its pin, because the model takes a port as an ideal ramp
+  into a lumped pin load and leaves out the wire to the first cell. The 1.0 figures are in the
+  release 1.1 run record.
 - **Typical-only SRAM views.** The kit gives both macros a typical timing view only. Their timing is
   derated by 10%, and every timing figure through them is an estimate, the slack of the bank read
   paths and of the return buffer writes and reads among them. The SRAM power is the specification's
   figure, so the power and IR drop figures are estimates too.
-- **VSS drop.** The slice takes 89% of the VSS drop limit, which leaves 1.9 mV for the levels above
-  at the peak workload.
 - **Power.** The table is at the typical corner, from a simulation without cell delays, so glitch
   power is not counted.
 - **IDCODE.** The manufacturer field of ``IDCODE`` is 0, pending its assignment by integration.

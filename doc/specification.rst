@@ -787,9 +787,9 @@ The ten large units are the four lanes, the arbiter, the request and response cr
 with the micro-op queue, the line port, and the register port with the TAP and MBIST controller. The
 eight banks and four return buffers are the twelve small ones, each with a few hundred cells at most.
 Each cluster of about seven spares shares one tie cell, so a large unit has four clusters and a small
-one two. The 448 spares are 0.94% of the 47,459 placed cells of the final layout (512 cells and 1.1%
-with the tie cells), and their 53.5 um2 with the ties raise the utilization at placement from 53.2%
-to 53.4%.
+one two. The 448 spares are 0.91% of the 49,170 placed cells of the final layout, run ``final-13``
+(512 cells and 1.04% with the tie cells), and their 53.5 um2 with the ties take 0.2 points of the
+utilization at placement.
 
 Pins per edge
 ~~~~~~~~~~~~~
