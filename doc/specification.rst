@@ -990,6 +990,10 @@ stack 14 ohm. At the mean current of 0.16 mA a stack drops 2.2 mV, so the 4 mV s
 times the mean current under the SRAMs and the densest logic. The rails and the stacks down to them
 carry only the current of one row over 5.4 um and take a fraction of a millivolt.
 
+The layout of run ``final-13`` dropped at most 11.6 mV (1.65%, VSS) at 45.0 mW with either
+checkerboard assignment and 11.4 mV with the row pattern, within the 13.5 mV that the three shares
+add up to before the margin.
+
 Verification
 ------------
 
