@@ -9,7 +9,7 @@ export FLOW_HOME
 
 .DEFAULT_GOAL := all
 .PHONY: all synth flow-place equiv early bench mutants model check-floorplan signoff ci flow-floorplan-picture bump-map \
-	handoff handoff-check-model handoff-pin-order pin-order handoff-abstract-bad-input ir-patterns FORCE
+	handoff handoff-check-model handoff-pin-order pin-order handoff-abstract-bad-input ir-patterns stage-timing FORCE
 FORCE:
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -83,6 +83,27 @@ ir-patterns: $(FLOW_RESULTS)/6_final.def $(SRAM_VIEWS)
 	  grep -E "drop/|^SIGNOFF" build/ir/$$pattern.log; \
 	  grep -q "^PASS  ir" build/ir/$$pattern.log || failed=1; \
 	done; exit $$failed
+
+# Setup of one group of paths at each stage from global placement to the final layout, at SS with
+# wires estimated from the placement (scripts/stage_timing.tcl, in the open openroad). STAGE_RESULTS
+# may name the results folder of another build, so that two flows compare stage by stage.
+STAGE_RESULTS ?= $(FLOW_RESULTS)
+STAGE_FROM ?= u_regport.counter*/CLK
+STAGE_TO ?= u_regport.counter*/D
+STAGE_DIR ?= build/stage_timing
+STAGES_IDEAL := 3_3_place_gp 3_5_place_dp 3_6_place_repair_timing
+STAGES_PROPAGATED := 4_cts 6_final
+
+stage-timing:
+	@mkdir -p $(STAGE_DIR)
+	@for stage in $(STAGES_IDEAL) $(STAGES_PROPAGATED); do \
+	  case " $(STAGES_PROPAGATED) " in *" $$stage "*) sdc=4_cts.sdc; prop=1 ;; *) sdc=3_place.sdc; prop=0 ;; esac; \
+	  DEF=$(STAGE_RESULTS)/$$stage.def SDC=$(STAGE_RESULTS)/$$sdc PROPAGATED=$$prop \
+	    FROM='$(STAGE_FROM)' TO='$(STAGE_TO)' \
+	    openroad -no_init -threads 2 -exit scripts/stage_timing.tcl > $(STAGE_DIR)/$$stage.log 2>&1 \
+	    || { tail -5 $(STAGE_DIR)/$$stage.log; exit 1; }; \
+	  $(PYTHON) scripts/stage_timing_summary.py $$stage $(STAGE_DIR)/$$stage.log || exit 1; \
+	done
 
 # Floorplan picture of the final layout: macros, unit regions, clock trunk and pin sides. Made by
 # scripts/floorplan_picture.py, and doc/images/vlsu_floorplan.png is a copy of it.
