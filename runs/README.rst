@@ -155,6 +155,62 @@ flow as it then stood; their scripts landed in the commit named.
      - 46,994
      - the release run passes on the ``final-12`` layout, record compared 25 of 25 (`release-1.0`_)
 
+   * - ``ir-1.0-even``, ``ir-1.0-odd``
+     - e9a4002 (layout), feed points of be37559
+     - sign-off ``--only ir``, FAIL
+     -
+     -
+     -
+     - as ``final-12``
+     -
+     - as ``final-12``
+     - 46,994
+     - the 1.0 layout on the shared 50 um bump array: VSS 2.76% and 2.61% with the two checkerboard assignments, over 2.4% (`release-1.1`_)
+   * - ``grid-1``
+     - be37559
+     - routed, sign-off ``--only ir``, ``drc``, ``routing``, ``grid``
+     - +29.7 (flow, extracted)
+     - 0
+     - +12.8 (flow)
+     -
+     - 0
+     -
+     -
+     - trial of the new grid with the full adder barred, no spares: drop 1.35% and 1.38% (odd), 1.33% and 1.35% (even), 1.40% and 1.56% (rows) on VDD and VSS; DRC clean with the new M8 and M9; model check then found three ``scan_in`` ports off (`release-1.1`_)
+   * - ``final-13``
+     - ec2b8bb
+     - sign-off, SIGNOFF PASS
+     - +20.2 (flow, extracted); +27.0 at sign-off
+     - 0
+     - +13.0 (flow); +10.7 (sign-off, FF, every mode at least that)
+     - 47 edges over 75%, all with free tracks
+     - 0
+     - 7,926 (sign-off's cell area)
+     - 49,170
+     - release 1.1 layout: shared-array grid, full adder barred, 448 spares, port buffers at their pins; ``make signoff`` from a clean checkout passes, own checks 9 of 9, ``make handoff`` passes (`release-1.1`_)
+   * - ``release-1.1``
+     - 2c2153d
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS; ``make handoff``, pass; sign-off with ``--release``, SIGNOFF PASS
+     - +27.0 at sign-off
+     - 0
+     - +10.7 (sign-off, FF)
+     - as ``final-13``
+     - 0
+     - as ``final-13``
+     - 49,170
+     - the release build on another machine, ``SIGNOFF_CORES=12``: the routed DEF equals ``final-13``'s byte for byte, ``runs/signoff.csv`` unchanged, own checks 9 of 9, the even checkerboard assignment signed off; the release run on that build compared the record 25 of 25 (`release-1.1`_)
+   * - ``stage-1``
+     - layouts of 2c2153d (1.1) and e9a4002 (1.0)
+     - timing of each placement stage (``make stage-timing``)
+     - counters +51.9 (1.1), +83.0 (1.0) after placement repair, ideal clock
+     -
+     -
+     -
+     -
+     -
+     -
+     - the setup lost in 1.1 comes from the placement repair rebuilding the counters' increment chains to 30 cells in 1.1 against 18 in 1.0 (`release-1.1`_)
+
 .. _place-1: place-1.rst
 .. _depth: depth.rst
 .. _clock tree: clock-tree.rst
@@ -164,3 +220,4 @@ flow as it then stood; their scripts landed in the commit named.
 .. _final-12: final-12.rst
 .. _scan-bist: scan-bist.rst
 .. _release-1.0: release-1.0.rst
+.. _release-1.1: release-1.1.rst
