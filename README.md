@@ -29,7 +29,7 @@ handoff` then passed every check on that build, the timing model among them (7,0
 a corner), and the release run, `signoff run signoff/vlsu.toml --release` at commit 2c2153d on the
 same build, ended in **SIGNOFF PASS** (29 checks passed, the record compared
 25 of 25). Nothing is open in `signoff/pending`. CI (`.ci/run`) passed all 9 steps in a fresh
-clone with an empty home folder at commit 2c2153d.
+clone with an empty home folder at commits 2c2153d and 7b498c6.
 
 ## Targets and measured results
 
@@ -89,7 +89,7 @@ Nothing of the sign-off command and nothing of the project's own checks is open.
 ## Release 1.1
 
 Release 1.1 is commit 2c2153d, the commit of its release run; the commits after it change only
-documents and run records. It hands over the layout of run `final-13` (commit ec2b8bb), which the
+documents, run records and a timing report (`make stage-timing`), none of what the build reads. It hands over the layout of run `final-13` (commit ec2b8bb), which the
 release build `release-1.1` at 2c2153d reproduced byte for byte. That layout was rebuilt from the
 frozen RTL on the frozen outline to correct three faults of release 1.0 that the cluster top could
 not accept. The run record is [runs/release-1.1.rst](runs/release-1.1.rst).
