@@ -3,8 +3,9 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_STAMPS := $(HANDOFF_DIR)/stamps
-HANDOFF_ODB = $(FLOW_RESULTS)/6_final.odb
-HANDOFF_DEF = $(FLOW_RESULTS)/6_final.def
+HANDOFF_RESULTS ?= $(FLOW_RESULTS)
+HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_DEF = $(HANDOFF_RESULTS)/6_final.def
 HANDOFF_MODES := func mbist tap shift capture
 HANDOFF_CORNERS := ss ff
 HANDOFF_LAYPNR = FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -exit -threads $(HANDOFF_THREADS)
@@ -14,7 +15,7 @@ handoff_corner = $(subst ss,SS,$(subst ff,FF,$(1)))
 
 # Content stamps of the views' inputs, the final layout among them. A view
 # is written again only when one of them changes.
-HANDOFF_INPUTS_gds = $(FLOW_RESULTS)/6_final.gds
+HANDOFF_INPUTS_gds = $(HANDOFF_RESULTS)/6_final.gds
 HANDOFF_INPUTS_layout = $(HANDOFF_ODB) $(HANDOFF_DEF) scripts/handoff_layout.tcl scripts/corner_libraries.tcl
 HANDOFF_INPUTS_views = $(HANDOFF_ODB) constraints/views.sdc constraints/vlsu.sdc flow/modes.tcl \
 	scripts/handoff_views.tcl scripts/corner_libraries.tcl

@@ -11,7 +11,8 @@ NETLIST_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 NETLIST_POPPY_OPTIONS = --top netlist_tb --seed 1 --threads $(OWN_THREADS) --build-threads $(OWN_THREADS) \
 	--cache $(NETLIST_SIM)/cache
 NETLIST_POPPY = poppy sim -f $(NETLIST_SIM)/files.f $(NETLIST_POPPY_OPTIONS)
-NETLIST_SOURCES := tests/netlist/netlist_tb.sv sim/macros/fakeram_256x64.v sim/macros/fakeregfile_64x64.v \
+NETLIST_BENCH ?= tests/netlist/netlist_tb.sv
+NETLIST_SOURCES := $(NETLIST_BENCH) sim/macros/fakeram_256x64.v sim/macros/fakeregfile_64x64.v \
 	tools/netlist_sim.mk
 
 .PHONY: netlist-scan netlist-reset netlist-mbist netlist-mbist-fault netlist-sims netlist-record
@@ -44,7 +45,7 @@ define netlist_file_list
 	@{ echo "--timescale 1ns/1ps"; echo "-nospecify"; \
 	   for file in $(NETLIST_KIT_CELLS)/asap7sc7p5t_*_RVT_*.v $(NETLIST_CELLS)/*.v; do echo "-v $$file"; done; \
 	   echo sim/macros/fakeram_256x64.v; echo sim/macros/fakeregfile_64x64.v; \
-	   echo $(1); echo tests/netlist/netlist_tb.sv; } > $(2)
+	   echo $(1); echo $(NETLIST_BENCH); } > $(2)
 endef
 
 $(NETLIST_SIM)/files.f: $(NETLIST_CELLS)/stamp $(NETLIST_FILE) $(NETLIST_SOURCES)

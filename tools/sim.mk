@@ -7,8 +7,9 @@ BENCH_CELLS ?= $(addprefix $(BENCH_CELL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v as
   asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v)
 BENCH_MACROS := sim/macros/fakeram_256x64.v sim/macros/fakeregfile_64x64.v
 
-# Sources, include folders, clock period and runs come from design.json
-BENCH_JSON = python3 -c "import json; d = json.load(open('design.json')); print($(1))"
+# Sources, include folders, clock period and runs come from the design description
+BENCH_DESIGN ?= design.json
+BENCH_JSON = python3 -c "import json; d = json.load(open('$(BENCH_DESIGN)')); print($(1))"
 BENCH_RTL := $(shell $(call BENCH_JSON,' '.join(d['files'])))
 BENCH_FILES := $(shell $(call BENCH_JSON,' '.join(d['bench']['files'])))
 BENCH_INC := $(shell $(call BENCH_JSON,' '.join(d['bench']['inc'])))
@@ -40,7 +41,7 @@ endef
 .PHONY: bench-poppy bench-clean
 
 # Poppy compiles once into its cache and runs in four states
-$(BENCH_BUILD)/poppy/files.f: $(BENCH_SOURCES) design.json tools/sim.mk
+$(BENCH_BUILD)/poppy/files.f: $(BENCH_SOURCES) $(BENCH_DESIGN) tools/sim.mk
 	@mkdir -p $(BENCH_BUILD)/poppy
 	printf '%s\n' --timescale 1ns/1ps $(addprefix -I ,$(BENCH_INC)) $(BENCH_RTL) $(BENCH_MACROS) \
 	  '$(addprefix -v ,$(BENCH_CELLS))' $(BENCH_FILES) > $@
