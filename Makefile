@@ -9,7 +9,8 @@ export FLOW_HOME
 
 .DEFAULT_GOAL := all
 .PHONY: all synth flow-place equiv early bench mutants model check-floorplan signoff ci flow-floorplan-picture bump-map \
-	handoff handoff-check-model handoff-pin-order pin-order handoff-abstract-bad-input ir-patterns stage-timing FORCE
+	handoff handoff-check-model handoff-pin-order pin-order handoff-abstract-bad-input ir-patterns stage-timing \
+	handoff-abstract-release handoff-masks FORCE
 FORCE:
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -59,10 +60,12 @@ model:
 check-floorplan: flow-check flow-check-bad-input
 
 # Every level from a clean checkout to GDS, the sign-off command with its figures recorded in
-# runs/signoff.csv, then the project's own checks
+# runs/signoff.csv, then the project's own checks. Release 1.1 is built and signed off first, then
+# ECO 1 is made on its routed database and signed off with its own configuration.
 signoff: all flow-final $(SRAM_VIEWS)
 	$(SIGNOFF) run signoff/vlsu.toml -j $(SIGNOFF_CORES) --record --out build/signoff/vlsu
 	$(MAKE) own-checks
+	$(MAKE) eco-signoff
 
 ci:
 	bash .ci/run
@@ -130,11 +133,30 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/vlsu.gds $(HANDOFF_DIR)/vlsu.v $(HANDOFF_DIR)/vls
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vlsu_$(corner).lib $(HANDOFF_DIR)/vlsu_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode).sdc)
 
-handoff: $(HANDOFF_VIEWS) handoff-check-model handoff-pin-order
-	@echo "handoff: views of $(FLOW_RESULTS) in $(HANDOFF_DIR)"
+handoff: $(HANDOFF_VIEWS) handoff-check-model handoff-pin-order handoff-abstract-release handoff-masks
+	@echo "handoff: views of $(HANDOFF_RESULTS) in $(HANDOFF_DIR)"
 
 $(HANDOFF_DIR)/vlsu.gds: $(HANDOFF_STAMPS)/gds.sha256
-	cp $(FLOW_RESULTS)/6_final.gds $@
+	cp $(HANDOFF_RESULTS)/6_final.gds $@
+
+# The release ships the ECO layout, whose abstract must be that of release 1.1, and whose masks are
+# listed beside the views
+HANDOFF_RESULTS = $(ECO_RESULTS)
+RELEASE_BASE_HANDOFF := build/handoff_1.1
+
+handoff-abstract-release: $(HANDOFF_DIR)/vlsu.lef
+	@$(MAKE) --no-print-directory $(RELEASE_BASE_HANDOFF)/vlsu.lef HANDOFF_DIR=$(RELEASE_BASE_HANDOFF) \
+	  HANDOFF_RESULTS=$(FLOW_RESULTS)
+	@if cmp -s $(HANDOFF_DIR)/vlsu.lef $(RELEASE_BASE_HANDOFF)/vlsu.lef; then \
+	  echo "PASS abstract: $(HANDOFF_DIR)/vlsu.lef equals the release 1.1 abstract"; \
+	else \
+	  diff $(RELEASE_BASE_HANDOFF)/vlsu.lef $(HANDOFF_DIR)/vlsu.lef | head -10; \
+	  echo "FAIL abstract: the ECO layout's abstract differs from release 1.1's"; exit 1; \
+	fi
+
+handoff-masks: masks
+	@cp $(MASKS_DIR)/masks.txt $(HANDOFF_DIR)/masks.txt
+	@grep -E "^(Layers that differ|PASS|FAIL)" $(HANDOFF_DIR)/masks.txt
 
 $(HANDOFF_DIR)/vlsu.lef: $(HANDOFF_DIR)/work/vlsu_abstract.lef $(HANDOFF_DIR)/work/supply_shapes.tsv scripts/finish_abstract.py
 	$(PYTHON) scripts/finish_abstract.py --lef $< --shapes $(HANDOFF_DIR)/work/supply_shapes.tsv \

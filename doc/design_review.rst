@@ -259,7 +259,7 @@ review.
        (runs ir-1.0-even and ir-1.0-odd).
      - High
      - The M9 straps cover the core in groups of two VDD and two VSS straps, so every pad of the
-       shared array sits over two straps of each rail, and the M8 straps are 2.0 um. The sign-off
+       shared array sits over two straps of its own rail, and the M8 straps are 2.0 um. The sign-off
        configuration feeds the worse checkerboard assignment, written from the layout's own straps,
        and the other assignment and the row pattern have runs of their own. The integration notes
        state the array's position, pattern, orientation and current a bump as requirements on the top.
@@ -286,3 +286,105 @@ review.
        ``spare_<unit>_<kind>_<n>``.
      - the structure and equivalence checks at sign-off (run final-13), the chain count and its
        bad input
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (``CONTROL.serialize`` and the IDCODE version, made on spare cells of release 1.1)
+went to one reviewer with the requirements and the plan alone, RTL patch, spare cells, clock, scan
+and timing. The reviewer read no other file and ran nothing, so findings that depend on logic outside
+the patch were raised as open cases. Each row gives what was found on checking the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - If ``slice_idle`` reads 1 in the cycle after an acceptance, or in a gap of the micro-op's life,
+       a second micro-op is taken while the first is outstanding.
+     - High
+     - None to the logic. ``slice_idle`` includes the entry register (``taken`` sets it in the cycle
+       after the acceptance), the decode stage, the completion count, which rises with ``taken`` and
+       falls only as ``uop_done`` is given, the tags, replay queues, generators, holds, store images
+       and line transfers. The interface now says what idle covers in serialized mode.
+     - testbench run ``serialize`` (at most one micro-op outstanding, counted by the bench itself,
+       in every cycle), and its mutations that drop the idle or the ready term
+   * - E2
+     - The cycle in which ``serialize`` goes from 0 to 1 can take a micro-op on a ready computed
+       with the old value, and one more in the next cycle.
+     - High
+     - None to the logic. The write waits in the register port's ``WAIT`` state, whose ``cfg_wait``
+       holds ``ready_next`` low, for at least four idle cycles before it is performed, so ``ready_q``
+       is low in the perform cycle and the next, and the new value governs every later ready.
+     - testbench run ``serialize`` (a write under traffic, the ready rule checked from the first idle
+       cycle), the assertion ``serialize_moves_when_idle``
+   * - E3
+     - The new assertion restates the ready equation, so it passes both cases above.
+     - Medium
+     - The testbench counts outstanding micro-ops from the ports, and checks the ready rule and the
+       one-outstanding rule in every cycle while the bit is 1. Directed cases cover the switch under
+       traffic, ``rst_n`` and ``rp_rst_n`` with the bit set, the first cycle after ``rst_n``, read-back
+       and the new IDCODE.
+     - testbench run ``serialize``, which fails on three mutations of the ready gating and on a
+       read-back forced to 0
+   * - E4
+     - If ``command_data[0]``, the new flop and ``command_data[1]`` sit on different clock leaves, the
+       chain crosses branches without a lockup latch and both new shift paths are hold-critical.
+     - High
+     - The three flops are on three leaves of one clock region, where the chains already pass from
+       leaf to leaf without lockups, and the new flop takes the leaf of ``cfg_hash``. Hold on the two
+       shift paths is +20.9 ps into the new flop and +16.9 ps into ``command_data[1]`` at FF.
+     - ``make eco-paths``, the hold check at sign-off in the shift mode, ``own-chains`` and
+       ``netlist-scan`` on the ECO layout
+   * - E5
+     - The chain description changes: one more shift and one more inverting output on a chain.
+     - Medium
+     - The ECO's chain report is the release 1.1 report with the register after ``command_data[0]``
+       (chain 0 from 672 to 673 flops, written by ``scripts/eco_chains.py``), and the chain check
+       follows a plain flop behind an AO22 scan mux.
+     - ``own-chains`` and ``netlist-scan`` on the ECO layout
+   * - E6
+     - The path from ``slice_idle`` into ``ready_q`` gains two cells and about 30 um of wire, with no
+       resizing possible.
+     - High
+     - None needed. The worst path into ``ready_q`` after the change starts at ``uop_valid`` and meets
+       setup by 31.5 ps at SS, above the layout's worst path (+19.7 ps in the same analysis).
+     - ``make eco-paths``, the slack check at sign-off
+   * - E7
+     - Routing the whole clock leaf net again moves the delay to every sink of that leaf.
+     - Medium
+     - A net that only gains pins keeps its wire and gets a branch; only nets that lose a pin are
+       routed again whole. Eleven nets keep their wires, the clock leaf among them. Insertion and skew
+       are measured again on the ECO layout.
+     - ``own-clock-tree`` on the ECO layout, the clocks check at sign-off
+   * - E8
+     - A renamed spare flop may not pair with the resynthesized register: hierarchy, polarity and
+       ``scan_en``. Nothing proves that the bit at 0 leaves the slice unchanged.
+     - Medium
+     - The netlists are flat, both flops are DFFHQN with D as the next state, and ``scan_en`` is held
+       at 0 by the configuration. The reused flop takes the register's name. With the bit at 0 the
+       patched RTL equals the release 1.1 RTL except for ``CONTROL`` read bit 1 and the IDCODE; the
+       ECO netlist is proved equal to the patched RTL. No proof against the release 1.1 netlist was
+       run.
+     - the equiv and rtl checks at sign-off of ``signoff/vlsu_eco1.toml``, the unchanged testbench
+       runs on the patched RTL
+   * - E9
+     - IDCODE bit 28 and ``CONTROL`` read bit 1 depend on nets that the plan does not name.
+     - Medium
+     - Bit 28 captures 1 under exactly the condition that already loads 1 into bit 16 (the same two
+       nets), and the read takes the decode of address 0 that bit 0's read uses, into input A2 of the
+       AO32 that loads ``result[1]``. The ECO script checks each net's driver before it connects it.
+     - IDCODE read through the TAP in the testbench and in ``netlist-reset`` on the ECO netlist, the
+       equiv check at sign-off
+   * - E10
+     - The plan leaves out the interface, the sign-off configuration, the review and the tests, and
+       does not say that the throughput target holds with the bit at 0 only.
+     - Low
+     - The interface, specification and integration notes give the bit, the new IDCODE and the
+       masks; ``signoff/vlsu_eco1.toml`` signs the ECO layout off.
+     - this review, ``runs/eco-1.rst``

@@ -309,6 +309,31 @@ Completion
 it comes after the last element has been written into its bank, so a load accepted after ``uop_done``
 sees the store. At most one ``uop_done`` is given per cycle.
 
+Serialized mode
+~~~~~~~~~~~~~~~
+
+From release 1.2 on, ``CONTROL.serialize`` at 1 makes the slice accept a micro-op only when no other
+micro-op is outstanding, that is, accepted and without its ``uop_done`` yet. It is a fallback for
+software, slower but free of any overlap between micro-ops. The bit is written like ``hash``, so it
+changes only while the slice is idle, and ``rst_n`` clears it.
+
+While the bit is 1, ``uop_ready`` is high in a cycle only if every condition of `Acceptance`_ holds
+and, in the cycle before, the slice was idle (``STATUS`` bit 0) and ``uop_ready`` was low. This gives
+the following behaviour:
+
+- ``uop_ready`` falls in the cycle after any cycle in which it was high, whether or not a micro-op was
+  taken, so two micro-ops are never taken in consecutive cycles.
+- After an acceptance the slice is busy from the next cycle, and ``uop_ready`` rises one or two cycles
+  after the micro-op's ``uop_done``. For a one-element load it stays low for 10 cycles after the
+  acceptance, and for a one-element store for 8 (testbench run ``serialize``).
+- While the slice stays idle and nothing is offered, ``uop_ready`` alternates between high and low,
+  so an offered micro-op waits at most one cycle longer than with the bit at 0.
+- A line transfer or an MBIST run in progress also holds ``uop_ready`` low, since the slice is not
+  idle then.
+
+With the bit at 0 the slice behaves exactly as in release 1.1, cycle for cycle. The throughput and
+latency figures of this document hold with the bit at 0 only.
+
 Writeback port
 --------------
 
@@ -387,7 +412,9 @@ Register map
      - ``CONTROL``
      - rw
      - 0
-     - Bit 0 ``hash``: 0 for plain word interleaving, 1 for the XOR fold. Other bits read 0.
+     - Bit 0 ``hash``: 0 for plain word interleaving, 1 for the XOR fold. Bit 1 ``serialize``
+       (release 1.2 on): 1 runs micro-ops one at a time, as `Serialized mode`_ describes. Other bits
+       read 0, and you must write them as 0.
    * - 0x1
      - ``AGE_LIMIT``
      - rw
@@ -423,6 +450,9 @@ transfer or MBIST run is in progress. While it waits, ``uop_ready`` is held low,
 once it has been applied. You may change the hash only while the array holds no valid line, because a
 change moves every word.
 
+In releases 1.0 and 1.1 ``CONTROL`` has no bit 1: a write ignores it and a read returns 0, so software
+that sets it runs unchanged on those netlists, without serialization.
+
 TAP
 ---
 
@@ -439,7 +469,7 @@ request.
      - Data register
    * - 0001
      - ``IDCODE``
-     - 32 bits, ``0x00051001`` (version 0, part number 0x0051, manufacturer field 0 pending assignment by integration, bit 0 set)
+     - 32 bits, ``0x10051001`` (version 1, part number 0x0051, manufacturer field 0 pending assignment by integration, bit 0 set). Releases 1.0 and 1.1 give version 0, ``0x00051001``.
    * - 1000
      - ``MBIST_CTRL``
      - 1 bit, the MBIST start request. Captures its current value, and Update-DR sets it.

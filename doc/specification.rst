@@ -239,6 +239,11 @@ and the age limit are therefore untouched by ``rp_rst_n``. A ``CONTROL`` write w
 is idle, with ``uop_ready`` held low, because a hash change moves every word. The counters count lost
 arbitrations and replay-full cycles per lane, saturate, and clear on any write.
 
+From release 1.2 on, ``CONTROL`` bit 1 (``serialize``) lets software run micro-ops one at a time.
+It is written and reset like the hash bit. While it is 1, the micro-op port's ready register is
+loaded only after a cycle in which the slice was idle and ready was low, so a micro-op is accepted
+only when none is outstanding. The bit was added by ECO 1 on spare cells, as `ECO 1`_ describes.
+
 Memories
 --------
 
@@ -790,6 +795,54 @@ Each cluster of about seven spares shares one tie cell, so a large unit has four
 one two. The 448 spares are 0.91% of the 49,170 placed cells of the final layout, run ``final-13``
 (512 cells and 1.04% with the tie cells), and their 53.5 um2 with the ties take 0.2 points of the
 utilization at placement.
+
+ECO 1
+~~~~~
+
+Release 1.2 is release 1.1 with ECO 1 made in the metal layers: ``CONTROL.serialize`` and IDCODE
+version 1. The RTL and testbench changes are patches (``eco/``), applied to copies in the build
+folder, and the ECO is a script on the routed database (``flow/eco1.tcl``). No cell is added,
+removed, moved or resized. Ten spares are reconnected, and the spare flop takes the name of the
+register it becomes (``u_regport.cfg_serialize``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Spare cell
+     - Region
+     - Use
+   * - ``spare_regport_dff_2``
+     - register port
+     - ``cfg_serialize`` register, on the clock leaf of ``cfg_hash``
+   * - ``spare_regport_nor2_2``
+     - register port
+     - written bit, forced low in reset
+   * - ``spare_regport_ao22_0``
+     - register port
+     - next state, selected by the ``CONTROL`` write
+   * - ``spare_regport_mux_0_ao22``, ``spare_regport_mux_0_inv``
+     - register port
+     - scan mux, so that the register sits in chain 0 after ``command_data[0]``
+   * - ``spare_regport_inv_2``
+     - register port
+     - true output of the register
+   * - ``spare_regport_ao21_0``
+     - register port
+     - ``CONTROL`` read bit 1
+   * - ``spare_regport_ao21_1``
+     - register port (TAP)
+     - IDCODE bit 28 captures 1
+   * - ``spare_sequencer_nand2_2``
+     - sequencer
+     - slice busy or ready given in the cycle before
+   * - ``spare_sequencer_ao21_2``
+     - sequencer
+     - holds the ready register's input low while serialized and busy
+
+The register port region keeps 22 of its 30 spare cells, and the sequencer region 28 of 30. Every
+other region keeps all of its spares, so 438 of the 448 remain for later changes (a mux pair counts
+as two cells), and every tie cell stays in place. Chain 0 grows from 672 to 673 flops, so the chains stay at 672 to 673.
 
 Pins per edge
 ~~~~~~~~~~~~~

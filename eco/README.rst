@@ -2,7 +2,9 @@ ECO 1: serialize bit and IDCODE revision
 ========================================
 
 This folder holds the first functional change made after release 1.1 in metal only: the RTL and
-testbench patches that ``make`` applies to copies in the build folder, and the plan of the change.
+testbench patches that ``make`` applies to copies in the build folder (``scripts/eco_sources.py``),
+the bench runs that the patched bench adds (``bench.json``), and the plan of the change as built.
+The change itself is ``flow/eco1.tcl``, run on the release 1.1 routed database.
 The frozen RTL in ``rtl/``, the bench in ``tb/`` and the layout flow stay as they are, so that
 ``make`` still rebuilds the release 1.1 database byte for byte; the ECO starts from that database.
 
@@ -57,8 +59,8 @@ Register port region (``CONTROL`` register ``u_regport.cfg_hash`` at 49.7, 22.7)
    * - ``spare_regport_dff_2`` (DFFHQNx1)
      - 47.6, 18.4
      - The ``cfg_serialize`` register. Clock pin moved from its tie net to the clock leaf net of
-       ``cfg_hash``. Renamed to the register's name in the resynthesized netlist, so that the
-       equivalence check pairs it.
+       ``cfg_hash``. It keeps its spare name, since the equivalence check pairs it with the
+       register of the resynthesized netlist without a rename.
    * - ``spare_regport_nor2_2``
      - 49.3, 19.2
      - ``wdata1 = ~(command_data_n[1] | rst)``: the written bit, forced low in reset
@@ -125,7 +127,7 @@ Timing
 ~~~~~~
 
 New paths in the ``clk`` domain: ``command_data``, the ``CONTROL`` write decode and reset into the
-new register (three cells, then the scan mux); the register and ``slice_idle`` into ``ready_q``
+new register (NOR2 and AO22, then the scan mux); the register and ``slice_idle`` into ``ready_q``
 (NAND2, AO21, then the existing NOR2); the register and the address decode into ``result[1]`` (one
 AO21). In the ``tck`` domain, one AO21 ahead of ``data_shift[28]``. ``slice_idle`` is a deep AND of
 the sequencer's state; its path into ``ready_q`` gains about 30 um of wire and two cells. Setup and
@@ -135,6 +137,12 @@ setup (SS) and +10.7 ps hold (FF).
 Routing
 ~~~~~~~
 
-No cell is added, removed, moved or resized. Only the nets whose pins change are routed again:
-the nets above, the clock leaf net, and the tie nets that lose the reused spares' inputs. All other
-wires, the M8 and M9 straps and their vias are held as they are.
+No cell is added, removed, moved or resized. Only the nets whose pins change are routed: the new
+nets, the existing nets that gain or lose a pin, and the tie nets that lose the reused spares'
+inputs. A net that only gains pins (the clock leaf, the reset, ``scan_en`` of ``cfg_hash`` and
+others) keeps its wire and gets a branch; a net that loses a pin is routed again whole, so that no
+stub is left. All other wires, the M8 and M9 straps and their vias are left as they are.
+
+The write of ``serialize`` needs no gating of its own against a micro-op taken as it changes: the
+write waits in the register port's ``WAIT`` state, whose ``cfg_wait`` holds ``ready_next`` low, for
+at least four idle cycles, so ``ready_q`` is low in the cycle of the write and the next.

@@ -1,1 +1,1 @@
-{"plusargs": []}
+{"plusargs": ["+test=serialize"]}

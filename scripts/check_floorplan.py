@@ -343,6 +343,11 @@ def check_chains(design, chain_report):
                 master = masters.get(inst, "")
                 if (master.startswith("SDF") and pin == "SI") or (master.startswith("DLL") and pin == "D"):
                     return ("element", inst)
+                # A plain flop joins a chain through an AO22 scan mux on its D, scan data on A2
+                if master.startswith("AO22") and pin == "A2":
+                    for flop, flop_pin in loads[net_of.get((inst, "Y"))]:
+                        if masters.get(flop, "").startswith("DFF") and flop_pin == "D":
+                            return ("element", flop)
             for inst, pin in loads[net]:
                 if pin == "A" and PASS_THROUGH.match(masters.get(inst, "")):
                     queue.append(net_of.get((inst, "Y")))
@@ -392,8 +397,10 @@ def check_chains(design, chain_report):
         if last is not None and FIRST_STAGE.search(last):
             problems.append(f"chain {chain} ends on the synchronizer first stage {plain(last)}")
         lengths.append(length)
-    # Spare flops stay unclocked until a metal-only change wires them, so no chain takes them
-    flops = sum(1 for n, m in masters.items() if m.startswith(("SDF", "DFF")) and not plain(n).startswith("spare_"))
+    # Spare flops stay unclocked until a metal-only change wires them, so only a wired one counts
+    def unused_spare(name):
+        return plain(name).startswith("spare_") and re.match(r"spare_\w+_low_\d+$", net_of.get((name, "CLK"), ""))
+    flops = sum(1 for n, m in masters.items() if m.startswith(("SDF", "DFF")) and not unused_spare(n))
     stitched = sum(lengths)
     spread = (max(lengths) - min(lengths)) / max(lengths) if max(lengths) else 1.0
     report(stitched == flops and flops > 0, f"{CHAINS} chains hold every flop", f"{stitched} of {flops} flops stitched")

@@ -12,7 +12,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-COPIED = ["rtl", "tb", "sim", "tests/netlist"]
+COPIED = ["rtl", "tb", "sim", "tests/cases", "tests/netlist"]
 
 
 def main():
