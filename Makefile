@@ -10,7 +10,7 @@ export FLOW_HOME
 .DEFAULT_GOAL := all
 .PHONY: all synth flow-place equiv early bench mutants model check-floorplan signoff ci flow-floorplan-picture bump-map \
 	handoff handoff-check-model handoff-pin-order pin-order handoff-abstract-bad-input ir-patterns stage-timing \
-	handoff-abstract-release handoff-masks FORCE
+	handoff-abstract-release handoff-masks eco-chains-bad-input eco-picture FORCE
 FORCE:
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -198,3 +198,28 @@ handoff-pin-order:
 # Write the committed table from the final layout
 pin-order:
 	$(PYTHON) scripts/pin_order.py --def $(HANDOFF_DEF) --out doc/pin_order.csv
+
+# The chain check must lose the serialize register of ECO 1 once its scan mux is cut from chain 0
+eco-chains-bad-input: $(ECO_RESULTS)/6_final.def $(ECO_CHAINS)
+	@mkdir -p $(ECO_DIR)/bad
+	@sed 's/ ( spare_regport_mux_0_ao22 A2 )//' $(ECO_RESULTS)/6_final.def > $(ECO_DIR)/bad/mux_cut.def
+	@python3 scripts/check_floorplan.py --def $(ECO_DIR)/bad/mux_cut.def --config flow/config.mk --chains $(ECO_CHAINS) \
+	  --only chains > $(ECO_DIR)/bad/chains.txt; status=$$?; grep "^FAIL" $(ECO_DIR)/bad/chains.txt; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL lockups and chain ends: chain 0 does not run" $(ECO_DIR)/bad/chains.txt; then \
+	  echo "PASS: the chain check loses chain 0 when the scan mux of the serialize register is cut"; \
+	else \
+	  echo "FAIL: the chain check let a cut scan mux through"; exit 1; \
+	fi
+
+# Picture of ECO 1: the nets that it routed and the spares that it used, over the register port and
+# the sequencer. doc/images/vlsu_eco1.png is a copy of it.
+ECO_PICTURE ?= $(ECO_DIR)/vlsu_eco1.png
+ECO_SPARES := spare_regport_dff_2 spare_regport_nor2_2 spare_regport_ao22_0 spare_regport_mux_0_ao22 \
+	spare_regport_mux_0_inv spare_regport_inv_2 spare_regport_ao21_0 spare_regport_ao21_1 spare_sequencer_nand2_2 \
+	spare_sequencer_ao21_2
+
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_RESULTS)/6_final.def scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.05 ECO_NETS=$(ECO_REPORTS)/eco1_nets.txt \
+	  ECO_CELLS="$(ECO_SPARES)" ECO_AREA="25 0 70 80" openroad -no_init -threads 2 -exit scripts/eco_picture.tcl

@@ -554,7 +554,7 @@ is high. Data registers shift least significant bit first.
      - Data register
    * - 0001
      - ``IDCODE``
-     - 32 bits, 0x00051001
+     - 32 bits, 0x10051001 (release 1.2), 0x00051001 (releases 1.0 and 1.1)
    * - 1000
      - ``MBIST_CTRL``
      - 1 bit, the start request. Capture-DR takes its value, Update-DR sets it.
@@ -783,12 +783,57 @@ Every input of a spare, the flop's ``D`` and ``CLK`` included, is tied low by it
 ``TIELOx1_ASAP7_75t_R`` (``spare_<unit>_tielo_<n>``, on the net ``spare_<unit>_low_<n>``). Every
 output is left open. The spares, their tie cells and the tie nets are dont_touch, so repair, resizing
 and buffer removal keep them as placed. The spare flops are clocked by nothing and belong to no scan
-chain, and the chain checks leave out cells named ``spare_*``. A flop that you connect to ``clk`` adds
+chain, and the chain checks leave out spare flops whose clock pin is still on a tie net. A flop that you connect to ``clk`` adds
 one sink to the tree, so check the skew after the change.
 
 A metal-only change takes an input off its tie net and wires it, and wires the output to its load.
 The cells keep their places, so the base layers do not change, and sign-off's frozen check with
 ``keep = ["base_layers"]`` confirms it.
+
+ECO 1 used ten of these cells (eight in ``regport``, two in ``sequencer``), listed in the
+specification's section on ECO 1. The reused flop ``spare_regport_dff_2`` keeps its name, is
+clocked by the leaf of ``u_regport.cfg_hash`` and sits in chain 0 behind the scan mux pair
+``spare_regport_mux_0``. 438 spare cells remain.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, a change made in the metal layers on spare cells. It adds
+``CONTROL`` bit 1 (``serialize``), which lets software run micro-ops one at a time, and raises the
+IDCODE version field from 0 to 1. Nothing changes with the bit at 0, cycle for cycle, so a cluster
+whose software never sets it sees release 1.1's behaviour apart from the IDCODE.
+
+.. list-table:: Metal revisions
+   :header-rows: 1
+
+   * - Release
+     - Layout
+     - IDCODE
+     - ``CONTROL`` bit 1
+   * - 1.1
+     - run ``final-13``
+     - ``0x00051001``
+     - ignored, reads 0
+   * - 1.2
+     - run ``final-13`` with ECO 1 (run ``eco-1``)
+     - ``0x10051001``
+     - ``serialize``
+
+The base layers, up to and including M1, are those of release 1.1, and so are the pins, the
+outline, the abstract and the pin order. The change needs new masks for V1 and M2 to M7 with their
+vias (V1 to V6), 12 masks in all. M8, M9 and the vias that feed them (V7, V8) are unchanged. ``make
+masks`` lists them by comparing the two GDS files layer by layer, and ``make handoff`` writes the
+list beside the views (``masks.txt``).
+
+After taking release 1.2 you must re-run at the top:
+
+- DRC and LVS of the top with the new GDS, since the signal metal changed over the register port and
+  the sequencer.
+- Timing of the top with the new timing views and SPEF. The abstract is unchanged, but the port
+  timing of the micro-op port and the register port moved by a few picoseconds.
+- Any test program that checks the IDCODE, which now reads ``0x10051001``, and the scan patterns,
+  since chain 0 holds one more flop (673).
+- Software that writes ``CONTROL`` must write bits 31:2 as 0, and bit 1 only to serialize.
 
 Known limits
 ------------

@@ -508,3 +508,23 @@
  
    logic         clk = 1'b0;
    logic         rst_n = 1'b0;
+@@ -339,13 +339,17 @@
+     tap_instruction(IR_IDCODE);
+     tap_shift(1'b0, 32, '0, idcode);
+     if (idcode !== IDCODE_VALUE) error($sformatf("IDCODE %08h, expected %08h", idcode, IDCODE_VALUE));
++
++    // Check the serialize register, a spare flop with an inverted output, is known and clear
++    if (dut.spare_regport_dff_2.QN !== 1'b1)
++      error($sformatf("serialize register output QN %b after reset, expected 1", dut.spare_regport_dff_2.QN));
+     tap_instruction(IR_MBIST_STATUS);
+     tap_read_status(status);
+     if (status[2:0] !== 3'b000) error($sformatf("MBIST status %b after reset: done, pass and busy must be 0", status));
+     repeat (20) @(posedge clk);
+     watching = 1'b0;
+-    $display("reset: %0d cycles watched, %0d with an unknown control output, uop_ready low for at most %0d cycles in a row, IDCODE %08h, MBIST status %04h",
+-             clk_cycles - first, unknown_cycles, longest_low, idcode, status);
++    $display("reset: %0d cycles watched, %0d with an unknown control output, uop_ready low for at most %0d cycles in a row, IDCODE %08h, MBIST status %04h, serialize %b",
++             clk_cycles - first, unknown_cycles, longest_low, idcode, status, ~dut.spare_regport_dff_2.QN);
+   endtask
+ 
+   function automatic string failing_macros(input logic [11:0] fail);
