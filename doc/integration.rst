@@ -829,8 +829,9 @@ After taking release 1.2 you must re-run at the top:
 
 - DRC and LVS of the top with the new GDS, since the signal metal changed over the register port and
   the sequencer.
-- Timing of the top with the new timing views and SPEF. The abstract is unchanged, but the port
-  timing of the micro-op port and the register port moved by a few picoseconds.
+- Timing of the top with the timing views and SPEF of release 1.2, written from the ECO layout. The
+  abstract is unchanged, but the wires of the register port and of the micro-op port's ready
+  register changed.
 - Any test program that checks the IDCODE, which now reads ``0x10051001``, and the scan patterns,
   since chain 0 holds one more flop (673).
 - Software that writes ``CONTROL`` must write bits 31:2 as 0, and bit 1 only to serialize.

@@ -171,7 +171,7 @@
      rp_write_register(REG_STATUS, 32'h0);
      rp_read_register(REG_STATUS, value);
      if (value[0] !== 1'b1 || value[15:8] < 4) fail($sformatf("a write changed STATUS to %08h", value));
-@@ -1109,3 +1109,325 @@
+@@ -1109,3 +1109,330 @@
        else push_uop(uop);
      end
    endtask
@@ -223,12 +223,16 @@
 +  // Write CONTROL under back-to-back offers
 +  task automatic write_under_traffic(input logic [31:0] value);
 +    int accepted_start;
++    int outstanding;
 +    accepted_start = uops_accepted;
 +    traffic_stop = 0;
 +    fork
 +      stoppable_uops(30, 30, 0, 63);
 +    join_none
 +    while (uops_accepted < accepted_start + 8) @(negedge clk);
++
++    // Issue the write while a micro-op is outstanding, so that it has to wait
++    while (uops_accepted == uops_done) @(negedge clk);
 +    write_idle_edge = -1;
 +    write_last_accept = -1;
 +    write_dry_cycles = 0;
@@ -236,15 +240,16 @@
 +    write_serialize = value[1];
 +    write_watch = 1;
 +    if (!value[1]) serialize_on = 0;
++    outstanding = uops_accepted - uops_done;
 +    rp_write_register(REG_CONTROL, value);
 +    write_watch = 0;
-+    $display("[cycle %0d] CONTROL %08h written under traffic: %0d micro-ops taken while it waited, last at %0d, idle at %0d",
-+             cycle, value, write_accepts, write_last_accept, write_idle_edge);
++    $display("[cycle %0d] CONTROL %08h written under traffic: %0d micro-ops outstanding when issued, %0d taken while it waited, last at %0d, idle at %0d",
++             cycle, value, outstanding, write_accepts, write_last_accept, write_idle_edge);
 +    if (write_idle_edge < 0) fail("the CONTROL write was acknowledged before the slice was idle");
 +    if (write_dry_cycles > 0)
 +      fail($sformatf("the offers ran dry for %0d cycles while the CONTROL write waited", write_dry_cycles));
-+    if (value[1] && write_accepts == 0)
-+      fail("no micro-op was taken while the CONTROL write was open, so the hold is not shown");
++    if (outstanding == 0)
++      fail("the slice was idle when the CONTROL write was issued, so the hold is not shown");
 +    serialize_on = value[1];
 +    repeat (150) @(negedge clk);
 +    traffic_stop = 1;
