@@ -353,7 +353,8 @@ the patch were raised as open cases. Each row gives what was found on checking t
        resizing possible.
      - High
      - None needed. The worst path into ``ready_q`` after the change starts at ``uop_valid`` and meets
-       setup by 31.5 ps at SS, above the layout's worst path (+19.7 ps in the same analysis).
+       setup by 31.5 ps at SS in the flow's analysis, above the layout's worst path (+19.7 ps there),
+       and by 41.5 ps at sign-off, where the layout's worst is +26.5 ps.
      - ``make eco-paths``, the slack check at sign-off
    * - E7
      - Routing the whole clock leaf net again moves the delay to every sink of that leaf.
@@ -367,7 +368,8 @@ the patch were raised as open cases. Each row gives what was found on checking t
        ``scan_en``. Nothing proves that the bit at 0 leaves the slice unchanged.
      - Medium
      - The netlists are flat, both flops are DFFHQN with D as the next state, and ``scan_en`` is held
-       at 0 by the configuration. The reused flop takes the register's name. With the bit at 0 the
+       at 0 by the configuration. The check paired the reused flop with the register without a
+       rename, so it keeps its spare name. With the bit at 0 the
        patched RTL equals the release 1.1 RTL except for ``CONTROL`` read bit 1 and the IDCODE; the
        ECO netlist is proved equal to the patched RTL. No proof against the release 1.1 netlist was
        run.

@@ -13,7 +13,8 @@ slice*.
 Every figure below names the run that made it, as listed in *Runs*. The layout is that of release
 1.1, built by run ``final-13``, ``make signoff`` from a clean checkout of commit ec2b8bb on the
 frozen outline. Its sign-off timing, power and IR drop outputs are the source unless a table says
-otherwise.
+otherwise. Release 1.2 changes only the metal of that layout (`Release 1.2`_); its sign-off figures,
+from run ``release-1.2``, differ from these by at most 0.5 ps of slack.
 
 Floorplan
 ---------

@@ -802,8 +802,9 @@ ECO 1
 Release 1.2 is release 1.1 with ECO 1 made in the metal layers: ``CONTROL.serialize`` and IDCODE
 version 1. The RTL and testbench changes are patches (``eco/``), applied to copies in the build
 folder, and the ECO is a script on the routed database (``flow/eco1.tcl``). No cell is added,
-removed, moved or resized. Ten spares are reconnected, and the spare flop takes the name of the
-register it becomes (``u_regport.cfg_serialize``).
+removed, moved or resized. Ten spares are reconnected, and the spare flop keeps its name
+(``spare_regport_dff_2``), since the equivalence check pairs it with ``u_regport.cfg_serialize``
+without a rename.
 
 .. list-table::
    :header-rows: 1

@@ -210,6 +210,28 @@ flow as it then stood; their scripts landed in the commit named.
      -
      -
      - the setup lost in 1.1 comes from the placement repair rebuilding the counters' increment chains to 30 cells in 1.1 against 18 in 1.0 (`release-1.1`_)
+   * - ``eco-1``
+     - 423e8f8
+     - ECO 1 on the release 1.1 build, ``make eco-signoff``, stopped after 27 minutes
+     - +19.7 (flow), +31.5 into ``ready_q``
+     -
+     - +13.0 (flow)
+     - as ``final-13``
+     - 0
+     - unchanged
+     - 49,170
+     - 30 nets routed, no cell added or moved, 12 masks; ``gatesim`` failed the serialize run from one random start on a bench precondition, fixed in 1a78d0d (`eco-1`_)
+   * - ``release-1.2``
+     - 1a78d0d
+     - sign-off of release 1.1, then of ECO 1 (``make signoff``), ``make handoff``
+     - +26.5 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - as ``final-13``
+     - 0
+     - unchanged
+     - 49,170
+     - the release build: release 1.1 rebuilt byte for byte and signed off, the ECO layout equal to ``eco-1``'s and signed off with ``signoff/vlsu_eco1.toml``, own checks 9 of 9 on both (`eco-1`_)
 
 .. _place-1: place-1.rst
 .. _depth: depth.rst
@@ -221,3 +243,4 @@ flow as it then stood; their scripts landed in the commit named.
 .. _scan-bist: scan-bist.rst
 .. _release-1.0: release-1.0.rst
 .. _release-1.1: release-1.1.rst
+.. _eco-1: eco-1.rst

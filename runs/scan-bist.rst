@@ -22,6 +22,24 @@ The figures of release 1.0, from the ``final-12`` layout (hash 84709920), are in
 this record and its excerpts, as commit e09c8cc wrote them. Its chains held the same flops with 92
 lockup latches, and its reset and MBIST figures were those below.
 
+Release 1.2 (ECO 1)
+-------------------
+
+The ECO layout of run ``release-1.2`` (sha256 beginning fb8c8840) was run the same way, with the
+ECO's netlist bench (IDCODE ``0x10051001``, and a check that the serialize register, the reused flop
+``spare_regport_dff_2``, is 0 after reset) and the ECO's chain report, in which that flop follows
+``u_regport.command_data[0]`` in chain 0. Everything passed, with ``make netlist-record`` and the
+ECO's folders (``make eco-own-checks`` runs the same targets):
+
+- Scan shift: 16 chains, 10,766 flops and 94 lockup latches, chain 0 now 673 flops long, every
+  pattern returned after its chain's length.
+- Reset: from the unknown, all-ones, all-zeros and random starts, no unknown control output, IDCODE
+  ``10051001`` and the serialize register 0 after reset in each.
+- MBIST: pass in 2,852 cycles, and the planted fault in return buffer 2 named.
+
+The excerpts are ``excerpts/eco-1-scan-bist-scan.txt``, ``-reset.txt`` and ``-mbist.txt`` (layout
+hash fb8c8840, chain report hash 0372af67). The sections below give the release 1.1 figures.
+
 Scan shift
 ----------
 

@@ -22,3 +22,28 @@ vlsu,setup_slack_ns,0
 vlsu,synth_cells,39476
 vlsu,timed_endpoints,118522
 vlsu,wire_length_um,480674
+vlsu_eco1,bench_bubble_elements_per_cycle,3.2
+vlsu_eco1,bench_cycles,4964
+vlsu_eco1,bench_elements_per_cycle,4
+vlsu_eco1,bench_load_latency_cycles,7
+vlsu_eco1,bench_mbist_cycles,2558
+vlsu_eco1,bench_power_from_ns,1865.5
+vlsu_eco1,bench_power_to_ns,3464.5
+vlsu_eco1,bench_serialize_load_ready_low_cycles,10
+vlsu_eco1,bench_serialize_store_ready_low_cycles,8
+vlsu_eco1,bench_short_elements_per_cycle,4
+vlsu_eco1,bench_store8_elements_per_cycle,4
+vlsu_eco1,bench_store_byte_elements_per_cycle,4
+vlsu_eco1,cell_area_um2,7925.69
+vlsu_eco1,core_area_um2,26325.6
+vlsu_eco1,die_area_um2,27776.6
+vlsu_eco1,excepted_endpoints,450
+vlsu_eco1,exceptions,26
+vlsu_eco1,hold_slack_ns,0.010602
+vlsu_eco1,max_delays_ns,51.0667
+vlsu_eco1,period_ns,1.0667
+vlsu_eco1,power_mw,44.9778
+vlsu_eco1,setup_slack_ns,0
+vlsu_eco1,synth_cells,38849
+vlsu_eco1,timed_endpoints,118527
+vlsu_eco1,wire_length_um,480953
