@@ -11,58 +11,67 @@ scan in 16 chains, March C- MBIST of all 12 macros through an IEEE 1149.1 TAP, a
 
 <img src="doc/images/vlsu_floorplan.png" alt="Floorplan of the slice: macros, unit regions, clock trunk and pin sides" width="640">
 
-Floorplan of the routed layout (run `final-13`, release 1.1), 136.08 x 204.12 um, with the routing
+Floorplan of the routed layout (run `final-13`, release 1.1, unchanged by release 1.2's metal-only
+ECO), 136.08 x 204.12 um, with the routing
 hidden: the eight banks in two mirrored columns on the east around their shared channel, the four
 return buffers on the west, the lanes, arbiter and crossbars between them, the register port and
 TAP in the south, and the clock trunk from the `clk` pin at the southwest corner.
 `make flow-floorplan-picture` draws it from the final DEF. The routed picture is in the run record,
 [runs/release-1.1.rst](runs/release-1.1.rst).
 
-**Status: signed off (release 1.1).** Run `final-13`, `make signoff` from a clean checkout of commit
-ec2b8bb with an empty build folder, ended in **SIGNOFF PASS** (28 checks passed, the rest
-not applicable, in 5,698 s at 8 jobs), with its figures recorded in `runs/signoff.csv`, and
-the project's own checks passed on the same layout (9 of 9). The release build, run `release-1.1`,
-repeated it from a clean checkout of commit 2c2153d with an empty build folder on another machine
-(`make signoff SIGNOFF_CORES=12`): the same routed DEF byte for byte, **SIGNOFF PASS** again (28
-checks passed, 5,080 s at 12 jobs), `runs/signoff.csv` unchanged and the own checks 9 of 9. `make
-handoff` then passed every check on that build, the timing model among them (7,058 of 7,058 figures
-a corner), and the release run, `signoff run signoff/vlsu.toml --release` at commit 2c2153d on the
-same build, ended in **SIGNOFF PASS** (29 checks passed, the record compared
-25 of 25). Nothing is open in `signoff/pending`. CI (`.ci/run`) passed all 9 steps in a fresh
-clone with an empty home folder at commits 2c2153d and 7b498c6.
+**Status: release 1.2 signed off (ECO 1 on release 1.1).** Release 1.2 is release 1.1 with ECO 1,
+a change in the metal layers on spare cells: `CONTROL` bit 1 (`serialize`) runs micro-ops one at a
+time, and the IDCODE reads `0x10051001`. The release build, run `release-1.2`, ran `make signoff
+SIGNOFF_CORES=12` from a clean checkout of commit 1a78d0d with an empty build folder: it rebuilt the
+release 1.1 layout byte for byte (routed DEF sha256 beginning 9acec364) and signed it off again
+(**SIGNOFF PASS**, 28 checks passed), made ECO 1 on that routed database and signed the ECO layout
+off with `signoff/vlsu_eco1.toml` (**SIGNOFF PASS**, 29 checks passed, the frozen check among them:
+no cell added, removed, moved or resized, 30 nets routed, the base layers, pins, outline and the M8
+and M9 grid unchanged), and the own checks passed 9 of 9 on both layouts, in 203 minutes. `make
+handoff` then passed every check on that build: the timing model (7,058 of 7,058 figures at SS and
+at FF), the pin order, the abstract, which equals release 1.1's, and the mask list.
+Nothing is open in `signoff/pending`. CI (`.ci/run`) passed all 10 steps in a fresh clone of commit
+1a78d0d with an empty home folder, in 18 minutes while the release build ran beside it.
 
 ## Targets and measured results
 
-Figures come from run `final-13`: `make signoff` from a clean checkout of commit ec2b8bb (RTL
-de70c70, the frozen outline), with the sign-off figures recorded in `runs/signoff.csv`, unless the
-row says otherwise. Runs are recorded in [runs/](runs/README.rst).
+Figures are those of the release that ships, 1.2, from run `release-1.2`: `make signoff` from a clean
+checkout of commit 1a78d0d, whose ECO sign-off recorded its figures in `runs/signoff.csv` under
+`vlsu_eco1`, unless the row says otherwise. The release 1.1 figures are in
+[runs/release-1.1.rst](runs/release-1.1.rst), and the two are compared in
+[runs/eco-1.rst](runs/eco-1.rst). Runs are recorded in [runs/](runs/README.rst).
 
-| Target | Specification | Measured (`final-13`) | Source |
+| Target | Specification | Measured (`release-1.2`) | Source |
 |---|---|---|---|
-| Clock `clk` | 937.5 MHz (1.0667 ns) at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +27.0 ps on clk in func, mbist, tap and capture; every mode met | sign-off `slack`, 90 of 90 |
-| Hold | at FF, 8 ps uncertainty, every mode | least +10.7 ps (func, mbist, tap), +10.7 ps (shift), +10.8 ps (capture) | sign-off `slack` |
+| Clock `clk` | 937.5 MHz (1.0667 ns) at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +26.5 ps on clk in func, mbist, tap and capture; every mode met | sign-off `slack`, 90 of 90 |
+| Hold | at FF, 8 ps uncertainty, every mode, at least 5 ps | least +10.6 ps (func, mbist, tap), +11.2 ps (shift, capture) | sign-off `slack` |
 | Power | at the two-phase workload's power window | 44.98 mW with the SRAMs at 2.5 and 1.5 mW (estimate) | sign-off `power` |
-| Throughput | 4 elements per cycle, conflict-free | 4.000 (also 4.000 for short loads, eight-field and byte stores) | bench `workload` |
-| Load latency | at most 8 cycles to the return buffer | 7 | bench `latency` |
+| Throughput | 4 elements per cycle, conflict-free, with `serialize` at 0 | 4.000 (also 4.000 for short loads, eight-field and byte stores) | bench `workload` |
+| Load latency | at most 8 cycles to the return buffer, with `serialize` at 0 | 7 | bench `latency` |
+| Serialized mode | one micro-op outstanding at most while `serialize` is 1 | met in every cycle of the serialize run; `uop_ready` low for 10 cycles after a one-element load, 8 after a store | bench `serialize` |
 | Clock insertion | at most 350 ps, every mode | 306.9 ps (sign-off mean arrival 262.9 ps at SS) | own clock script |
-| Clock skew | at most 80 ps, every mode | 37.8 ps in func, mbist and tap, 44.6 ps in shift and capture (32.3 ps over the registers at sign-off) | own clock script |
+| Clock skew | at most 80 ps, every mode | 37.8 ps in func, mbist and tap, 44.5 ps in shift and capture (32.2 ps over the registers at sign-off) | own clock script |
 | SLVT share | at most 28% of cells | 0.2% (105 of 49,170) of placed cells | own SLVT check |
 | Outline | 3:2 at 53% utilization | 136.08 x 204.12 um (1.500), 53.6% placed; die area 27,776.6 um2 as sign-off reads it (goal 27,776 to 27,777) | own outline check, sign-off `goals` |
-| Placed cells | about 50,000 (estimate) | 49,170 after routing, 448 spares and 64 tie cells among them | flow report |
-| Scan | 16 chains within 1%, lockups at every change of branch or clock | 16 chains of 672 to 673 flops, 94 lockup latches, every chain shifts on the final netlist | chain report, own scan simulation |
+| Metal-only change | no cell added, removed, moved or resized; base layers, pins, outline, M8 and M9 unchanged | 0, 0, 0, 0; 30 nets routed; 12 masks change (V1, M2 to M7, V2 to V6) | sign-off `frozen` and `goals`, `make masks` |
+| Placed cells | about 50,000 (estimate) | 49,170 after routing; 438 spares and 64 tie cells remain unused | flow report |
+| Scan | 16 chains within 1%, lockups at every change of branch or clock | 16 chains of 672 to 673 flops (10,766), 94 lockup latches, every chain shifts on the ECO netlist | chain report, own scan simulation |
 | MBIST | passing on the final netlist, under 40,000 cycles | pass in 2,852 cycles; a planted fault names its macro | own netlist simulation |
-| Static IR drop | at most 2.4% per rail at peak, on the shared 50 um bump array | 1.48% VDD, 1.65% VSS with the signed-off checkerboard (VDD where i + j is even); 1.50% and 1.65% with the other; 1.54% and 1.63% with the rails alternating by rows (estimate: SRAM power as specified) | release run's `ir`, `final-13`'s `ir`, `make ir-patterns` |
+| IDCODE | `0x10051001` from release 1.2 | read through the TAP on the RTL and on the ECO netlist | bench, own reset simulation |
+| Static IR drop | at most 2.4% per rail at peak, on the shared 50 um bump array | 1.48% VDD, 1.65% VSS with the signed-off checkerboard (VDD where i + j is even); on the 1.1 layout 1.50% and 1.65% with the other assignment, 1.54% and 1.63% with the rails alternating by rows (estimate: SRAM power as specified) | sign-off `ir`; `make ir-patterns` on `final-13` |
 | Timing model | agrees with the block on every port | 7,058 of 7,058 figures a corner within 2 ps or 2%, largest difference 1.74 ps (SS), 1.13 ps (FF) | `make handoff` |
 | DRC, LVS | no error beyond a stock block's | pass, pass | sign-off `drc`, `lvs` |
-| Equivalence | final netlist equal to the RTL | pass (equiv, rtl) | sign-off |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.2% branches | sign-off `coverage` |
+| Equivalence | final netlist equal to the RTL | pass (equiv against the patched RTL's netlist, rtl against the patched RTL) | sign-off |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.2% branches of the patched RTL | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
 
 ## Open
 
-Nothing of the sign-off command and nothing of the project's own checks is open. Known weaknesses:
+Nothing of the sign-off command and nothing of the project's own checks is open. The release run of
+release 1.2 (`--release` on the build of `release-1.2`) had not ended at this commit. Known
+weaknesses:
 
-- Setup at SS is +27.0 ps, against +65.9 ps in release 1.0. The worst paths are now the register
+- Setup at SS is +26.5 ps in release 1.2 (+27.0 ps in 1.1), against +65.9 ps in release 1.0. The worst paths are now the register
   port's 32-bit conflict counters, which were not within 10% of the period in release 1.0. Run
   `stage-1` traced it to the placement repair: in 1.0 it rebuilt the counters' increment chains from
   27 to 18 cells, in 1.1 only from 32 to 30, as it worked on other paths
@@ -85,6 +94,61 @@ Nothing of the sign-off command and nothing of the project's own checks is open.
   approximation.
 - The pin placer follows the placement, so the rebuild moved pins along their edges against release
   1.0. The sides, layers and interfaces are unchanged; `doc/pin_order.csv` holds the new order.
+- ECO 1 needs 12 masks, V1 and M2 to M7 with their vias, because four of its nets run partly on M6
+  and M7 (the 65 um `serialize` net among them). Lowering the top routing layer to M5 made the
+  router route all 6,032 nets with wire above it anew, and zero global-route capacity on M6 and M7
+  changed nothing ([runs/eco-1.rst](runs/eco-1.rst)). Holding every other net as special wiring was
+  not tried.
+- With `CONTROL.serialize` at 1, `uop_ready` alternates on an idle slice, so an offered micro-op can
+  wait one cycle more; the interface states this. The serialize run cannot tell from the ports
+  whether a `CONTROL` write took effect early; the assertion `serialize_moves_when_idle` covers that
+  in the RTL runs.
+- No proof compares the ECO netlist with the bit at 0 against the release 1.1 netlist. The ECO
+  netlist is proved equal to the patched RTL, whose ready register with the bit at 0 is the release
+  1.1 logic, and the unchanged bench runs give release 1.1's figures on it.
+- The chain check follows a plain flop into a chain only behind an AO22 scan mux with the scan data
+  on A2, the form that ECO 1 uses.
+
+## Release 1.2
+
+Release 1.2 is commit 1a78d0d, the commit of its release build `release-1.2`; the commits after it
+change only documents, run records, `runs/signoff.csv` with the ECO's recorded figures, and the
+tools page, none of what the build reads. The release run, `signoff run signoff/vlsu_eco1.toml -j 12
+--release` on the same build, started after `make handoff` and had not ended at this commit, so the
+release rests on the two SIGNOFF PASS verdicts of `make signoff` until it reports. It hands over the release 1.1 layout with
+ECO 1, a metal-only change on its spare cells. The run record is [runs/eco-1.rst](runs/eco-1.rst),
+and the plan of the change as built is [eco/README.rst](eco/README.rst).
+
+- **Serialize bit.** `CONTROL` bit 1 (`serialize`, reset 0 by `rst_n`) makes the slice accept a
+  micro-op only when none is outstanding. While it is 1, `uop_ready` is high only after a cycle in
+  which the slice was idle and `uop_ready` was low, so two micro-ops are never taken in consecutive
+  cycles. It is written like the hash bit, once the slice is idle. With the bit at 0 the slice
+  behaves as release 1.1, cycle for cycle. The interface gives the exact cycles.
+- **IDCODE.** The version field is 1, so the IDCODE reads `0x10051001` and test can tell the two
+  metal revisions apart.
+- **How it was made.** The frozen RTL and the flow are unchanged, so `make` rebuilds release 1.1
+  byte for byte first. The RTL and testbench changes are patches in `eco/`, applied to copies in the
+  build folder, and the patched RTL is synthesized with the frozen script for the equivalence check.
+  `flow/eco1.tcl` reconnects ten spare cells (eight in the register port region, two in the
+  sequencer region), including the spare flop, which joins the clock leaf of `cfg_hash` and chain 0
+  behind a spare scan mux, and routes only the 30 nets whose pins changed. The review of the plan
+  gave ten findings (E1 to E10 in [doc/design_review.rst](doc/design_review.rst)).
+- **Masks.** The base layers up to M1, M8, M9 and their vias are unchanged; V1 and M2 to M7 with
+  their vias change, 12 masks ([doc/integration.rst](doc/integration.rst) tells the top what to run
+  again).
+
+| Deliverable | Where |
+|---|---|
+| Routed GDS, merged | `build/handoff/vlsu.gds` (`make handoff`) |
+| Netlist, with and without physical-only cells | `build/handoff/vlsu.v`, `build/handoff/vlsu_physical.v` |
+| LEF abstract with the M8 and M9 grid, equal to release 1.1's | `build/handoff/vlsu.lef` |
+| Timing models at SS and FF, SPEF at each | `build/handoff/vlsu_ss.lib`, `vlsu_ff.lib`, `vlsu_ss.spef`, `vlsu_ff.spef` |
+| Constraints of each mode, plain SDC | `build/handoff/sdc/*.sdc` |
+| Masks that change against release 1.1 | `build/handoff/masks.txt`, listed in [runs/eco-1.rst](runs/eco-1.rst) |
+| Pin order, unchanged | [doc/pin_order.csv](doc/pin_order.csv), generated by `scripts/pin_order.py` |
+| Bump map, unchanged | [doc/images/vlsu_bump_map.png](doc/images/vlsu_bump_map.png), generated by `scripts/bump_map.py` |
+| Scan and BIST simulation results | [runs/scan-bist.rst](runs/scan-bist.rst) |
+| Sign-off record | [runs/eco-1.rst](runs/eco-1.rst), `runs/signoff.csv` |
 
 ## Release 1.1
 
@@ -157,15 +221,18 @@ package rumur.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command of CI: bench, coverage and mutants, synthesis, the flow through placement with its checks, equivalence, the early sign-off and the floorplan and scan checks |
+| `bash .ci/run` | The test command of CI: bench, coverage and mutants, synthesis, the flow through placement with its checks, equivalence, the early sign-off, the floorplan and scan checks, and the patched bench with the ECO configuration's lock and design checks |
 | `make synth` | Synthesis, with cell, flop and SLVT counts |
 | `make flow-place`, `make -f tools/flow.mk flow-final` | The layout flow through placement, or to GDS |
 | `make equiv` | Equivalence of the synthesized and placed netlists with the RTL |
 | `make bench`, `make mutants` | The testbench, coverage and mutants through the sign-off command |
 | `make model` | The Murphi models of the arbitration protocol and the request pipeline (outside CI) |
 | `make own-checks` | The project's own checks: scan shift, reset state and MBIST on the netlist, SLVT share, outline, chains, clock insertion and skew, and the drop analysis's feed points against the layout's straps |
-| `make signoff` | Everything from a clean checkout to GDS, the full sign-off run with its figures recorded in `runs/signoff.csv`, then the own checks |
-| `make handoff` | The hand-off views in `build/handoff/` (GDS, netlists, LEF, timing models at SS and FF, SPEF, plain SDC per mode), the timing model check and the pin order check |
+| `make signoff` | Everything from a clean checkout to GDS: release 1.1 with its full sign-off run (figures recorded in `runs/signoff.csv`) and own checks, then ECO 1 on its routed database, signed off with `signoff/vlsu_eco1.toml`, and the own checks on the ECO layout |
+| `make handoff` | The hand-off views of the ECO layout in `build/handoff/` (GDS, netlists, LEF, timing models at SS and FF, SPEF, plain SDC per mode), the timing model check, the pin order check, the abstract against release 1.1's, and the mask list |
+| `make eco-layout`, `make eco-signoff` | ECO 1 on the release 1.1 database (`flow/eco1.tcl`), and its sign-off with its own checks |
+| `make eco-bench`, `make eco-paths`, `make eco-picture` | The patched testbench in the simulator, the timing of the ECO's endpoints in every mode, and the picture of the nets that the ECO routed |
+| `make masks`, `make masks-bad-input` | The layers whose shapes differ between the release 1.1 and ECO GDS, and the comparison's bad input (one M1 shape moved) |
 | `make pin-order` | Writes `doc/pin_order.csv` from the final DEF |
 | `make netlist-record` | The scan, reset and MBIST netlist runs, and their excerpts in `runs/excerpts/` |
 | `make power-phases` | Power of each phase of the workload on the routed layout |
@@ -180,6 +247,7 @@ package rumur.
 
 - [doc/specification.rst](doc/specification.rst): the design, its units, pipeline, ordering rules,
   floorplan, clocking, power grid, resets, MBIST, TAP, scan and derived sizes.
+- [eco/README.rst](eco/README.rst): the plan of ECO 1 as built, its patches and spare cells.
 - [doc/interface.rst](doc/interface.rst): every port, the micro-op packing, the register map, the TAP
   and the outcome wherever requests meet.
 - [doc/design_review.rst](doc/design_review.rst): the review findings with their fixes and covering
