@@ -84,7 +84,8 @@ weaknesses:
   10% derate, and the SRAM power is the specification's figure, so power and IR drop are estimates.
 - The timing model check's bad input with a driving cell on `clk` passes, because in this tool
   version the driver does not reach the model at all. The other bad input, a model written without
-  the routed wires, is rejected.
+  the routed wires, is rejected. Both were run again on the build of `release-1.2` (`make
+  handoff-bad-input`), with the same outcome.
 - Global routing ends with 47 gcell edges over the 75% planning capacity (175 in release 1.0), every
   one with free tracks, and detailed routing is clean.
 - The reset bad input (a control register left unreset) is caught only from the unknown start state;
