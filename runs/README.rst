@@ -223,7 +223,7 @@ flow as it then stood; their scripts landed in the commit named.
      - 30 nets routed, no cell added or moved, 12 masks; ``gatesim`` failed the serialize run from one random start on a bench precondition, fixed in 1a78d0d (`eco-1`_)
    * - ``release-1.2``
      - 1a78d0d
-     - sign-off of release 1.1, then of ECO 1 (``make signoff``), ``make handoff``
+     - sign-off of release 1.1, then of ECO 1 (``make signoff``), ``make handoff``, the release run
      - +26.5 (sign-off)
      - 0
      - +10.6 (sign-off)
@@ -231,7 +231,7 @@ flow as it then stood; their scripts landed in the commit named.
      - 0
      - unchanged
      - 49,170
-     - the release build: release 1.1 rebuilt byte for byte and signed off, the ECO layout equal to ``eco-1``'s and signed off with ``signoff/vlsu_eco1.toml``, own checks 9 of 9 on both (`eco-1`_)
+     - the release build: release 1.1 rebuilt byte for byte and signed off, the ECO layout equal to ``eco-1``'s and signed off with ``signoff/vlsu_eco1.toml``, own checks 9 of 9 on both, the release run SIGNOFF PASS with the record compared 27 of 27 (`eco-1`_)
 
 .. _place-1: place-1.rst
 .. _depth: depth.rst

@@ -16,7 +16,10 @@ signoff SIGNOFF_CORES=12`` from a clean checkout of commit 1a78d0d with an empty
 builds and signs off release 1.1, makes the ECO and signs it off. It rebuilt the release 1.1 routed
 DEF byte for byte, and both sign-off runs ended in SIGNOFF PASS (28 and 29 checks), with the own
 checks 9 of 9 on each layout, in 203 minutes. Its ECO layout equals that of ``eco-1`` byte for byte
-(sha256 beginning fb8c8840).
+(sha256 beginning fb8c8840). ``make handoff`` then passed every check on that build, and the release
+run, ``signoff run signoff/vlsu_eco1.toml -j 12 --release --out build/signoff/release`` on the same
+build, ended in SIGNOFF PASS (30 checks passed, the record compared 27 of 27, 4,836 s;
+``excerpts/release-1.2-release.txt``).
 
 The change
 ----------

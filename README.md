@@ -29,8 +29,9 @@ off with `signoff/vlsu_eco1.toml` (**SIGNOFF PASS**, 29 checks passed, the froze
 no cell added, removed, moved or resized, 30 nets routed, the base layers, pins, outline and the M8
 and M9 grid unchanged), and the own checks passed 9 of 9 on both layouts, in 203 minutes. `make
 handoff` then passed every check on that build: the timing model (7,058 of 7,058 figures at SS and
-at FF), the pin order, the abstract, which equals release 1.1's, and the mask list.
-Nothing is open in `signoff/pending`. CI (`.ci/run`) passed all 10 steps in a fresh clone of commit
+at FF), the pin order, the abstract, which equals release 1.1's, and the mask list. The release
+run, `signoff run signoff/vlsu_eco1.toml --release` on the same build, ended in **SIGNOFF PASS** (30
+checks passed, the record compared 27 of 27). Nothing is open in `signoff/pending`. CI (`.ci/run`) passed all 10 steps in a fresh clone of commit
 1a78d0d with an empty home folder, in 18 minutes while the release build ran beside it.
 
 ## Targets and measured results
@@ -67,9 +68,7 @@ checkout of commit 1a78d0d, whose ECO sign-off recorded its figures in `runs/sig
 
 ## Open
 
-Nothing of the sign-off command and nothing of the project's own checks is open. The release run of
-release 1.2 (`--release` on the build of `release-1.2`) had not ended at this commit. Known
-weaknesses:
+Nothing of the sign-off command and nothing of the project's own checks is open. Known weaknesses:
 
 - Setup at SS is +26.5 ps in release 1.2 (+27.0 ps in 1.1), against +65.9 ps in release 1.0. The worst paths are now the register
   port's 32-bit conflict counters, which were not within 10% of the period in release 1.0. Run
@@ -115,8 +114,8 @@ weaknesses:
 Release 1.2 is commit 1a78d0d, the commit of its release build `release-1.2`; the commits after it
 change only documents, run records, `runs/signoff.csv` with the ECO's recorded figures, and the
 tools page, none of what the build reads. The release run, `signoff run signoff/vlsu_eco1.toml -j 12
---release` on the same build, started after `make handoff` and had not ended at this commit, so the
-release rests on the two SIGNOFF PASS verdicts of `make signoff` until it reports. It hands over the release 1.1 layout with
+--release` on the same build after `make signoff` and beside `make handoff`, ended in **SIGNOFF
+PASS** (30 checks passed, the record compared 27 of 27, 4,836 s). It hands over the release 1.1 layout with
 ECO 1, a metal-only change on its spare cells. The run record is [runs/eco-1.rst](runs/eco-1.rst),
 and the plan of the change as built is [eco/README.rst](eco/README.rst).
 
