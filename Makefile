@@ -31,7 +31,7 @@ include tools/equivalence.mk
 all: synth flow-place equiv
 
 # Have the layout flow hash the netlist only after synthesis has written it
-$(FLOW_STAMPS)/synth.sha256: $(SYNTH_NETLIST)
+$(FLOW_STAMPS)/synth.sha256: $(FLOW_NETLIST)
 
 synth: $(SYNTH_NETLIST)
 

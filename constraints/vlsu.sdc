@@ -2,7 +2,12 @@
 
 # Mode and periods
 set functional [expr {$sdc_mode in {func mbist tap flow}}]
-set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : 1066.7}]
+# clk runs at 1066.7 ps in the 937.5 MHz grade. The 1066.7 MHz grade's files in constraints/1067/
+# set clk_period_ps to 937.5 before they read this file.
+if {![info exists clk_period_ps]} {
+    set clk_period_ps 1066.7
+}
+set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : $clk_period_ps}]
 set rp_period 10000.0
 set tck_period 40000.0
 
