@@ -5,16 +5,22 @@ FLOW_NETLIST ?= build/synth/vlsu.v
 FLOW_SDC ?= constraints/flow.sdc
 FLOW_THREADS ?= 8
 FLOW_BUILD ?= $(CURDIR)/build/flow
-FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/vlsu/base
-FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/vlsu/base
-FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/vlsu/base
-FLOW_STAMPS := $(FLOW_BUILD)/stamps
+# The 937.5 MHz grade is the variant base. Another grade names its own variant, settings, netlist,
+# constraints, stamps and picture (tools/vlsu_1067.mk).
+FLOW_VARIANT ?= base
+FLOW_CONFIG ?= flow/config.mk
+FLOW_SDC_INPUTS ?= $(wildcard constraints/*.sdc)
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/vlsu/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/vlsu/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/vlsu/$(FLOW_VARIANT)
+FLOW_STAMPS ?= $(FLOW_BUILD)/stamps
+FLOW_ROUTED_PICTURE ?= $(FLOW_BUILD)/vlsu_routed.png
 LAYPNR := /usr/local/bin/laypnr
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_BUILD) \
-	FLOW_VARIANT=base \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(LAYPNR) \
 	NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
@@ -33,13 +39,13 @@ flow-place: flow-floorplan $(patsubst %,$(FLOW_RESULTS)/%.def,$(FLOW_PLACE_STAGE
 flow-cts: flow-place $(FLOW_RESULTS)/4_cts.def
 flow-route: flow-cts $(patsubst %,$(FLOW_RESULTS)/%.def,5_1_grt 5_2_route 5_3_fillcell)
 flow-eco: flow-route $(FLOW_RESULTS)/5_route.def
-flow-final: flow-eco $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/vlsu_routed.png
+flow-final: flow-eco $(FLOW_RESULTS)/6_final.gds $(FLOW_ROUTED_PICTURE)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 # Content stamps: a stamp is rewritten only when the hash of its inputs changes
-FLOW_INPUTS_synth := $(FLOW_NETLIST) $(wildcard constraints/*.sdc) flow/config.mk
+FLOW_INPUTS_synth := $(FLOW_NETLIST) $(FLOW_SDC_INPUTS) $(sort flow/config.mk $(FLOW_CONFIG))
 FLOW_INPUTS_2_1_floorplan := flow/scan_swap.tcl flow/dont_use.tcl
 FLOW_INPUTS_2_2_floorplan_macro := flow/macro_place.tcl
 FLOW_INPUTS_2_3_floorplan_tapcell := flow/tapcell.tcl
@@ -54,7 +60,7 @@ FLOW_INPUTS_5_4_eco := flow/eco.tcl flow/modes.tcl
 
 $(FLOW_STAMPS)/%.sha256: FORCE
 	@mkdir -p $(FLOW_STAMPS)
-	@sha256sum $(FLOW_INPUTS_$*) > $@.new
+	@sha256sum $(FLOW_INPUTS_$*) $(FLOW_EXTRA_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Netlist and constraints. The SDC is sourced from its own folder, so that
@@ -172,7 +178,7 @@ $(FLOW_BUILD)/vlsu_placed.png: $(FLOW_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
 		openroad -no_init -threads $(FLOW_THREADS) -exit scripts/layout_picture.tcl
 
-$(FLOW_BUILD)/vlsu_routed.png: $(FLOW_RESULTS)/6_final.def
+$(FLOW_ROUTED_PICTURE): $(FLOW_RESULTS)/6_final.def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
 		openroad -no_init -threads $(FLOW_THREADS) -exit scripts/layout_picture.tcl
 

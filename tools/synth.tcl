@@ -32,6 +32,11 @@ if {[info exists ::env(SYNTH_UNITS)]} {
 read_rtl -top vlsu -ignore_assertions {*}$rtl
 
 # Time against the TAP mode, which leaves the MBIST select free and so covers func and mbist
+# The 1066.7 MHz grade sets the clk period in SYNTH_CLK_PERIOD_PS (937.5), which the SDC reads as
+# clk_period_ps, as the grade's own files in constraints/1067 do
+if {[info exists ::env(SYNTH_CLK_PERIOD_PS)]} {
+    set clk_period_ps $::env(SYNTH_CLK_PERIOD_PS)
+}
 read_sdc -read_dir /opt/signoff $root/constraints/tap.sdc
 
 # Keep instantiated clock gates and clock mux cells as written
@@ -43,7 +48,9 @@ if {[info exists ::env(SYNTH_UNITS)]} {
     report_cell_usage > $out/cell_usage.txt
     exit 0
 }
-synthesize -stages $out/stages
+# SYNTH_OPTIONS adds options to the build, such as a higher effort for the 1066.7 MHz grade
+set synth_options [expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : {}}]
+synthesize -stages $out/stages {*}$synth_options
 
 report_results > $out/results.txt
 report_estimate > $out/estimate.txt

@@ -1,0 +1,76 @@
+# The 1066.7 MHz grade: release 1.2's logic (the RTL with ECO 1's patch) laid out anew at 937.5 ps,
+# synthesized by gatesyn and laid out by laypnr through the flow of tools/flow.mk, as its own
+# variant. The 937.5 MHz grade's targets are untouched.
+
+G1067_DIR := build/g1067
+G1067_SYNTH_DIR := $(G1067_DIR)/synth
+G1067_NETLIST := $(G1067_SYNTH_DIR)/vlsu.v
+G1067_PERIOD_PS := 937.5
+G1067_SYNTH_OPTIONS ?= -effort high
+G1067_SDC_INPUTS = $(wildcard constraints/*.sdc) $(wildcard constraints/1067/*.sdc)
+
+# Synthesis of the patched RTL at the grade's period
+$(G1067_DIR)/stamps/synth.sha256: $(ECO_DESIGN) FORCE
+	@$(call content_stamp,$@,$(ECO_DESIGN) $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null) \
+	  tools/synth.tcl tools/vlsu_1067.mk constraints/vlsu.sdc constraints/tap.sdc /opt/signoff/sdc.tcl,$(G1067_PERIOD_PS) $(G1067_SYNTH_OPTIONS) $(shell $(GATESYN) --version))
+
+$(G1067_NETLIST): $(G1067_DIR)/stamps/synth.sha256
+	@mkdir -p $(G1067_SYNTH_DIR)
+	@rm -rf $(G1067_SYNTH_DIR)/stages
+	@echo "synthesis of the patched RTL at $(G1067_PERIOD_PS) ps: log in $(G1067_SYNTH_DIR)/synth.log"
+	@SYNTH_CLK_PERIOD_PS=$(G1067_PERIOD_PS) SYNTH_OPTIONS='$(G1067_SYNTH_OPTIONS)' \
+	  $(GATESYN) tools/synth.tcl $(G1067_SYNTH_DIR) $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))') \
+	  > $(G1067_SYNTH_DIR)/synth.log 2>&1 || { grep -E "ERROR|Error" $(G1067_SYNTH_DIR)/synth.log | head -20; exit 1; }
+	@grep -E "FLOW-04[0-2]" $(G1067_SYNTH_DIR)/synth.log || true
+	@cat $(G1067_SYNTH_DIR)/counts.txt
+
+# The grade's flow: a make of its own with the variant's names
+G1067_FLOW = $(MAKE) --no-print-directory FLOW_SDC=constraints/1067/flow.sdc \
+	FLOW_SDC_INPUTS='$(G1067_SDC_INPUTS)'
+
+G1067_TRIAL_FLOW = $(G1067_FLOW) FLOW_VARIANT=g1067_trial FLOW_CONFIG=flow/config_1067_trial.mk \
+	FLOW_NETLIST=$(ECO_NETLIST) FLOW_STAMPS=$(FLOW_BUILD)/stamps/g1067_trial \
+	FLOW_EXTRA_2_1_floorplan=flow/release_pins.tcl FLOW_EXTRA_5_1_grt=flow/route_report.tcl
+
+G1067_LAYOUT_FLOW = $(G1067_FLOW) FLOW_VARIANT=g1067 FLOW_CONFIG=flow/config_1067.mk \
+	FLOW_NETLIST=$(G1067_NETLIST) FLOW_STAMPS=$(FLOW_BUILD)/stamps/g1067 \
+	FLOW_ROUTED_PICTURE=$(FLOW_BUILD)/vlsu_1067_routed.png \
+	FLOW_EXTRA_2_1_floorplan=flow/release_pins.tcl
+
+.PHONY: g1067-synth g1067-trial g1067-place g1067-grt g1067-final
+
+g1067-synth: $(G1067_NETLIST)
+
+# Trial: release 1.2's netlist on the 937.5 MHz grade's settings, through global route
+g1067-trial: $(ECO_NETLIST)
+	$(G1067_TRIAL_FLOW) $(FLOW_BUILD)/results/asap7/vlsu/g1067_trial/5_1_grt.odb
+
+g1067-place: $(G1067_NETLIST)
+	$(G1067_LAYOUT_FLOW) $(FLOW_BUILD)/results/asap7/vlsu/g1067/3_place.odb
+
+g1067-grt: $(G1067_NETLIST)
+	$(G1067_LAYOUT_FLOW) $(FLOW_BUILD)/results/asap7/vlsu/g1067/5_1_grt.odb
+
+g1067-final: $(G1067_NETLIST)
+	$(G1067_LAYOUT_FLOW) flow-final
+
+# Setup endpoints within a share of the period in every mode, one session a mode, on a stage of a
+# variant: make path-classes PATH_VARIANT=g1067_trial PATH_STAGE=5_1_grt
+PATH_VARIANT ?= g1067
+PATH_STAGE ?= 5_1_grt
+PATH_SHARE ?= 0.10
+PATH_DIR = $(FLOW_BUILD)/reports/asap7/vlsu/$(PATH_VARIANT)/path_classes_$(PATH_STAGE)
+PATH_WIRES = $(if $(filter 5_%,$(PATH_STAGE)),global_routing,placement)
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(PATH_DIR)
+	@for mode in func mbist tap shift capture; do \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(PATH_VARIANT) OPENROAD_EXE=$(LAYPNR) NUM_CORES=2 \
+	    SDC_FILE=$(abspath constraints/1067/flow.sdc) FLOW_SDC_FILE=$(abspath constraints/1067/flow.sdc) \
+	    run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl RUN_LOG_NAME_STEM=path_classes_$(PATH_STAGE)_$$mode \
+	    PATH_MODE=$$mode PATH_ODB=$(PATH_STAGE).odb PATH_WIRES=$(PATH_WIRES) PATH_SHARE=$(PATH_SHARE) \
+	    PATH_REPORT=$(PATH_DIR)/$$mode.tsv > $(PATH_DIR)/$$mode.log 2>&1 & \
+	done; wait; grep -h "^Path classes" $(PATH_DIR)/*.log
+	python3 scripts/path_classes.py $(PATH_DIR)/*.tsv --period-ps $(G1067_PERIOD_PS) --out $(PATH_DIR)/classes.txt
