@@ -1152,3 +1152,58 @@ The models settled these rules, which the RTL follows:
 #. A micro-op's table entry is freed only after every lane has seen the grant of its last element.
 
 Each counterexample of a broken copy is a directed case of the testbench ``review`` run.
+
+The 1066.7 MHz grade
+--------------------
+
+A second grade of the same slice runs ``clk`` at 1066.7 MHz (0.9375 ns), one eighth of the
+LPDDR5X-8533 rate of a faster cluster. The cluster's 64 slices are this block with the same logic,
+outline, pins and bumps, so that the cluster's floorplan takes either grade unchanged. Nothing of
+the 937.5 MHz grade changes: release 1.2 stays that grade, built and signed off from the same
+repository. The grade's configuration is ``signoff/vlsu_1067.toml`` with its limits
+``signoff/vlsu_1067.limits.toml``, its constraints are ``constraints/1067/``, and its layout
+settings ``flow/config_1067.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - The 1066.7 MHz grade
+   * - Logic
+     - Release 1.2's, unchanged: ``rtl/`` with ECO 1's patch (``CONTROL.serialize``, IDCODE
+       ``0x10051001``), judged by release 1.2's bench (``tb/`` with ECO 1's bench patch and runs).
+       The grade is closed by implementation alone: floorplan and placement, the synthesized
+       structure, the clock tree and the Vt mix.
+   * - Clocks
+     - ``clk`` at 0.9375 ns in ``func``, ``mbist``, ``tap`` and ``capture``; scan shift at 100 MHz on
+       ``clk``; ``rp_clk`` 100 MHz and ``tck`` 25 MHz, both asynchronous to ``clk``. Uncertainty 28 ps
+       for setup and 8 ps for hold. Setup at SS (0.63 V, 100 C) with 5% OCV; hold at SS and FF, with
+       at least 5 ps at FF in every mode.
+   * - Port budgets
+     - Unchanged: micro-op 375 ps, writeback and store data 420 ps, refill and evict 470 ps, register
+       port 40% of its period. The cluster outside keeps its timing, so the slice takes the whole cut
+       of the period (refill has 467.5 ps inside instead of 596.7 ps).
+   * - Clock tree
+     - Insertion at most 350 ps and skew at most 80 ps over all ``clk`` sinks in every mode.
+   * - Vt
+     - SLVT at most 28% of the cells.
+   * - Drop
+     - Static drop at most 2.4% a rail at the peak window, on the shared 50 um bump array with both
+       checkerboard assignments and the row pattern, with the SRAMs at 2.85 mW a bank and 1.71 mW a
+       return buffer (2.5 and 1.5 mW scaled by the clock).
+   * - Performance
+     - 4 elements a cycle on conflict-free strides and a load latency of at most 8 cycles, both with
+       ``serialize`` at 0.
+   * - Abstract
+     - Outline 136.08 x 204.12 um; release 1.2's pins (shapes, layers, edges and the order of
+       ``doc/pin_order.csv``) and M8/M9 grid, so that the grade's LEF differs from release 1.2's
+       only in its obstructions.
+   * - Test
+     - 16 placement-ordered chains within 1% of each other, with lockup latches wherever a chain
+       crosses tree branches or clocks. MBIST at 1066.7 MHz, started and read through the TAP,
+       passing on the final netlist in under 40,000 cycles. Each grade has its own scan patterns,
+       since its chains follow its placement, and its own at-speed frequency. The IDCODE names the
+       logic revision that both grades share; the cluster's own identification names the grade.
+   * - Spares
+     - Spare cells as in release 1.1, for the grade's own metal ECOs.
