@@ -10,7 +10,7 @@ export FLOW_HOME
 .DEFAULT_GOAL := all
 .PHONY: all synth flow-place equiv early bench mutants model check-floorplan signoff ci flow-floorplan-picture bump-map \
 	handoff handoff-check-model handoff-pin-order pin-order handoff-abstract-bad-input ir-patterns stage-timing \
-	handoff-abstract-release handoff-masks eco-chains-bad-input eco-picture FORCE
+	handoff-abstract-release handoff-masks eco-chains-bad-input eco-picture handoff-views FORCE
 FORCE:
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -77,14 +77,18 @@ ci:
 IR_SIGNED_PATTERN := even
 IR_OTHER_PATTERNS := odd rows
 
-ir-patterns: $(FLOW_RESULTS)/6_final.def $(SRAM_VIEWS)
-	@mkdir -p build/ir
+IR_CONFIG ?= signoff/vlsu.toml
+IR_DEF ?= $(FLOW_RESULTS)/6_final.def
+IR_DIR ?= build/ir
+
+ir-patterns: $(IR_DEF) $(SRAM_VIEWS)
+	@mkdir -p $(IR_DIR)
 	@failed=0; for pattern in $(IR_OTHER_PATTERNS); do \
-	  $(PYTHON) scripts/bump_sources.py --def $< --pattern $$pattern --config signoff/vlsu.toml \
-	    --out build/ir/vlsu_$$pattern.toml || exit 1; \
-	  $(SIGNOFF) run build/ir/vlsu_$$pattern.toml -v --only ir --out build/ir/$$pattern > build/ir/$$pattern.log 2>&1; \
-	  grep -E "drop/|^SIGNOFF" build/ir/$$pattern.log; \
-	  grep -q "^PASS  ir" build/ir/$$pattern.log || failed=1; \
+	  $(PYTHON) scripts/bump_sources.py --def $< --pattern $$pattern --config $(IR_CONFIG) \
+	    --out $(IR_DIR)/vlsu_$$pattern.toml || exit 1; \
+	  $(SIGNOFF) run $(IR_DIR)/vlsu_$$pattern.toml -v --only ir --out $(IR_DIR)/$$pattern > $(IR_DIR)/$$pattern.log 2>&1; \
+	  grep -E "drop/|^SIGNOFF" $(IR_DIR)/$$pattern.log; \
+	  grep -q "^PASS  ir" $(IR_DIR)/$$pattern.log || failed=1; \
 	done; exit $$failed
 
 # Setup of one group of paths at each stage from global placement to the final layout, at SS with
@@ -132,6 +136,9 @@ $(BUMP_MAP): $(FLOW_RESULTS)/6_final.def scripts/bump_map.py scripts/bump_source
 HANDOFF_VIEWS = $(HANDOFF_DIR)/vlsu.gds $(HANDOFF_DIR)/vlsu.v $(HANDOFF_DIR)/vlsu_physical.v $(HANDOFF_DIR)/vlsu.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vlsu_$(corner).lib $(HANDOFF_DIR)/vlsu_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode).sdc)
+
+# The views alone, for a layout that is not release 1.2's
+handoff-views: $(HANDOFF_VIEWS)
 
 handoff: $(HANDOFF_VIEWS) handoff-check-model handoff-pin-order handoff-abstract-release handoff-masks
 	@echo "handoff: views of $(HANDOFF_RESULTS) in $(HANDOFF_DIR)"

@@ -3,5 +3,8 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-# Pins of release 1.2 at the floorplan, which also keeps the pin placer from moving them
+# Pins of release 1.2 from the floorplan on. The placement stage runs the pin placer all the same
+# and saves its result before its closing hook, so the same script puts every pin back where
+# release 1.2 has it before the timing-driven global placement.
 export FOOTPRINT_TCL = $(FLOW_DIR)/release_pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_pins.tcl

@@ -51,6 +51,10 @@ def read_config(path):
     pattern = re.compile(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$")
     with open(path) as config:
         for line in config:
+            # Read an included settings file of the same folder first, as make does
+            if line.startswith("include "):
+                settings.update(read_config(os.path.join(os.path.dirname(path), line.split()[-1].split(")")[-1])))
+                continue
             match = pattern.match(line)
             if match:
                 settings[match.group(1)] = match.group(2)

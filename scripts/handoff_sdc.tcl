@@ -24,7 +24,8 @@ foreach corner {SS FF} {
 
 # Read the mode against the built tree, then the wires again for the loads it sets
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? [file normalize $::env(SDC_DIR)] : [file join [file dirname [info script]] .. constraints]}]
+read_sdc [file join $sdc_dir $mode.sdc]
 set_propagated_clock [all_clocks]
 foreach corner {SS FF} {
     read_spef -corner $corner $::env(SDC_SPEF_$corner)

@@ -69,6 +69,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("tables", nargs="+")
     parser.add_argument("--period-ps", type=float, required=True)
+    parser.add_argument("--share", type=float, default=0.10)
     parser.add_argument("--out")
     args = parser.parse_args()
 
@@ -101,7 +102,7 @@ def main():
             if row["mode"] == modes[0] or name not in example:
                 example[name] = (slack, row["start"], row["end"])
 
-    lines = [f"Setup endpoints within 10% of the {args.period_ps} ps period, by class and mode: count (worst ps)"]
+    lines = [f"Setup endpoints within {100 * args.share:.0f}% of the {args.period_ps} ps period, by class and mode: count (worst ps)"]
     header = f"{'class':38s}" + "".join(f"{mode:>18s}" for mode in modes)
     lines.append(header)
     order = sorted(counts, key=lambda name: min(v for v in worst[name].values() if v is not None))

@@ -2,7 +2,7 @@
 # on release 1.2's outline and pins
 
 include = "signoff/vlsu_1067.limits.toml"
-design = "build/eco/design.json"
+design = "build/g1067/design.json"
 
 # Timing audits of all five modes take about 40 minutes a corner on one core
 patience = 4
@@ -11,7 +11,7 @@ patience = 4
 results = "build/flow/results/asap7/vlsu/g1067"
 
 [files]
-synth = "build/g1067/synth/vlsu.v"
+synth = "build/eco/synth/vlsu.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 

@@ -70,6 +70,13 @@ module netlist_tb;
   bit    functional_clocks = 1'b0;
   longint clk_cycles = 0;
 
+  // Take the clk period of the grade under test (+clk_period_ns=0.9375 for the 1066.7 MHz grade)
+  real   clk_period = CLK_PERIOD;
+  initial begin
+    if ($value$plusargs("clk_period_ns=%f", clk_period))
+      clk_half = clk_period / 2;
+  end
+
   // Clocks: clk always, rp_clk and tck only in the functional runs
   always #(clk_half) clk = ~clk;
   always @(posedge clk) clk_cycles++;
@@ -392,8 +399,8 @@ module netlist_tb;
       error($sformatf("MBIST not done after %0d cycles", captured - started));
       return;
     end
-    $display("mbist: done within %0d cycles of clk (limit %0d), pass %b, fail bits %012b, failing macros:%s",
-             captured - started, MBIST_CYCLE_LIMIT, status[1], status[15:4], failing_macros(status[15:4]));
+    $display("mbist: done within %0d cycles of clk at %.1f MHz (limit %0d), pass %b, fail bits %012b, failing macros:%s",
+             captured - started, 1000.0 / clk_period, MBIST_CYCLE_LIMIT, status[1], status[15:4], failing_macros(status[15:4]));
     if (captured - started >= MBIST_CYCLE_LIMIT) error("MBIST took too long");
     if (status[1] !== 1'b1 || status[15:4] !== 12'd0 || status[2] !== 1'b0)
       error($sformatf("MBIST did not pass: status %b", status));
