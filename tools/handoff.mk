@@ -7,6 +7,7 @@ HANDOFF_RESULTS ?= $(FLOW_RESULTS)
 HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_DEF = $(HANDOFF_RESULTS)/6_final.def
 HANDOFF_MODES := func mbist tap shift capture
+HANDOFF_SDC_DIR ?= constraints
 HANDOFF_CORNERS := ss ff
 HANDOFF_LAYPNR = FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -exit -threads $(HANDOFF_THREADS)
 handoff_corner = $(subst ss,SS,$(subst ff,FF,$(1)))
@@ -17,11 +18,11 @@ handoff_corner = $(subst ss,SS,$(subst ff,FF,$(1)))
 # is written again only when one of them changes.
 HANDOFF_INPUTS_gds = $(HANDOFF_RESULTS)/6_final.gds
 HANDOFF_INPUTS_layout = $(HANDOFF_ODB) $(HANDOFF_DEF) scripts/handoff_layout.tcl scripts/corner_libraries.tcl
-HANDOFF_INPUTS_views = $(HANDOFF_ODB) constraints/views.sdc constraints/vlsu.sdc flow/modes.tcl \
+HANDOFF_INPUTS_views = $(HANDOFF_ODB) $(HANDOFF_SDC_DIR)/views.sdc constraints/vlsu.sdc flow/modes.tcl \
 	scripts/handoff_views.tcl scripts/corner_libraries.tcl
-HANDOFF_INPUTS_ports = $(HANDOFF_ODB) constraints/views.sdc constraints/vlsu.sdc scripts/port_timing.tcl \
+HANDOFF_INPUTS_ports = $(HANDOFF_ODB) $(HANDOFF_SDC_DIR)/views.sdc constraints/vlsu.sdc scripts/port_timing.tcl \
 	scripts/corner_libraries.tcl
-$(foreach mode,$(HANDOFF_MODES),$(eval HANDOFF_INPUTS_sdc_$(mode) = $(HANDOFF_ODB) constraints/$(mode).sdc \
+$(foreach mode,$(HANDOFF_MODES),$(eval HANDOFF_INPUTS_sdc_$(mode) = $(HANDOFF_ODB) $(HANDOFF_SDC_DIR)/$(mode).sdc \
 	constraints/vlsu.sdc scripts/handoff_sdc.tcl))
 
 # Keep the stamps, which make would otherwise delete as intermediate files
@@ -45,7 +46,7 @@ $(HANDOFF_DIR)/work/supply_shapes.tsv &: $(HANDOFF_STAMPS)/layout.sha256
 # only that corner's libraries loaded
 $(HANDOFF_DIR)/vlsu_%.lib $(HANDOFF_DIR)/vlsu_%.spef: $(HANDOFF_STAMPS)/views.sha256
 	@mkdir -p $(HANDOFF_DIR)/logs
-	VIEW_CORNER=$(call handoff_corner,$*) VIEW_DESIGN=$(HANDOFF_ODB) VIEW_SDC=constraints/views.sdc \
+	VIEW_CORNER=$(call handoff_corner,$*) VIEW_DESIGN=$(HANDOFF_ODB) VIEW_SDC=$(HANDOFF_SDC_DIR)/views.sdc \
 	  VIEW_SPEF=$(HANDOFF_DIR)/vlsu_$*.spef VIEW_MODEL=$(HANDOFF_DIR)/vlsu_$*.lib \
 	  FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) \
 	  $(HANDOFF_LAYPNR) scripts/handoff_views.tcl > $(HANDOFF_DIR)/logs/views_$*.log 2>&1 \
@@ -55,7 +56,7 @@ $(HANDOFF_DIR)/vlsu_%.lib $(HANDOFF_DIR)/vlsu_%.spef: $(HANDOFF_STAMPS)/views.sh
 # Port timing of the flat block on the same parasitics, for the model check
 $(HANDOFF_DIR)/check/ports_%.tsv: $(HANDOFF_DIR)/vlsu_%.spef $(HANDOFF_STAMPS)/ports.sha256
 	@mkdir -p $(HANDOFF_DIR)/check $(HANDOFF_DIR)/logs
-	set -o pipefail; VIEW_CORNER=$(call handoff_corner,$*) VIEW_DESIGN=$(HANDOFF_ODB) VIEW_SDC=constraints/views.sdc \
+	set -o pipefail; VIEW_CORNER=$(call handoff_corner,$*) VIEW_DESIGN=$(HANDOFF_ODB) VIEW_SDC=$(HANDOFF_SDC_DIR)/views.sdc \
 	  VIEW_SPEF=$(HANDOFF_DIR)/vlsu_$*.spef PORT_TIMING=$@ \
 	  $(HANDOFF_LAYPNR) scripts/port_timing.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/ports_$*.log \
 	  | grep --line-buffered "port timing:" \
@@ -65,7 +66,7 @@ $(HANDOFF_DIR)/check/ports_%.tsv: $(HANDOFF_DIR)/vlsu_%.spef $(HANDOFF_STAMPS)/p
 # of the sign-off command's SDC procedures that the project's constraints source
 $(HANDOFF_DIR)/sdc/%.sdc: $(HANDOFF_DIR)/vlsu_ss.spef $(HANDOFF_DIR)/vlsu_ff.spef $(HANDOFF_STAMPS)/sdc_%.sha256
 	@mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/logs
-	SDC_MODE=$* SDC_DESIGN=$(HANDOFF_ODB) SDC_OUT=$@.new \
+	SDC_MODE=$* SDC_DIR=$(HANDOFF_SDC_DIR) SDC_DESIGN=$(HANDOFF_ODB) SDC_OUT=$@.new \
 	  SDC_SPEF_SS=$(HANDOFF_DIR)/vlsu_ss.spef SDC_SPEF_FF=$(HANDOFF_DIR)/vlsu_ff.spef \
 	  $(HANDOFF_LAYPNR) scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1; }

@@ -10,7 +10,8 @@ NETLIST_CELLS := $(OWN_DIR)/cells
 NETLIST_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 NETLIST_POPPY_OPTIONS = --top netlist_tb --seed 1 --threads $(OWN_THREADS) --build-threads $(OWN_THREADS) \
 	--cache $(NETLIST_SIM)/cache
-NETLIST_POPPY = poppy sim -f $(NETLIST_SIM)/files.f $(NETLIST_POPPY_OPTIONS)
+NETLIST_PLUSARGS ?=
+NETLIST_POPPY = poppy sim -f $(NETLIST_SIM)/files.f $(NETLIST_POPPY_OPTIONS) $(NETLIST_PLUSARGS)
 NETLIST_BENCH ?= tests/netlist/netlist_tb.sv
 NETLIST_SOURCES := $(NETLIST_BENCH) sim/macros/fakeram_256x64.v sim/macros/fakeregfile_64x64.v \
 	tools/netlist_sim.mk

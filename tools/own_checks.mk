@@ -3,6 +3,8 @@
 OWN_MODES ?= func mbist tap shift capture
 own_comma := ,
 OWN_CONFIG ?= flow/config.mk
+OWN_SDC_DIR ?= constraints
+OWN_SIGNOFF_CONFIG ?= signoff/vlsu.toml
 OWN_PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
 OWN_CHECK_STEPS := netlist-scan netlist-reset netlist-mbist netlist-mbist-fault own-slvt own-outline own-chains \
 	own-clock-tree own-bump-sources
@@ -49,7 +51,7 @@ own-chains: $(OWN_DEF)
 own-clock-tree: $(OWN_DEF)
 	@mkdir -p $(OWN_DIR)/clock
 	@failed=0; for mode in $(OWN_MODES); do \
-	  CLOCK_MODE=$$mode CLOCK_DESIGN=$(OWN_DEF) REPORT_DIR=$(OWN_DIR)/clock \
+	  CLOCK_MODE=$$mode CLOCK_DESIGN=$(OWN_DEF) CLOCK_SDC=$(OWN_SDC_DIR)/$$mode.sdc REPORT_DIR=$(OWN_DIR)/clock \
 	    $(LAYPNR) -exit -threads $(OWN_THREADS) scripts/check_clock_tree.tcl > $(OWN_DIR)/clock/$$mode.log 2>&1 \
 	    || failed=1; \
 	  grep -E "^(PASS|FAIL|clock tree: [0-9]+ clk sinks|clock tree: (earliest|latest))" $(OWN_DIR)/clock/$$mode.log \
@@ -135,7 +137,7 @@ own-reset-bad-input: $(OWN_BAD_NETLISTS)/refill_ready_unreset/files.f
 
 # The drop analysis must feed the bumps on the grid that the layout has
 own-bump-sources: $(OWN_DEF)
-	$(PYTHON) scripts/bump_sources.py --def $(OWN_DEF) --pattern $(IR_SIGNED_PATTERN) --config signoff/vlsu.toml --check
+	$(PYTHON) scripts/bump_sources.py --def $(OWN_DEF) --pattern $(IR_SIGNED_PATTERN) --config $(OWN_SIGNOFF_CONFIG) --check
 
 # Feed points of another pattern must be rejected. The placed layout has the same grid as the final one.
 own-bump-sources-bad-input: $(OWN_PLACED_DEF)
