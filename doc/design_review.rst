@@ -390,3 +390,142 @@ the patch were raised as open cases. Each row gives what was found on checking t
      - The interface, specification and integration notes give the bit, the new IDCODE and the
        masks; ``signoff/vlsu_eco1.toml`` signs the ECO layout off.
      - this review, ``runs/eco-1.rst``
+
+1066.7 MHz grade review
+-----------------------
+
+The plan of the grade was reviewed twice. The first review worked cases through the draft plan
+against the requirements (G1 to G5). The second went to one reviewer with the specification and the
+written plan alone (``doc/plan_1067.rst``), after the trial and before the first full layout, and
+gave twelve findings (P1 to P12). That reviewer read no other file and ran nothing, so its figures
+are its own arithmetic. Run ``g1067-1`` is the first sign-off of the grade's layout and
+``release-2.0`` its release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Port budgets cut by the clock ratio (330, 370, 414 ps) would leave the cluster 45 to 56 ps
+       short on micro-op, writeback and refill, found only at its own sign-off.
+     - High
+     - The grade keeps 375, 420 and 470 ps, and the slice takes the whole cut of the period. The
+       grade's constraints change the clk period alone.
+     - sign-off ``sdc`` and ``slack`` in every mode on the grade's layout
+   * - G2
+     - A grade that had release 1.2's logic and allowed a logic patch would ship a changed design
+       under the same IDCODE and bench.
+     - High
+     - Release 1.2's logic unchanged, closed by implementation alone. The layout takes release 1.2's
+       own netlist.
+     - sign-off ``equiv`` and ``rtl`` against the patched RTL; the trial record in ``runs/g1067.rst``
+   * - G3
+     - The 5 ps hold margin at FF stood only in the plan; a layout at +0.1 ps would have passed.
+     - Medium
+     - A goal on ``hold_slack_ns`` of at least 0.005 in the grade's limits.
+     - sign-off ``goals`` on the grade
+   * - G4
+     - Only the die area was held, so a rotated outline would have passed.
+     - Medium
+     - Goals on die width and height, beside the frozen ports, pins and pin order.
+     - sign-off ``goals`` and ``frozen`` on the grade
+   * - G5
+     - One test program for both grades, although the chains follow the placement and at-speed
+       tests run at 1066.7 MHz.
+     - Medium
+     - Each grade has its own chains, scan patterns and at-speed frequency; the IDCODE names the
+       logic revision and the cluster's identification the grade.
+     - the grade's chain report, its scan shift simulation and MBIST at 1066.7 MHz
+       (``runs/scan-bist.rst``), and ``doc/integration.rst``
+   * - P1
+     - The trial's margin is an estimate after global route, and the gap to sign-off was not
+       measured. With the logic frozen, no register can be added to the loop.
+     - High
+     - The path-class report on release 1.1's own globally routed database against sign-off of its
+       routed layout measured the estimate 12 to 17 ps pessimistic. Detailed routing started with no
+       endpoint below +13.9 ps on the estimate. The last resort is SLVT on the failing paths alone,
+       then a row in ``signoff/pending`` with the best figure.
+     - ``runs/g1067.rst`` (trial, estimate gap); sign-off ``slack`` in ``g1067-1``
+   * - P2
+     - Hold repair at FF and later setup fixes have no order, so each can undo the other.
+     - High
+     - The order is fixed by the flow: setup repair at placement and after the tree, hold after the
+       tree with 15 ps in hand, then the routed stage times all five modes on extracted wires at SS
+       and FF and repairs with 12 ps of hold in hand, setup kept met. No later step changes cells.
+     - ``5_4_eco`` mode tables in ``runs/g1067.rst``; sign-off ``slack`` at SS and FF in every mode
+   * - P3
+     - The SRAM path figures rest on typical views with a 10% derate.
+     - Medium
+     - Every figure through an SRAM arc is marked as an estimate in the README and the run record, as
+       for the 937.5 MHz grade.
+     - README, "Open"
+   * - P4
+     - The Vt policy bars SLVT only in repair, says nothing of synthesis and LVT, and sets no leakage
+       figure.
+     - Medium
+     - Synthesis keeps release 1.2's netlist and its Vt order (LVT and RVT mapped by delay, SLVT
+       where it maps), repair may not add SLVT, and the SLVT share and leakage are reported after
+       synthesis and at sign-off beside release 1.2's.
+     - own SLVT check; sign-off ``power`` (leakage); ``runs/g1067.rst``
+   * - P5
+     - The drop budget is not redone at the grade's power, and the SRAM views might understate the
+       load.
+     - Medium
+     - The SRAM views carry no power of their own; sign-off adds the limits' 2.85 and 1.71 mW a macro.
+       The drop of both checkerboards and the row pattern is measured on the grade's layout. The grid
+       is release 1.2's, so a miss would need denser M5 and M6 straps, inside the obstructions.
+     - sign-off ``ir`` and ``power``; ``make g1067-ir-patterns``
+   * - P6
+     - Utilization and congestion at the frozen outline are not bounded.
+     - Medium
+     - The grade's placed design is checked against the same outline and utilization figures, and
+       global-route overflow is recorded before detailed routing.
+     - own outline check; ``runs/g1067.rst`` (overflow at global route)
+   * - P7
+     - Period-dependent values in the shared constraints might keep their 1066.7 ps figures.
+     - Medium
+     - Every period-dependent value in the shared constraints (clock, crossing maximum delays,
+       register port share) is derived from ``clk_period``; the only literal is the 937.5 MHz grade's
+       period. Synthesis was not rerun against the grade's modes, so the path-class report covers
+       all five modes.
+     - sign-off ``sdc`` and ``exceptions``; ``make path-classes`` in every mode
+   * - P8
+     - Clock insertion is capped but not matched to release 1.2, although the cluster balances its
+       tree against it.
+     - Medium
+     - The grade's insertion and mean arrival are reported beside release 1.2's, and the timing
+       models carry them; the integration notes tell the top to time each grade with its own models.
+     - own clock check; ``doc/integration.rst``
+   * - P9
+     - The test program's differences between grades are not handed off.
+     - Medium
+     - Each grade's hand-off carries its own chain report, and the integration notes give the
+       capture frequency and the clk to tck ratio.
+     - ``make g1067-handoff``; ``doc/integration.rst``
+   * - P10
+     - Hand-off views and their comparisons are incomplete.
+     - Medium
+     - The grade's hand-off builds the full set (GDS, netlists, LEF, Liberty and SPEF at SS and FF,
+       SDC by mode), checks the model on every port, and compares the LEF and pin order with release
+       1.2's. The Liberty's cell and pin names are those of the same netlist ports.
+     - ``make g1067-handoff``
+   * - P11
+     - The freeze rests on a build product, and macro placement is both free and fixed.
+     - Low
+     - The pin script is committed with its generator and sign-off's ``frozen`` check compares the
+       grade with release 1.2's routed DEF on every run. The macros are placed by the same script as
+       release 1.2 and stand where they do there.
+     - sign-off ``frozen``; ``runs/g1067.rst``
+   * - P12
+     - MBIST is checked with one planted fault, spares are not counted, and CI does not run the
+       grade.
+     - Low
+     - The bench's three fault runs go through sign-off's gate-level simulation on the grade's
+       netlist, the own check plants one more at 1066.7 MHz and prints the cycle count; the spares
+       are counted on the grade's layout; CI runs the grade's lock, design and bench checks.
+     - sign-off ``gatesim``; own MBIST checks; ``.ci/run``
