@@ -95,7 +95,7 @@ G1067_REPORTS := $(FLOW_BUILD)/reports/asap7/vlsu/g1067
 G1067_OUT := build/signoff/vlsu_1067
 
 .PHONY: g1067-signoff g1067-own-checks g1067-bad-inputs g1067-early-checks g1067-ir-patterns g1067-handoff \
-	g1067-bench g1067-abstract-bad-input
+	g1067-bench g1067-abstract-bad-input g1067-model-bad-input
 
 g1067-signoff: g1067-final $(G1067_DESIGN) $(SRAM_VIEWS)
 	$(SIGNOFF) run signoff/vlsu_1067.toml -j $(SIGNOFF_CORES) --record --out $(G1067_OUT)
@@ -129,9 +129,24 @@ G1067_HANDOFF_MAKE = $(MAKE) --no-print-directory HANDOFF_DIR=$(G1067_HANDOFF) H
 
 g1067-handoff: g1067-final
 	$(G1067_HANDOFF_MAKE) handoff-views handoff-check-model handoff-pin-order
-	$(MAKE) --no-print-directory build/handoff/vlsu.lef
+	$(MAKE) --no-print-directory build/handoff/vlsu.lef build/handoff/vlsu_ss.lib build/handoff/vlsu_ff.lib
 	python3 scripts/compare_abstract.py --reference build/handoff/vlsu.lef --lef $(G1067_HANDOFF)/vlsu.lef
+	python3 scripts/compare_models.py --reference build/handoff/vlsu_ss.lib --model $(G1067_HANDOFF)/vlsu_ss.lib
+	python3 scripts/compare_models.py --reference build/handoff/vlsu_ff.lib --model $(G1067_HANDOFF)/vlsu_ff.lib
+	cp $(G1067_REPORTS)/scan_chains.rpt $(G1067_HANDOFF)/scan_chains.rpt
 	@echo "handoff: views of $(G1067_RESULTS) in $(G1067_HANDOFF)"
+
+# The model comparison must fail a model whose clk arcs name tck
+g1067-model-bad-input: build/handoff/vlsu_ss.lib
+	@mkdir -p $(G1067_HANDOFF)/bad
+	@sed 's/related_pin : "clk"/related_pin : "tck"/' $< > $(G1067_HANDOFF)/bad/vlsu_ss_tck.lib
+	@python3 scripts/compare_models.py --reference $< --model $(G1067_HANDOFF)/bad/vlsu_ss_tck.lib \
+	  > $(G1067_HANDOFF)/bad/compare_model.txt; status=$$?; head -3 $(G1067_HANDOFF)/bad/compare_model.txt; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL timing model ports" $(G1067_HANDOFF)/bad/compare_model.txt; then \
+	  echo "PASS: the model comparison rejects arcs moved to another clock"; \
+	else \
+	  echo "FAIL: the model comparison let arcs moved to another clock through"; exit 1; \
+	fi
 
 # The abstract comparison must fail an abstract with the clock pin moved by 0.2 um
 g1067-abstract-bad-input: build/handoff/vlsu.lef
