@@ -70,6 +70,14 @@ signoff: all flow-final $(SRAM_VIEWS)
 ci:
 	bash .ci/run
 
+# The 1066.7 MHz grade (tools/vlsu_1067.mk), on release 1.2's logic, outline and pins:
+#   make g1067-final          its layout, variant g1067, after release 1.2's netlist
+#   make g1067-signoff        signoff/vlsu_1067.toml with the record, then the own checks on it
+#   make g1067-handoff        its views, the model checked, the abstract and models held to release 1.2's
+#   make g1067-ir-patterns    the drop of the other checkerboard and of the row pattern
+#   make g1067-pins-check     the committed pin script against release 1.2's routed DEF
+#   make g1067-trial          the trial: release 1.1's settings at 937.5 ps through global route
+
 # Static drop with the other bump patterns. signoff/vlsu.toml holds the feed points of the
 # checkerboard assignment that gives the larger drop. The other assignment and the row pattern each
 # take a drop run of their own on the same layout, with a copy of the configuration whose feed
