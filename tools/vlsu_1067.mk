@@ -159,3 +159,15 @@ g1067-abstract-bad-input: build/handoff/vlsu.lef
 	else \
 	  echo "FAIL: the abstract comparison let a moved clock pin through"; exit 1; \
 	fi
+
+# The committed pin script must be the one that release 1.2's routed DEF gives
+.PHONY: g1067-pins-check
+g1067-pins-check: $(ECO_RESULTS)/6_final.def
+	@mkdir -p $(G1067_DIR)
+	@python3 scripts/release_pins.py --def $< --out $(G1067_DIR)/release_pins.tcl
+	@if cmp -s $(G1067_DIR)/release_pins.tcl flow/release_pins.tcl; then \
+	  echo "PASS release pins: flow/release_pins.tcl is what $< gives"; \
+	else \
+	  diff flow/release_pins.tcl $(G1067_DIR)/release_pins.tcl | head -5; \
+	  echo "FAIL release pins: flow/release_pins.tcl differs from what $< gives"; exit 1; \
+	fi
