@@ -837,6 +837,59 @@ After taking release 1.2 you must re-run at the top:
   since chain 0 holds one more flop (673).
 - Software that writes ``CONTROL`` must write bits 31:2 as 0, and bit 1 only to serialize.
 
+The 1066.7 MHz grade
+--------------------
+
+A faster cluster whose fabric runs at one eighth of LPDDR5X-8533 takes the slice's second grade,
+with ``clk`` at 1066.7 MHz (0.9375 ns). Its logic is release 1.2's, so the interface, the registers,
+the IDCODE (``0x10051001``) and every cycle count are the same as in release 1.2. Its outline, ports,
+pins, pin order, abstract and M8 and M9 grid are release 1.2's too, so the cluster's floorplan takes
+either grade in the same place with the same bumps. Inside, the cells, wires and chains are its own.
+
+.. list-table:: The two grades
+   :header-rows: 1
+
+   * - Item
+     - 937.5 MHz grade (release 1.2)
+     - 1066.7 MHz grade
+   * - ``clk`` period
+     - 1.0667 ns
+     - 0.9375 ns
+   * - Sign-off configuration
+     - ``signoff/vlsu_eco1.toml``
+     - ``signoff/vlsu_1067.toml``
+   * - Constraints
+     - ``constraints/*.sdc``
+     - ``constraints/1067/*.sdc``, the same files with ``clk`` at 937.5 ps
+   * - Layout
+     - run ``final-13`` with ECO 1
+     - variant ``g1067``
+   * - Hand-off
+     - ``make handoff``, ``build/handoff/``
+     - ``make g1067-handoff``, ``build/handoff_1067/``
+   * - Port budgets
+     - 375, 420, 470 ps; register port 40%
+     - the same
+   * - Abstract and pin order
+     - ``build/handoff/vlsu.lef``, ``doc/pin_order.csv``
+     - equal to release 1.2's, obstructions included
+   * - Scan chains
+     - 16 chains of 672 to 673 flops
+     - 16 chains in the grade's own placement order (``build/handoff_1067/scan_chains.rpt``)
+
+Swapping grades
+~~~~~~~~~~~~~~~
+
+You swap a grade by taking the other grade's GDS, netlists, timing models, SPEF and constraints for
+every slice instance; the LEF and the pin order stay. Time the top with the views of the grade that
+you build, because the two grades' models differ in every arc. The port budgets are the same, so
+the cluster's own paths keep their timing, and the slice takes the whole cut of the shorter period
+inside. The IDCODE names the logic revision, which both grades share, so your test program must
+tell the grades apart by the cluster's own identification. Each grade has its own scan patterns,
+since the chains follow each layout's placement, and its own at-speed frequency for capture and
+MBIST. With ``tck`` at 25 MHz, one ``tck`` cycle is 42.7 ``clk`` cycles in the faster grade against
+37.5.
+
 Known limits
 ------------
 

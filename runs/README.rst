@@ -232,6 +232,39 @@ flow as it then stood; their scripts landed in the commit named.
      - unchanged
      - 49,170
      - the release build: release 1.1 rebuilt byte for byte and signed off, the ECO layout equal to ``eco-1``'s and signed off with ``signoff/vlsu_eco1.toml``, own checks 9 of 9 on both, the release run SIGNOFF PASS with the record compared 27 of 27 (`eco-1`_)
+   * - ``g1067-trial``
+     - 6308a13
+     - global route, 937.5 ps
+     - +13.9 (estimate, every mode)
+     - 0
+     - +15.0
+     - 27 edges, free tracks
+     -
+     - 8,050 (flow, macros left out)
+     -
+     - release 1.2's netlist on release 1.1's settings and release 1.2's pins: no class fails; path classes recorded before any fix (`g1067`_)
+   * - ``g1067-synth937``
+     - 6308a13
+     - global route, 937.5 ps
+     - +10.3 (estimate)
+     - 0
+     - +15.1
+     -
+     -
+     - 7,930 (flow, macros left out)
+     -
+     - the patched RTL synthesized at 937.5 ps, high effort: worse than the trial in every class but one, not kept (`g1067`_)
+   * - ``g1067-1``
+     - 2704fd0
+     - sign-off of the 1066.7 MHz grade
+     - +29.8 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - as ``g1067-trial``
+     - 0
+     -
+     -
+     - the grade's layout, the trial's settings carried through routing; every check that finished passed, and the run was cut off by a machine restart before its timing audits ended, so it wrote no report and no record (`g1067`_)
 
 .. _place-1: place-1.rst
 .. _depth: depth.rst
@@ -244,3 +277,4 @@ flow as it then stood; their scripts landed in the commit named.
 .. _release-1.0: release-1.0.rst
 .. _release-1.1: release-1.1.rst
 .. _eco-1: eco-1.rst
+.. _g1067: g1067.rst

@@ -74,3 +74,65 @@ The same report on release 1.1's own globally routed database at 1066.7 ps
 arbitration loop at +22.5 ps. Sign-off read +27.0 ps and +39.2 ps on those classes of the routed
 layout (run ``final-13``), so the estimate after global route was 12 to 17 ps pessimistic on this
 design. By that measure the trial would sign off near +26 ps at 937.5 ps.
+
+Fixes tried
+-----------
+
+The trial left no class failing, so each fix was judged by what it gained over the trial at global
+route, with the same path-class report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Run
+     - Result after global route
+     - Kept
+   * - Synthesis at the grade's period (the patched RTL built against the TAP constraints at 937.5
+       ps, high effort): 39,042 cells against 38,861, clock met by 0 ps on synthesis's own estimate
+     - ``g1067-synth937`` (``excerpts/g1067-synth937-classes.txt``)
+     - worst +10.3 ps (``uop_valid`` into the micro-op queue's ready register), arbitration loop
+       +11.1 ps, register port counters +27.8 ps (123 endpoints within 10%), against +13.9, +16.2
+       and +92.7 ps in the trial
+     - no: every class but the address generators came out worse, and the counters' increment
+       chains came out 65 ps slower than the placement repair makes them from release 1.2's netlist
+   * - Placement regions for the arbitration loop, useful skew, SLVT on the failing paths
+     - not run
+     - not needed: no class failed after global route, and sign-off met setup by +29.8 ps
+     - no
+
+So the grade's layout is the trial's settings carried through routing: release 1.2's netlist, release
+1.1's floorplan, placement, tree and repair, release 1.2's pins, and the grade's constraints
+(``flow/config_1067.mk``). Repair may not add SLVT cells, as in release 1.1, and the path classes
+need no more.
+
+Layout and sign-off
+-------------------
+
+Run ``g1067-1`` is ``make g1067-final`` (8 threads) and ``make g1067-signoff SIGNOFF_CORES=12`` on
+the development build. Global route had the same result as the trial; detailed routing ended with no
+violation. The routed stage timed all five modes on extracted wires: setup +21.8 ps at SS in func,
+mbist, tap and capture, hold +13.0 ps at FF in func, mbist and tap and +8.3 ps in shift and capture,
+below the stage's 12 ps in hand. It put in 11 hold buffers and routed 22 nets again, after which hold
+read +13.0 ps in every mode and setup was unchanged.
+
+.. list-table:: Sign-off of ``g1067-1``, worst slack by mode (``scripts/timing_summary.py``)
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - func, mbist, tap
+     - +29.8
+     - +12.8
+   * - shift
+     - +863.3
+     - +12.8
+   * - capture
+     - +29.8
+     - +12.8
+
+The worst setup paths at sign-off run from a lane's replay head (``u_replay.due_q``) through the
+arbiter and the request crossbar into the banks' data registers (512 endpoints within 10% of the
+period, worst +29.8 ps), then into the lanes' address generators (+36.0 ps) and within the lanes
+(+36.4 ps). The register port counters are not within 10% of the period.
