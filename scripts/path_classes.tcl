@@ -1,9 +1,10 @@
-# Setup endpoints near the clk period in one mode, on a placed or globally routed stage
+# Setup endpoints near the clk period in one mode, on a placed, globally routed or routed stage
 #
 # Run by the flow's 'run' target (tools/vlsu_1067.mk, path-classes), one session a mode, so that a
 # mode's constraints never mix with another's. PATH_MODE names the mode, PATH_ODB the stage,
-# PATH_WIRES is 'global_routing' or 'placement', PATH_SHARE the share of the period within which an
-# endpoint is listed, and PATH_REPORT the TSV written: mode, slack in ps, start and end pin.
+# PATH_WIRES is 'global_routing', 'placement' or 'spef' (the extracted wires of PATH_SPEF),
+# PATH_SHARE the share of the period within which an endpoint is listed, and PATH_REPORT the TSV
+# written: mode, slack in ps, start and end pin.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 # The session reads only the mode's own constraints, against the built tree
@@ -15,7 +16,11 @@ puts $handle "source [file join [file dirname $::env(FLOW_SDC_FILE)] $mode.sdc]"
 close $handle
 load_design $::env(PATH_ODB) $sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -$::env(PATH_WIRES)
+if {$::env(PATH_WIRES) eq "spef"} {
+  read_spef $::env(PATH_SPEF)
+} else {
+  estimate_parasitics -$::env(PATH_WIRES)
+}
 
 set period [get_property [get_clocks clk] period]
 set limit [expr {$::env(PATH_SHARE) * $period}]
