@@ -66,7 +66,9 @@ PATH_SHARE ?= 0.10
 PATH_SDC_DIR ?= constraints/1067
 PATH_PERIOD_PS ?= $(G1067_PERIOD_PS)
 PATH_DIR ?= $(FLOW_BUILD)/reports/asap7/vlsu/$(PATH_VARIANT)/path_classes_$(PATH_STAGE)
-PATH_WIRES = $(if $(filter 5_%,$(PATH_STAGE)),global_routing,placement)
+PATH_WIRES = $(if $(filter 5_%,$(PATH_STAGE)),global_routing,$(if $(PATH_SPEF),spef,placement))
+# Extracted wires for a routed stage, such as sign-off's parasitics at SS
+PATH_SPEF ?=
 
 .PHONY: path-classes
 path-classes:
@@ -76,7 +78,7 @@ path-classes:
 	    WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(PATH_VARIANT) OPENROAD_EXE=$(LAYPNR) NUM_CORES=2 \
 	    SDC_FILE=$(abspath $(PATH_SDC_DIR)/flow.sdc) FLOW_SDC_FILE=$(abspath $(PATH_SDC_DIR)/flow.sdc) \
 	    run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl RUN_LOG_NAME_STEM=path_classes_$(PATH_STAGE)_$$mode \
-	    PATH_MODE=$$mode PATH_ODB=$(PATH_STAGE).odb PATH_WIRES=$(PATH_WIRES) PATH_SHARE=$(PATH_SHARE) \
+	    PATH_MODE=$$mode PATH_ODB=$(PATH_STAGE).odb PATH_WIRES=$(PATH_WIRES) PATH_SPEF=$(abspath $(PATH_SPEF)) PATH_SHARE=$(PATH_SHARE) \
 	    PATH_REPORT=$(PATH_DIR)/$$mode.tsv > $(PATH_DIR)/$$mode.log 2>&1 & \
 	done; wait; grep -h "^Path classes" $(PATH_DIR)/*.log
 	python3 scripts/path_classes.py $(PATH_DIR)/*.tsv --period-ps $(PATH_PERIOD_PS) --out $(PATH_DIR)/classes.txt
