@@ -131,6 +131,18 @@ flow-floorplan-picture: $(FLOORPLAN_PICTURE)
 $(FLOORPLAN_PICTURE): $(FLOORPLAN_DEF) scripts/floorplan_picture.py
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOORPLAN_DEF) --out $@
 
+# Cells of each unit by threshold voltage in the routed layouts of both grades, units attributed as
+# in the floorplan picture: make vt-by-unit
+VT_DIR := $(FLOW_BUILD)/vt_by_unit
+.PHONY: vt-by-unit
+vt-by-unit: $(FLOW_BUILD)/results/asap7/vlsu/eco1/6_final.def $(FLOW_BUILD)/results/asap7/vlsu/g1067/6_final.def
+	@mkdir -p $(VT_DIR)
+	@for variant in eco1 g1067; do \
+	  $(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOW_BUILD)/results/asap7/vlsu/$$variant/6_final.def \
+	    --out $(VT_DIR)/$$variant.png --vt-table $(VT_DIR)/$$variant.txt > $(VT_DIR)/$$variant.log || exit 1; \
+	  cat $(VT_DIR)/$$variant.txt; \
+	done
+
 # Bump pads of the signed-off pattern over the M9 and M8 straps of the final layout. Made by
 # scripts/bump_map.py, and doc/images/vlsu_bump_map.png is a copy of its output.
 BUMP_MAP ?= $(FLOW_BUILD)/vlsu_bump_map.png

@@ -2,6 +2,7 @@
 """Floorplan picture
 
 Usage: $PYTHON_EXE scripts/floorplan_picture.py --def FINAL.def --out PICTURE.png [--lef FILE ...]
+                                                [--vt-table TABLE.txt]
 
 Draws the macros, the cell regions of the main units, the clock trunk and the
 pins of a placed or routed DEF, with the routing left out. doc/images/vlsu_floorplan.png
@@ -329,6 +330,37 @@ def attribute_logic(design, masters):
     return unit
 
 
+# Cells of each unit by threshold voltage (the master's suffix), physical-only cells and the
+# clock trunk left out
+VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+
+
+def write_vt_table(path, def_file, design, unit, macros):
+    counts = defaultdict(Counter)
+    for name, group in unit.items():
+        if name in macros or group == "trunk":
+            continue
+        match = VT_SUFFIX.search(design["components"][name][0])
+        if not match:
+            sys.exit(f"Floorplan picture: no threshold voltage in the master of {name}")
+        counts[group][match.group(1)] += 1
+    lines = [f"Cells by unit and threshold voltage in {def_file}",
+             f"{'Unit':56s} {'cells':>7s} {'RVT':>7s} {'LVT':>7s} {'SLVT':>7s} {'SLVT %':>7s}"]
+    total = Counter()
+    for group, label, _ in GROUPS:
+        count = counts[group]
+        total.update(count)
+        cells = sum(count.values())
+        lines.append(f"{label.replace(chr(10), ' '):56s} {cells:7d} {count['R']:7d} {count['L']:7d} "
+                     f"{count['SL']:7d} {100.0 * count['SL'] / max(cells, 1):7.2f}")
+    cells = sum(total.values())
+    lines.append(f"{'All units':56s} {cells:7d} {total['R']:7d} {total['L']:7d} {total['SL']:7d} "
+                 f"{100.0 * total['SL'] / max(cells, 1):7.2f}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"Floorplan picture: threshold voltages by unit in {path}")
+
+
 def single_group(mask):
     for index, (group, _, _) in enumerate(GROUPS):
         if mask == 1 << index:
@@ -417,6 +449,7 @@ def main():
     parser.add_argument("--lef", action="append", help="LEF with the masters (default: the platform's cells and SRAMs)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--height", type=int, default=1100, help="picture height in pixels")
+    parser.add_argument("--vt-table", help="also write the cells of each unit by threshold voltage")
     args = parser.parse_args()
 
     lefs = args.lef or [os.path.join(PLATFORM_LEF, name) for name in DEFAULT_LEFS]
@@ -460,6 +493,8 @@ def main():
     counts = Counter(unit[name] for name in unit if name not in macros)
     for group, label, _ in GROUPS:
         print(f"Floorplan picture: {counts[group]:6d} cells, {label.replace(chr(10), ' ')}")
+    if args.vt_table:
+        write_vt_table(args.vt_table, args.def_file, design, unit, macros)
 
     picture = Picture()
     ink = picture.layer(0x000000)
