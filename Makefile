@@ -131,6 +131,13 @@ flow-floorplan-picture: $(FLOORPLAN_PICTURE)
 $(FLOORPLAN_PICTURE): $(FLOORPLAN_DEF) scripts/floorplan_picture.py
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOORPLAN_DEF) --out $@
 
+# Power split of both grades' sign-off runs into internal, switching and leakage by cell kind, with
+# the specification's macro power: make power-split after both sign-off runs
+.PHONY: power-split
+power-split:
+	python3 scripts/power_split.py build/signoff/vlsu_eco1/power/instances.tsv --macro-mw 2.5 1.5
+	python3 scripts/power_split.py build/signoff/vlsu_1067/power/instances.tsv --macro-mw 2.85 1.71
+
 # Cells of each unit by threshold voltage in the routed layouts of both grades, units attributed as
 # in the floorplan picture: make vt-by-unit
 VT_DIR := $(FLOW_BUILD)/vt_by_unit
