@@ -96,24 +96,60 @@ G1067_RESULTS := $(FLOW_BUILD)/results/asap7/vlsu/g1067
 G1067_REPORTS := $(FLOW_BUILD)/reports/asap7/vlsu/g1067
 G1067_OUT := build/signoff/vlsu_1067
 
-.PHONY: g1067-signoff g1067-own-checks g1067-bad-inputs g1067-early-checks g1067-ir-patterns g1067-handoff \
+.PHONY: g1067-signoff g1067-own-checks g1067-bad-inputs g1067-bench-bad-input g1067-early-checks g1067-ir-patterns g1067-handoff \
 	g1067-bench g1067-abstract-bad-input g1067-model-bad-input
 
 g1067-signoff: g1067-final $(G1067_DESIGN) $(SRAM_VIEWS)
 	$(SIGNOFF) run signoff/vlsu_1067.toml -j $(SIGNOFF_CORES) --record --out $(G1067_OUT)
 	$(MAKE) --no-print-directory g1067-own-checks
 
+# The netlist bench of release 1.2 reads the serialize register at ECO 1's spare flop,
+# spare_regport_dff_2. The grade synthesizes the patched RTL, so its serialize register is the
+# synthesized u_regport.cfg_serialize flop, and the ECO's spare flop stands unused. The grade's copy
+# of the bench reads that register; its build stops unless the register is in the grade's netlist
+# and every reference was replaced.
+G1067_SERIALIZE := u_regport.cfg_serialize$$_DFFE_PP_
+G1067_NETLIST_BENCH := $(G1067_DIR)/netlist_tb.sv
+
+$(G1067_NETLIST_BENCH): $(ECO_DESIGN) tools/vlsu_1067.mk FORCE
+	@mkdir -p $(dir $@)
+	@grep -qF '\$(G1067_SERIALIZE) ' build/own_checks_1067/netlist/vlsu.v || \
+	  { echo 'FAIL grade bench: no register $(G1067_SERIALIZE) in the netlist of the grade'; exit 1; }
+	@sed -e 's/dut\.spare_regport_dff_2\.QN/dut.\\$(G1067_SERIALIZE) .QN/g' \
+	  -e 's/the serialize register, a spare flop with an inverted output,/the serialize register, a synthesized flop with an inverted output,/' \
+	  $(ECO_DIR)/src/tests/netlist/netlist_tb.sv > $@.new
+	@if grep -q spare_regport_dff_2 $@.new || [ $$(grep -cF '$(G1067_SERIALIZE) .QN' $@.new) -ne 3 ]; then \
+	  echo "FAIL grade bench: the serialize register's three references were not all replaced"; rm -f $@.new; exit 1; fi
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@echo 'grade bench: $@ reads the serialize register at $(G1067_SERIALIZE)'
+
 G1067_OWN = OWN_DIR=build/own_checks_1067 OWN_DEF=$(G1067_RESULTS)/6_final.def \
 	OWN_PLACED_DEF=$(G1067_RESULTS)/3_place.def OWN_CHAINS=$(G1067_REPORTS)/scan_chains.rpt \
 	OWN_CONFIG=flow/config_1067.mk OWN_SDC_DIR=constraints/1067 OWN_SIGNOFF_CONFIG=signoff/vlsu_1067.toml \
-	NETLIST_BENCH=$(ECO_DIR)/src/tests/netlist/netlist_tb.sv NETLIST_PLUSARGS=+clk_period_ns=$(G1067_PERIOD_NS) \
+	NETLIST_BENCH=$(G1067_NETLIST_BENCH) NETLIST_PLUSARGS=+clk_period_ns=$(G1067_PERIOD_NS) \
 	NETLIST_EXCERPTS=runs/excerpts/g1067-scan-bist
 
-g1067-own-checks: $(ECO_DESIGN)
+# The grade's netlist, then the bench copy that reads its serialize register
+.PHONY: g1067-netlist-bench
+g1067-netlist-bench: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory $(G1067_OWN) build/own_checks_1067/netlist/vlsu.v
+	$(MAKE) --no-print-directory $(G1067_NETLIST_BENCH)
+
+g1067-own-checks: g1067-netlist-bench
 	$(MAKE) --no-print-directory own-checks $(G1067_OWN)
 
-g1067-bad-inputs: $(ECO_DESIGN)
+g1067-bad-inputs: g1067-netlist-bench
 	$(MAKE) --no-print-directory own-bad-inputs $(G1067_OWN)
+
+# The bench copy must not be made for a register that the grade's netlist lacks
+.PHONY: g1067-bench-bad-input
+g1067-bench-bad-input: g1067-netlist-bench
+	@if $(MAKE) --no-print-directory $(G1067_DIR)/bad/netlist_tb.sv G1067_SERIALIZE=u_regport.cfg_serialise \
+	    G1067_NETLIST_BENCH=$(G1067_DIR)/bad/netlist_tb.sv 2>&1 | tee $(G1067_DIR)/bench_bad_input.log | grep -q '^FAIL grade bench'; then \
+	  echo "PASS: the grade's bench copy is refused for a register missing from the netlist"; \
+	else \
+	  echo "FAIL: the grade's bench copy was made for a register missing from the netlist"; exit 1; \
+	fi
 
 # The bench on the grade's design description, and the configuration's lock and design checks
 g1067-early-checks: $(G1067_DESIGN) $(SRAM_VIEWS)
