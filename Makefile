@@ -77,6 +77,22 @@ ci:
 #   make g1067-ir-patterns    the drop of the other checkerboard and of the row pattern
 #   make g1067-pins-check     the committed pin script against release 1.2's routed DEF
 #   make g1067-trial          the trial: release 1.1's settings at 937.5 ps through global route
+#   make g1067-own-checks     the own checks on the grade's layout, its bench reading its own serialize register
+#   make g1067-bad-inputs, g1067-bench-bad-input, g1067-model-bad-input, g1067-abstract-bad-input
+#                             the bad inputs of the grade's own checks and comparisons
+#   make power-split, vt-by-unit   both grades' power split and cells by unit and Vt
+#   make release-2.0          the release build of both grades, as run release-2.0 ran it
+
+# The release build of both grades from a clean checkout: release 1.1 and 1.2 rebuilt, release 1.2
+# signed off with its own checks, the grade signed off with its record and own checks, its hand-off
+# and drop patterns, and the grade's release run
+.PHONY: release-2.0
+release-2.0:
+	$(MAKE) eco-layout g1067-final
+	$(MAKE) eco-signoff
+	$(MAKE) g1067-signoff
+	$(MAKE) g1067-handoff g1067-ir-patterns
+	$(SIGNOFF) run signoff/vlsu_1067.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release_1067
 
 # Static drop with the other bump patterns. signoff/vlsu.toml holds the feed points of the
 # checkerboard assignment that gives the larger drop. The other assignment and the row pattern each
