@@ -398,8 +398,9 @@ The plan of the grade was reviewed twice. The first review worked cases through 
 against the requirements (G1 to G5). The second went to one reviewer with the specification and the
 written plan alone (``doc/plan_1067.rst``), after the trial and before the first full layout, and
 gave twelve findings (P1 to P12). That reviewer read no other file and ran nothing, so its figures
-are its own arithmetic. Run ``g1067-1`` is the first sign-off of the grade's layout and
-``release-2.0`` its release build.
+are its own arithmetic. Run ``g1067-1`` is the first sign-off of the grade's layout, cut off before
+its timing audits ended, and ``release-2.0`` its release build, whose runs cover each row below
+(``runs/g1067.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -416,32 +417,35 @@ are its own arithmetic. Run ``g1067-1`` is the first sign-off of the grade's lay
      - High
      - The grade keeps 375, 420 and 470 ps, and the slice takes the whole cut of the period. The
        grade's constraints change the clk period alone.
-     - sign-off ``sdc`` and ``slack`` in every mode on the grade's layout
+     - sign-off ``sdc`` (49 of 49) and ``slack`` (90 of 90) in every mode on the grade's layout,
+       run ``release-2.0``
    * - G2
      - A grade that had release 1.2's logic and allowed a logic patch would ship a changed design
        under the same IDCODE and bench.
      - High
      - Release 1.2's logic unchanged, closed by implementation alone. The layout takes release 1.2's
        own netlist.
-     - sign-off ``equiv`` and ``rtl`` against the patched RTL; the trial record in ``runs/g1067.rst``
+     - sign-off ``equiv`` and ``rtl`` against the patched RTL, run ``release-2.0``; the trial record
+       in ``runs/g1067.rst``
    * - G3
      - The 5 ps hold margin at FF stood only in the plan; a layout at +0.1 ps would have passed.
      - Medium
      - A goal on ``hold_slack_ns`` of at least 0.005 in the grade's limits.
-     - sign-off ``goals`` on the grade
+     - sign-off ``goals`` on the grade (9 of 9, hold +12.8 ps), run ``release-2.0``
    * - G4
      - Only the die area was held, so a rotated outline would have passed.
      - Medium
      - Goals on die width and height, beside the frozen ports, pins and pin order.
-     - sign-off ``goals`` and ``frozen`` on the grade
+     - sign-off ``goals`` and ``frozen`` (9 of 9) on the grade, run ``release-2.0``
    * - G5
      - One test program for both grades, although the chains follow the placement and at-speed
        tests run at 1066.7 MHz.
      - Medium
      - Each grade has its own chains, scan patterns and at-speed frequency; the IDCODE names the
        logic revision and the cluster's identification the grade.
-     - the grade's chain report, its scan shift simulation and MBIST at 1066.7 MHz
-       (``runs/scan-bist.rst``), and ``doc/integration.rst``
+     - the grade's chain report (``build/handoff_1067/scan_chains.rpt``), its scan shift run through
+       all 16 chains and MBIST at 1066.7 MHz (own checks, run ``release-2.0``, ``runs/g1067.rst``),
+       and ``doc/integration.rst``
    * - P1
      - The trial's margin is an estimate after global route, and the gap to sign-off was not
        measured. With the logic frozen, no register can be added to the loop.
@@ -450,7 +454,8 @@ are its own arithmetic. Run ``g1067-1`` is the first sign-off of the grade's lay
        routed layout measured the estimate 12 to 17 ps pessimistic. Detailed routing started with no
        endpoint below +13.9 ps on the estimate. The last resort is SLVT on the failing paths alone,
        then a row in ``signoff/pending`` with the best figure.
-     - ``runs/g1067.rst`` (trial, estimate gap); sign-off ``slack`` in ``g1067-1``
+     - ``runs/g1067.rst`` (trial, estimate gap); sign-off ``slack`` in ``g1067-1`` and
+       ``release-2.0`` (+29.8 ps)
    * - P2
      - Hold repair at FF and later setup fixes have no order, so each can undo the other.
      - High
@@ -471,7 +476,8 @@ are its own arithmetic. Run ``g1067-1`` is the first sign-off of the grade's lay
      - Synthesis keeps release 1.2's netlist and its Vt order (LVT and RVT mapped by delay, SLVT
        where it maps), repair may not add SLVT, and the SLVT share and leakage are reported after
        synthesis and at sign-off beside release 1.2's.
-     - own SLVT check; sign-off ``power`` (leakage); ``runs/g1067.rst``
+     - own SLVT check; sign-off ``power`` (leakage 0.018 mW against 0.011); ``make vt-by-unit`` and
+       ``make power-split`` in ``runs/g1067.rst``
    * - P5
      - The drop budget is not redone at the grade's power, and the SRAM views might understate the
        load.
@@ -479,7 +485,7 @@ are its own arithmetic. Run ``g1067-1`` is the first sign-off of the grade's lay
      - The SRAM views carry no power of their own; sign-off adds the limits' 2.85 and 1.71 mW a macro.
        The drop of both checkerboards and the row pattern is measured on the grade's layout. The grid
        is release 1.2's, so a miss would need denser M5 and M6 straps, inside the obstructions.
-     - sign-off ``ir`` and ``power``; ``make g1067-ir-patterns``
+     - sign-off ``ir`` and ``power``; ``make g1067-ir-patterns`` (run ``release-2.0``, at most 1.76%)
    * - P6
      - Utilization and congestion at the frozen outline are not bounded.
      - Medium

@@ -874,8 +874,36 @@ either grade in the same place with the same bumps. Inside, the cells, wires and
      - ``build/handoff/vlsu.lef``, ``doc/pin_order.csv``
      - equal to release 1.2's, obstructions included
    * - Scan chains
-     - 16 chains of 672 to 673 flops
-     - 16 chains in the grade's own placement order (``build/handoff_1067/scan_chains.rpt``)
+     - 16 chains of 672 to 673 flops, 94 lockup latches
+     - 16 chains of 672 to 673 flops in the grade's own placement order, 87 lockup latches
+       (``build/handoff_1067/scan_chains.rpt``)
+   * - Timing views
+     - ``vlsu_ss.lib``, ``vlsu_ff.lib``, ``vlsu_ss.spef``, ``vlsu_ff.spef``, ``sdc/*.sdc``
+     - the same names in ``build/handoff_1067/``, each corner written in a session of its own; the
+       same 1,891 ports and 2,646 arcs, with the grade's own values
+   * - Setup and hold inside the slice
+     - setup +26.5 ps at SS, hold +10.6 ps at FF
+     - setup +29.8 ps at SS, hold +12.8 ps at FF, every mode
+   * - Clock insertion and skew
+     - 306.9 ps insertion, skew 37.8 ps (44.5 ps in shift and capture)
+     - 304.6 ps insertion, skew 34.5 ps (48.5 ps in shift and capture)
+   * - Power at the power window (typical corner, SRAMs as specified)
+     - 44.98 mW, of which SRAM arrays 26.0 mW, leakage 0.011 mW
+     - 50.97 mW, of which SRAM arrays 29.64 mW (2.85 mW a bank, 1.71 mW a return buffer), leakage
+       0.018 mW
+   * - Static drop at the peak window, 50 um bump array
+     - 1.48% VDD, 1.65% VSS (signed-off checkerboard)
+     - 1.55% VDD, 1.57% VSS (signed-off checkerboard); 1.56% and 1.59% with the other
+       checkerboard; 1.61% and 1.76% with the rails alternating by rows
+   * - Spare cells
+     - 438 of 448 left after ECO 1
+     - all 448, in release 1.1's places and kinds, for the grade's own metal ECOs
+
+The bumps, the checkerboard and the straps are the same for both grades, so the package and the
+cluster's grid need no change; the grade draws 6.0 mW more a slice, 383 mW more over 64 slices, of
+which 3.6 mW a slice is the SRAMs' figure scaled by the clock. All figures are from run
+``release-2.0`` (``runs/g1067.rst``); the power and drop figures rest on the specification's SRAM
+power and are estimates.
 
 Swapping grades
 ~~~~~~~~~~~~~~~
