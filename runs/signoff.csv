@@ -22,6 +22,31 @@ vlsu,setup_slack_ns,0
 vlsu,synth_cells,39476
 vlsu,timed_endpoints,118522
 vlsu,wire_length_um,480674
+vlsu_1067,bench_bubble_elements_per_cycle,3.2
+vlsu_1067,bench_cycles,5000
+vlsu_1067,bench_elements_per_cycle,4
+vlsu_1067,bench_load_latency_cycles,7
+vlsu_1067,bench_mbist_cycles,2556
+vlsu_1067,bench_power_from_ns,1675.3
+vlsu_1067,bench_power_to_ns,3082.3
+vlsu_1067,bench_serialize_load_ready_low_cycles,10
+vlsu_1067,bench_serialize_store_ready_low_cycles,8
+vlsu_1067,bench_short_elements_per_cycle,4
+vlsu_1067,bench_store8_elements_per_cycle,4
+vlsu_1067,bench_store_byte_elements_per_cycle,4
+vlsu_1067,cell_area_um2,7921.59
+vlsu_1067,core_area_um2,26325.6
+vlsu_1067,die_area_um2,27776.6
+vlsu_1067,excepted_endpoints,438
+vlsu_1067,exceptions,26
+vlsu_1067,hold_slack_ns,0.012769
+vlsu_1067,max_delays_ns,50.9375
+vlsu_1067,period_ns,0.9375
+vlsu_1067,power_mw,50.973
+vlsu_1067,setup_slack_ns,0
+vlsu_1067,synth_cells,38849
+vlsu_1067,timed_endpoints,118497
+vlsu_1067,wire_length_um,495605
 vlsu_eco1,bench_bubble_elements_per_cycle,3.2
 vlsu_eco1,bench_cycles,4964
 vlsu_eco1,bench_elements_per_cycle,4
