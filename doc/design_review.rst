@@ -436,7 +436,7 @@ its timing audits ended, and ``release-2.0`` its release build, whose runs cover
      - Only the die area was held, so a rotated outline would have passed.
      - Medium
      - Goals on die width and height, beside the frozen ports, pins and pin order.
-     - sign-off ``goals`` and ``frozen`` (9 of 9) on the grade, run ``release-2.0``
+     - sign-off ``goals`` (9 of 9) and ``frozen`` (4 of 4) on the grade, run ``release-2.0``
    * - G5
      - One test program for both grades, although the chains follow the placement and at-speed
        tests run at 1066.7 MHz.
