@@ -265,6 +265,17 @@ flow as it then stood; their scripts landed in the commit named.
      -
      -
      - the grade's layout, the trial's settings carried through routing; every check that finished passed, and the run was cut off by a machine restart before its timing audits ended, so it wrote no report and no record (`g1067`_)
+   * - ``release-2.0``
+     - 29677fb
+     - release build of both grades
+     - +29.8 (sign-off, grade); +26.5 (sign-off, release 1.2)
+     - 0
+     - +12.8 (grade); +10.6 (release 1.2)
+     - as ``g1067-trial``
+     - 0
+     - 7,921.6 (grade, sign-off)
+     - 49,148 (grade)
+     - release 1.1 and 1.2 rebuilt byte for byte; the grade's layout equal to ``g1067-1``'s and signed off with ``signoff/vlsu_1067.toml`` (SIGNOFF PASS, record written), own checks 9 of 9 on the grade once its bench read the grade's serialize register, release 1.2 signed off again, the grade's hand-off checked, the release run of the grade (`g1067`_)
 
 .. _place-1: place-1.rst
 .. _depth: depth.rst

@@ -19,7 +19,11 @@ TAP in the south, and the clock trunk from the `clk` pin at the southwest corner
 `make flow-floorplan-picture` draws it from the final DEF. The routed picture is in the run record,
 [runs/release-1.1.rst](runs/release-1.1.rst).
 
-**Status: release 1.2 signed off (ECO 1 on release 1.1).** Release 1.2 is release 1.1 with ECO 1,
+**Status: release 2.0 (commit 0dd261a): the 1066.7 MHz grade signed off beside release 1.2.**
+The faster grade lays out release 1.2's logic at a `clk` period of 937.5 ps on release 1.2's outline,
+pins and abstract, and release 1.2 stays the 937.5 MHz grade, rebuilt byte for byte and signed off
+again from the same commit; the section [Release 2.0](#release-20) gives both grades' targets and
+results. **Release 1.2 (ECO 1 on release 1.1)**, as it was signed off: release 1.1 with ECO 1,
 a change in the metal layers on spare cells: `CONTROL` bit 1 (`serialize`) runs micro-ops one at a
 time, and the IDCODE reads `0x10051001`. The release build, run `release-1.2`, ran `make signoff
 SIGNOFF_CORES=12` from a clean checkout of commit 1a78d0d with an empty build folder: it rebuilt the
@@ -36,7 +40,8 @@ checks passed, the record compared 27 of 27). Nothing is open in `signoff/pendin
 
 ## Targets and measured results
 
-Figures are those of the release that ships, 1.2, from run `release-1.2`: `make signoff` from a clean
+This table is the 937.5 MHz grade's; both grades are compared in [Release 2.0](#release-20).
+Figures are those of release 1.2, from run `release-1.2`: `make signoff` from a clean
 checkout of commit 1a78d0d, whose ECO sign-off recorded its figures in `runs/signoff.csv` under
 `vlsu_eco1`, unless the row says otherwise. The release 1.1 figures are in
 [runs/release-1.1.rst](runs/release-1.1.rst), and the two are compared in
@@ -68,7 +73,21 @@ checkout of commit 1a78d0d, whose ECO sign-off recorded its figures in `runs/sig
 
 ## Open
 
-Nothing of the sign-off command and nothing of the project's own checks is open. Known weaknesses:
+Nothing of the sign-off command and nothing of the project's own checks is open, for either grade:
+`signoff/pending` is empty. Known weaknesses of the 1066.7 MHz grade:
+
+- Its setup margin rests on the layout alone (+29.8 ps at SS). No fix beyond release 1.1's settings
+  was needed, and none was kept: synthesis at the grade's period came out worse after global route
+  (run `g1067-synth937`), and placement regions, useful skew and SLVT swaps were not tried.
+- Its repair left 7,331 LVT cells against release 1.2's 1,800, and its leakage is 65% higher; no
+  pass to recover leakage by swapping Vt on paths with slack was run.
+- Its own netlist runs read the serialize register in a generated copy of release 1.2's netlist
+  bench, because release 1.2's bench reads ECO 1's spare flop by name. A later change to that bench
+  must keep the three references that the copy replaces.
+- Its figures through the SRAMs, its power and its drop rest on the same typical-only SRAM views and
+  specified SRAM power as release 1.2's.
+
+Known weaknesses of the 937.5 MHz grade:
 
 - Setup at SS is +26.5 ps in release 1.2 (+27.0 ps in 1.1), against +65.9 ps in release 1.0. The worst paths are now the register
   port's 32-bit conflict counters, which were not within 10% of the period in release 1.0. Run
@@ -108,6 +127,96 @@ Nothing of the sign-off command and nothing of the project's own checks is open.
   1.1 logic, and the unchanged bench runs give release 1.1's figures on it.
 - The chain check follows a plain flop into a chain only behind an AO22 scan mux with the scan data
   on A2, the form that ECO 1 uses.
+
+## Release 2.0
+
+Release 2.0 adds the 1066.7 MHz grade: release 1.2's logic, outline, pins, pin order, bumps and
+abstract, laid out anew at a `clk` period of 937.5 ps, so that a faster cluster takes either grade
+in the same place. Release 1.2 stays the 937.5 MHz grade and is built and signed off from the same
+commit. The grade's specification is the section "The 1066.7 MHz grade" of
+[doc/specification.rst](doc/specification.rst), its plan [doc/plan_1067.rst](doc/plan_1067.rst),
+its review rows G1 to G5 and P1 to P12 in [doc/design_review.rst](doc/design_review.rst), and its
+run record [runs/g1067.rst](runs/g1067.rst), with the trial by cause, the fixes tried and the final
+figures beside release 1.2's.
+
+The release build, run `release-2.0`, started from a clean checkout of commit 29677fb with an empty
+build folder on a new machine. `make eco-layout g1067-final` rebuilt release 1.1 and release 1.2
+byte for byte (routed DEFs sha256 beginning 9acec364 and fb8c8840) and the grade's layout (95a25bbb,
+equal to the development build's), in 12 minutes. Then, side by side:
+
+- `make g1067-signoff`: `signoff/vlsu_1067.toml` with the grade's locked limits ended in
+  **SIGNOFF PASS** (29 checks passed; `frozen` keeps ports, pins, pin order and outline against
+  release 1.2's routed DEF; the record written to `runs/signoff.csv` under `vlsu_1067`).
+- `make eco-signoff`: release 1.2 signed off again with `signoff/vlsu_eco1.toml`, **SIGNOFF PASS** (29 checks passed, the record unchanged), and its own checks passed 9 of 9.
+- `make g1067-handoff`: the grade's views in `build/handoff_1067/`; the timing model agreed with the
+  block on all 7,058 figures at SS (largest difference 1.65 ps) and at FF (1.13 ps); the LEF equals
+  release 1.2's, obstructions included; the pin order equals `doc/pin_order.csv`; both models have
+  release 1.2's 1,891 ports and 2,646 arcs.
+- The release run, `signoff run signoff/vlsu_1067.toml -j 8 --release` on the same build:
+  **SIGNOFF PASS** (30 checks passed, the record compared 27 of 27, nothing pending, 2,836 s).
+  It was started beside the recording run; its record check, which runs last, compared with the
+  figures that run had written by then.
+
+The grade's own checks first failed one of nine: the netlist reset run read the serialize register at
+ECO 1's spare flop, which the grade leaves unused (its serialize register is a synthesized flop). The
+grade's netlist runs now read the grade's register, and the own checks passed 9 of 9 on the same
+build from commit ecd2fb1 ([runs/g1067.rst](runs/g1067.rst)). Nothing is open in `signoff/pending`.
+Release 2.0 is commit 0dd261a. The commits between 29677fb and it change the run records,
+documents, report scripts, make targets and the grade's own netlist bench copy, none of what the
+layout or sign-off reads; the commits after it change only documents. CI (`.ci/run`) passed all 11 steps, the grade's lock, design and bench checks among them, in a fresh
+clone of commit b86c37c with an empty home folder, in 9 minutes beside the release run; 0dd261a adds
+only the record and run excerpts to it.
+
+### Targets against results, both grades
+
+Release 1.2 figures are from run `release-2.0` unless the row names run `release-1.2`; the grade's
+are all from run `release-2.0`. Timing is at SS with 5% OCV and 28 ps setup uncertainty, hold at FF
+with 8 ps; power at the typical corner at each grade's power window, with the SRAMs at the
+specification's figures.
+
+| Target | 937.5 MHz grade: specification | Release 1.2 | 1066.7 MHz grade: specification | 1066.7 MHz grade | Source |
+|---|---|---|---|---|---|
+| `clk` period | 1.0667 ns | setup +26.5 ps in func, mbist, tap, capture | 0.9375 ns | setup +29.8 ps in func, mbist, tap, capture | sign-off `slack` 90 of 90 |
+| Hold at FF, every mode | at least 5 ps | +10.6 ps (func, mbist, tap), +11.2 ps (shift, capture) | at least 5 ps (`hold_slack_ns` goal) | +12.8 ps in every mode | sign-off `slack`, `goals` |
+| Port budgets | 375, 420, 470 ps; register port 40% | met | the same | met | sign-off `sdc`, `slack` |
+| Clock insertion | at most 350 ps | 306.9 ps | at most 350 ps | 304.6 ps | own clock script |
+| Clock skew | at most 80 ps | 37.8 ps; 44.5 ps in shift and capture | at most 80 ps | 34.5 ps; 48.5 ps in shift and capture | own clock script |
+| SLVT share | at most 28% | 0.21% (105 cells) | at most 28% | 0.36% (178 cells; lanes 0.79%, crossbars 0.53%, register port 0.47%) | own SLVT check, `make vt-by-unit` |
+| Static drop, signed-off checkerboard | at most 2.4% a rail | VDD 1.48%, VSS 1.65% | at most 2.4% a rail | VDD 1.55%, VSS 1.57% | sign-off `ir` |
+| Static drop, other checkerboard and rows | (not a target) | 1.51% and 1.65%; rows 1.54% and 1.63% | at most 2.4% a rail | 1.56% and 1.59%; rows 1.61% and 1.76% | `make ir-patterns`, `make g1067-ir-patterns` |
+| Power at the power window | (reported) | 44.98 mW (cells 10.18 internal, 8.79 switching, 0.011 leakage; SRAMs 26.0) | (reported) | 50.97 mW (cells 11.30 internal, 10.01 switching, 0.018 leakage; SRAMs 29.64) | sign-off `power`, `make power-split` |
+| Throughput | 4 elements a cycle | 4.000 | 4 elements a cycle | 4.000 | bench `workload` |
+| Load latency | at most 8 cycles | 7 | at most 8 cycles | 7 | bench `latency` |
+| Outline | 136.08 x 204.12 um | 136.08 x 204.12 um | release 1.2's | equal (sign-off `frozen` outline, width and height goals) | sign-off `frozen`, `goals` |
+| Pins, pin order, abstract | (release 1.1's) | unchanged | release 1.2's; LEF differs at most in obstructions | equal, obstructions included | sign-off `frozen`; `make g1067-handoff` |
+| Scan | 16 chains within 1%, lockups | 16 chains of 672 to 673 flops, 94 lockups | the same, own placement order | 16 chains of 672 to 673 flops, 87 lockups; every chain shifts | chain report, own scan run |
+| MBIST | through the TAP, under 40,000 cycles | pass, 2,852 cycles to the done status at 937.5 MHz; a planted fault names `g_retbuf[2]` | at 1066.7 MHz, under 40,000 cycles | pass, 3,241 cycles to the done status at 1066.7 MHz; a planted fault names `g_retbuf[2]` | own netlist runs |
+| Timing model | every port | 7,058 of 7,058 a corner (run `release-1.2`) | every port at SS and FF | 7,058 of 7,058 a corner, largest 1.65 ps (SS), 1.13 ps (FF) | `make handoff`, `make g1067-handoff` |
+| Spares | as in release 1.1 | 438 of 448 left after ECO 1 | as in release 1.1 | all 448 and every tie cell, in release 1.1's places | DEF |
+| Equivalence, RTL | final netlist equal to the RTL | pass | release 1.2's logic unchanged | pass against the patched RTL | sign-off `equiv`, `rtl` |
+| DRC, LVS | as a stock block | pass, pass | the same | pass, pass | sign-off `drc`, `lvs` |
+
+The grade meets every target. Its worst setup paths are the arbitration loop (a lane's replay head
+through the arbiter and the request crossbar into the banks' data registers), where release 1.2's are
+the register port counters. It carries four times release 1.2's LVT cells (7,331 against 1,800), so
+its leakage is 65% higher, still 0.04% of its power at the typical corner.
+
+### Hand-off of the grade
+
+| Deliverable | Where |
+|---|---|
+| Routed GDS, merged | `build/handoff_1067/vlsu.gds` (`make g1067-handoff`) |
+| Netlist, with and without physical-only cells | `build/handoff_1067/vlsu.v`, `vlsu_physical.v` |
+| LEF abstract, equal to release 1.2's | `build/handoff_1067/vlsu.lef` |
+| Timing models at SS and FF, SPEF at each, each corner written in a session of its own | `build/handoff_1067/vlsu_ss.lib`, `vlsu_ff.lib`, `vlsu_ss.spef`, `vlsu_ff.spef` |
+| Constraints of each mode, plain SDC | `build/handoff_1067/sdc/*.sdc` |
+| Chain report of the grade | `build/handoff_1067/scan_chains.rpt` |
+| Pin order, the same as release 1.2's | [doc/pin_order.csv](doc/pin_order.csv) |
+| Sign-off record | [runs/g1067.rst](runs/g1067.rst), `runs/signoff.csv` (`vlsu_1067`) |
+| Pictures | [doc/images/vlsu_1067_floorplan.png](doc/images/vlsu_1067_floorplan.png), [doc/images/vlsu_1067_routed.png](doc/images/vlsu_1067_routed.png) |
+
+[doc/integration.rst](doc/integration.rst), section "The 1066.7 MHz grade", gives the cluster the
+budgets, power, drop, views and how to swap grades.
 
 ## Release 1.2
 
@@ -221,18 +330,25 @@ package rumur.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command of CI: bench, coverage and mutants, synthesis, the flow through placement with its checks, equivalence, the early sign-off, the floorplan and scan checks, and the patched bench with the ECO configuration's lock and design checks |
+| `bash .ci/run` | The test command of CI: bench, coverage and mutants, synthesis, the flow through placement with its checks, equivalence, the early sign-off, the floorplan and scan checks, the patched bench with the ECO configuration's lock and design checks, and the bench at 1066.7 MHz with the grade configuration's lock and design checks |
 | `make synth` | Synthesis, with cell, flop and SLVT counts |
 | `make flow-place`, `make -f tools/flow.mk flow-final` | The layout flow through placement, or to GDS |
 | `make equiv` | Equivalence of the synthesized and placed netlists with the RTL |
 | `make bench`, `make mutants` | The testbench, coverage and mutants through the sign-off command |
 | `make model` | The Murphi models of the arbitration protocol and the request pipeline (outside CI) |
 | `make own-checks` | The project's own checks: scan shift, reset state and MBIST on the netlist, SLVT share, outline, chains, clock insertion and skew, and the drop analysis's feed points against the layout's straps |
+| `make eco-layout g1067-final` | Both grades' layouts from a clean checkout: release 1.1, ECO 1 on it (release 1.2), and the 1066.7 MHz grade |
 | `make signoff` | Everything from a clean checkout to GDS: release 1.1 with its full sign-off run (figures recorded in `runs/signoff.csv`) and own checks, then ECO 1 on its routed database, signed off with `signoff/vlsu_eco1.toml`, and the own checks on the ECO layout |
 | `make handoff` | The hand-off views of the ECO layout in `build/handoff/` (GDS, netlists, LEF, timing models at SS and FF, SPEF, plain SDC per mode), the timing model check, the pin order check, the abstract against release 1.1's, and the mask list |
 | `make eco-layout`, `make eco-signoff` | ECO 1 on the release 1.1 database (`flow/eco1.tcl`), and its sign-off with its own checks |
 | `make eco-bench`, `make eco-paths`, `make eco-picture` | The patched testbench in the simulator, the timing of the ECO's endpoints in every mode, and the picture of the nets that the ECO routed |
 | `make masks`, `make masks-bad-input` | The layers whose shapes differ between the release 1.1 and ECO GDS, and the comparison's bad input (one M1 shape moved) |
+| `make g1067-final` | The 1066.7 MHz grade's layout to GDS (variant `g1067`, release 1.2's netlist, `flow/config_1067.mk`, `constraints/1067/`) |
+| `make g1067-signoff` | `signoff/vlsu_1067.toml` on the grade's layout with the record, then the own checks on it (`make g1067-own-checks`) |
+| `make g1067-handoff` | The grade's views in `build/handoff_1067/`, the model check at SS and FF, the pin order, and the LEF and models compared with release 1.2's |
+| `make g1067-ir-patterns`, `make g1067-early-checks`, `make g1067-bad-inputs` | The grade's drop with the other bump patterns, its lock, design and bench checks, and the bad inputs of its own checks |
+| `make g1067-trial`, `make path-classes` | The trial through global route, and the setup endpoints within 10% of the period sorted by cause (`PATH_SPEF` for a routed stage) |
+| `make power-split`, `make vt-by-unit` | Both grades' sign-off power split into internal, switching and leakage, and their cells by unit and Vt |
 | `make pin-order` | Writes `doc/pin_order.csv` from the final DEF |
 | `make netlist-record` | The scan, reset and MBIST netlist runs, and their excerpts in `runs/excerpts/` |
 | `make power-phases` | Power of each phase of the workload on the routed layout |
