@@ -267,3 +267,18 @@ seven times that at SS). The drop rises by 0.07 points on VDD against release 1.
 1.8% on every pattern, against the 2.4% limit. The worst setup paths moved from the register port
 counters, which are no longer within 10% of the period in the grade's layout, to the arbitration
 loop.
+
+Pictures
+--------
+
+.. figure:: ../doc/images/vlsu_1067_floorplan.png
+   :width: 640
+
+   Floorplan of the grade's routed layout (``make flow-floorplan-picture`` on the ``g1067`` DEF,
+   sha256 beginning 95a25bbb, the same in runs ``g1067-1`` and ``release-2.0``): release 1.2's
+   macros, pins and clock trunk, with the grade's own placement of the units.
+
+.. figure:: ../doc/images/vlsu_1067_routed.png
+   :width: 640
+
+   The routed layout of the same DEF, drawn by the flow's picture step (``FLOW_ROUTED_PICTURE``).
