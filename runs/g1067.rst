@@ -274,11 +274,14 @@ Pictures
 .. figure:: ../doc/images/vlsu_1067_floorplan.png
    :width: 640
 
-   Floorplan of the grade's routed layout (``make flow-floorplan-picture`` on the ``g1067`` DEF,
-   sha256 beginning 95a25bbb, the same in runs ``g1067-1`` and ``release-2.0``): release 1.2's
-   macros, pins and clock trunk, with the grade's own placement of the units.
+   Floorplan of the grade's routed layout, drawn by ``scripts/floorplan_picture.py`` (``make
+   flow-floorplan-picture FLOORPLAN_DEF=...``) from the ``g1067`` DEF of run ``release-2.0``
+   (sha256 beginning 95a25bbb, the same in run ``g1067-1``): release 1.2's macros, pins and clock
+   trunk, with the grade's own placement of the units.
 
 .. figure:: ../doc/images/vlsu_1067_routed.png
    :width: 640
 
-   The routed layout of the same DEF, drawn by the flow's picture step (``FLOW_ROUTED_PICTURE``).
+   The routed layout of the same DEF, drawn by the flow's picture step (``FLOW_ROUTED_PICTURE``,
+   ``build/flow/vlsu_1067_routed.png`` of run ``release-2.0``) and scaled to 900 px wide with
+   ImageMagick's ``convert`` for this record.
