@@ -123,7 +123,7 @@ MASKS_BEFORE ?= $(FLOW_RESULTS)/6_final.gds
 MASKS_AFTER ?= $(ECO_RESULTS)/6_final.gds
 MASKS_DIR ?= build/masks
 
-masks: $(MASKS_AFTER)
+masks: $(MASKS_BEFORE) $(MASKS_AFTER)
 	@mkdir -p $(MASKS_DIR)
 	$(PYTHON_EXE) scripts/gds_masks.py --before $(MASKS_BEFORE) --after $(MASKS_AFTER) --top vlsu \
 	  --out $(MASKS_DIR)/masks.txt
