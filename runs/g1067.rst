@@ -253,7 +253,7 @@ ps) and the grade against 937.5 ps.
      - pass, read as done 2,852 ``clk`` cycles after the request at 937.5 MHz (2,558 in the bench); a fault planted in ``g_retbuf[2]`` failed the run and named that macro
      - pass, read as done at the TAP poll 3,241 ``clk`` cycles after the request at 1066.7 MHz (polls 896 cycles apart; the March itself takes 2,556 cycles in the bench, ``bench_mbist_cycles``); a fault planted in ``g_retbuf[2]`` failed the run and named that macro
    * - Timing model against the block, every port (``make handoff``, ``make g1067-handoff``)
-     - 7,058 of 7,058 a corner, largest 1.74 ps (SS), 1.13 ps (FF), run ``release-1.2``
+     - 7,058 of 7,058 a corner, largest 1.74 ps (SS), 1.13 ps (FF)
      - 7,058 of 7,058 a corner, largest 1.65 ps (SS), 1.13 ps (FF)
    * - Abstract, pin order
      - release 1.2's

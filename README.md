@@ -157,13 +157,20 @@ equal to the development build's), in 12 minutes. Then, side by side:
   It was started beside the recording run; its record check, which runs last, compared with the
   figures that run had written by then.
 
+`make masks handoff` on the same build then gave release 1.2's hand-off again: the timing model
+on all 7,058 figures at SS (1.74 ps) and FF (1.13 ps), the pin order, the abstract equal to release
+1.1's, and the same 12 masks. It first stopped at the mask list, whose rule did not wait for the
+release 1.1 GDS that a build with only the ECO layout lacks; the rule now does
+(`excerpts/release-2.0-handoff-1.2.txt` in [runs/](runs/README.rst)).
+
 The grade's own checks first failed one of nine: the netlist reset run read the serialize register at
 ECO 1's spare flop, which the grade leaves unused (its serialize register is a synthesized flop). The
 grade's netlist runs now read the grade's register, and the own checks passed 9 of 9 on the same
 build from commit ecd2fb1 ([runs/g1067.rst](runs/g1067.rst)). Nothing is open in `signoff/pending`.
 Release 2.0 is commit 0dd261a. The commits between 29677fb and it change the run records,
 documents, report scripts, make targets and the grade's own netlist bench copy, none of what the
-layout or sign-off reads; the commits after it change only documents. CI (`.ci/run`) passed all 11 steps, the grade's lock, design and bench checks among them, in a fresh
+layout or sign-off reads; the commits after it change documents, run records, the pictures redrawn
+from the same build, and the mask list's prerequisite (commit bc1b822). CI (`.ci/run`) passed all 11 steps, the grade's lock, design and bench checks among them, in a fresh
 clone of commit b86c37c with an empty home folder, in 9 minutes beside the release run; 0dd261a adds
 only the record and run excerpts to it.
 
@@ -191,7 +198,7 @@ specification's figures.
 | Pins, pin order, abstract | (release 1.1's) | unchanged | release 1.2's; LEF differs at most in obstructions | equal, obstructions included | sign-off `frozen`; `make g1067-handoff` |
 | Scan | 16 chains within 1%, lockups | 16 chains of 672 to 673 flops, 94 lockups | the same, own placement order | 16 chains of 672 to 673 flops, 87 lockups; every chain shifts | chain report, own scan run |
 | MBIST | through the TAP, under 40,000 cycles | pass, 2,852 cycles to the done status at 937.5 MHz; a planted fault names `g_retbuf[2]` | at 1066.7 MHz, under 40,000 cycles | pass, 3,241 cycles to the done status at 1066.7 MHz; a planted fault names `g_retbuf[2]` | own netlist runs |
-| Timing model | every port | 7,058 of 7,058 a corner (run `release-1.2`) | every port at SS and FF | 7,058 of 7,058 a corner, largest 1.65 ps (SS), 1.13 ps (FF) | `make handoff`, `make g1067-handoff` |
+| Timing model | every port | 7,058 of 7,058 a corner, largest 1.74 ps (SS), 1.13 ps (FF) | every port at SS and FF | 7,058 of 7,058 a corner, largest 1.65 ps (SS), 1.13 ps (FF) | `make handoff`, `make g1067-handoff` |
 | Spares | as in release 1.1 | 438 of 448 left after ECO 1 | as in release 1.1 | all 448 and every tie cell, in release 1.1's places | DEF |
 | Equivalence, RTL | final netlist equal to the RTL | pass | release 1.2's logic unchanged | pass against the patched RTL | sign-off `equiv`, `rtl` |
 | DRC, LVS | as a stock block | pass, pass | the same | pass, pass | sign-off `drc`, `lvs` |
