@@ -19,7 +19,7 @@ TAP in the south, and the clock trunk from the `clk` pin at the southwest corner
 `make flow-floorplan-picture` draws it from the final DEF. The routed picture is in the run record,
 [runs/release-1.1.rst](runs/release-1.1.rst).
 
-**Status: release 2.0 (commit 0dd261a): the 1066.7 MHz grade signed off beside release 1.2.**
+**Status: release 2.0 (commit bc1b822): the 1066.7 MHz grade signed off beside release 1.2.**
 The faster grade lays out release 1.2's logic at a `clk` period of 937.5 ps on release 1.2's outline,
 pins and abstract, and release 1.2 stays the 937.5 MHz grade, rebuilt byte for byte and signed off
 again from the same commit; the section [Release 2.0](#release-20) gives both grades' targets and
@@ -167,10 +167,10 @@ The grade's own checks first failed one of nine: the netlist reset run read the 
 ECO 1's spare flop, which the grade leaves unused (its serialize register is a synthesized flop). The
 grade's netlist runs now read the grade's register, and the own checks passed 9 of 9 on the same
 build from commit ecd2fb1 ([runs/g1067.rst](runs/g1067.rst)). Nothing is open in `signoff/pending`.
-Release 2.0 is commit 0dd261a. The commits between 29677fb and it change the run records,
-documents, report scripts, make targets and the grade's own netlist bench copy, none of what the
-layout or sign-off reads; the commits after it change documents, run records, the pictures redrawn
-from the same build, and the mask list's prerequisite (commit bc1b822). CI (`.ci/run`) passed all 11 steps, the grade's lock, design and bench checks among them, in a fresh
+Release 2.0 is commit bc1b822. The commits between 29677fb and it change the run records,
+documents, pictures, report scripts, make targets, the grade's own netlist bench copy and the mask
+list's prerequisite, none of what the layout or sign-off reads; the commits after it change only
+documents and run records. CI (`.ci/run`) passed all 11 steps, the grade's lock, design and bench checks among them, in a fresh
 clone of commit b86c37c with an empty home folder, in 9 minutes beside the release run; 0dd261a adds
 only the record and run excerpts to it.
 
