@@ -171,8 +171,7 @@ Release 2.0 is commit bc1b822. The commits between 29677fb and it change the run
 documents, pictures, report scripts, make targets, the grade's own netlist bench copy and the mask
 list's prerequisite, none of what the layout or sign-off reads; the commits after it change only
 documents and run records. CI (`.ci/run`) passed all 11 steps, the grade's lock, design and bench checks among them, in a fresh
-clone of commit b86c37c with an empty home folder, in 9 minutes beside the release run; 0dd261a adds
-only the record and run excerpts to it.
+clone of commit 5c4fd98 with an empty home folder, in 9 minutes (and before that on commit b86c37c).
 
 ### Targets against results, both grades
 
