@@ -1207,3 +1207,85 @@ settings ``flow/config_1067.mk``.
        logic revision that both grades share; the cluster's own identification names the grade.
    * - Spares
      - Spare cells as in release 1.1, for the grade's own metal ECOs.
+
+The narrow outline
+------------------
+
+A derivative of the 937.5 MHz grade fits a second cluster floorplan, which stacks the slices in a
+column beside each register file and so needs the slice narrow and tall: a 1:2 rectangle at the same
+53% utilization. It is release 1.2's logic on a new outline, floorplan, pin placement, power grid,
+tree and scan order. Nothing of the released grades changes: release 1.2 (937.5 MHz) and release 2.0
+(1066.7 MHz) stay as they are, built and signed off from the same repository. The derivative's
+configuration is ``signoff/vlsu_narrow.toml`` with its limits ``signoff/vlsu_narrow.limits.toml``,
+its constraints are those of the 937.5 MHz grade (``constraints/``), and its layout settings
+``flow/config_narrow.mk``. Its plan is ``doc/plan_narrow.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - The narrow outline
+   * - Logic and bench
+     - Release 1.2's, unchanged: ``rtl/`` with ECO 1's patch (``CONTROL.serialize``, IDCODE
+       ``0x10051001``), judged by release 1.2's bench (``tb/`` with ECO 1's bench patch and runs).
+       No logic patch.
+   * - Clocks and modes
+     - The 937.5 MHz grade's: ``clk`` at 1.0667 ns in ``func``, ``mbist``, ``tap`` and ``capture``;
+       scan shift at 100 MHz on ``clk``; ``rp_clk`` 100 MHz and ``tck`` 25 MHz, asynchronous to
+       ``clk``. Uncertainty 28 ps for setup and 8 ps for hold. Setup at SS (0.63 V, 100 C) with 5%
+       OCV; hold at SS and FF, with at least 5 ps at FF in every mode.
+   * - Port budgets
+     - Micro-op 375 ps, writeback and store data 420 ps, refill and evict 470 ps, register port 40%
+       of its period.
+   * - Outline
+     - 117.99 x 235.98 um, 437 and 874 times the 0.27 um row height (2,185 sites wide), 27,843 um2.
+       The sign-off goals hold the die's area, width and height to 0.01 um.
+   * - Stacking
+     - The slices stack on a 250 um pitch, five bump pitches, so that every slice meets the bump
+       array at the same offset in its own frame, and the 14 um channel under each slice carries the
+       cluster's wiring to its south pins. Both are requirements on the top.
+   * - Edges and pins
+     - The same ports and interfaces per edge: west, issue and register file; east, cache
+       controller; south, register port, TAP and scan; ``clk`` at the southwest corner. Every pin
+       keeps its edge, its place in the order along that edge and its layer as release 1.2's
+       ``doc/pin_order.csv`` lists them; only the positions spread over the new edges. The
+       derivative's own pin order file is ``doc/pin_order_narrow.csv``.
+   * - Clock tree
+     - Insertion at most 350 ps and skew at most 80 ps over all ``clk`` sinks in every mode, from the
+       southwest corner to a far corner about 354 um away along the axes.
+   * - Vt
+     - SLVT at most 28% of the cells.
+   * - Drop
+     - Static drop at most 2.4% a rail at the peak window, with the SRAMs at 2.5 mW a bank and 1.5 mW
+       a return buffer, on the 50 um bump array with its checkerboard. The array stands at (9, 18) um
+       modulo 50 in the block's frame, unmirrored, which the top must keep: three bump columns (x =
+       9, 59 and 109 um) and five rows (y = 18, 68, 118, 168 and 218 um), 15 sites. The worse
+       checkerboard at that offset is signed off; the other checkerboard, the row pattern and the
+       vertical offset with the fewest bump rows are analysed and recorded.
+   * - Performance
+     - 4 elements a cycle on conflict-free strides and a load latency of at most 8 cycles, both with
+       ``serialize`` at 0.
+   * - Test
+     - 16 placement-ordered chains within 1% of each other, with lockup latches wherever a chain
+       crosses tree branches or clocks. MBIST at 937.5 MHz, started and read through the TAP,
+       passing on the final netlist in under 40,000 cycles. The derivative has its own scan
+       patterns, since its chains follow its placement.
+   * - Spares
+     - Spare cells as in release 1.1, for the derivative's own metal ECOs.
+   * - Views
+     - Its own LEF abstract, timing models at SS and FF, netlist, SPEF, SDC per mode, pin order file
+       and chain report, built by ``make narrow-handoff``.
+
+The outline follows from release 1.1's utilization rule. Release 1.1's placed cells and taps take
+7,444 um2 and the macros 6,554 um2, so a core at 53% holds 26,411 um2. A die twice as tall as wide,
+with the core 2.16 um inside it, is then 118.16 um wide. The nearest width on the row grid whose
+double is also on it is 117.99 um (437 rows); its core, 113.67 x 231.66 um, is filled to 53.2%, as
+release 1.1's is.
+
+At the old bump offset, (25, 25) um, the narrow die would hold only two bump columns, at x = 25 and
+75 um, and the outer bank column would end about 33 um beyond the last one. At (9, 18) um the array
+is centred on the die: the outer columns' pads reach 1 um past the west and east edges, and the
+pads there feed the block's M9 straps under them that lie inside the die. A slice abutted to the
+one below would meet the array 14.02 um lower in each step up the column and lose a bump row every
+few slices; the 250 um pitch keeps every slice at (9, 18).

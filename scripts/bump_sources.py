@@ -61,10 +61,10 @@ def read_straps(path):
     return die, straps
 
 
-def sites(die, pattern):
-    """Yield (x, y, rail) for every bump site of the shared array on the die."""
-    columns = int((die[0] - FIRST_UM) // PITCH_UM) + 1
-    rows = int((die[1] - FIRST_UM) // PITCH_UM) + 1
+def sites(die, pattern, first=(FIRST_UM, FIRST_UM)):
+    """Yield (x, y, rail) for every bump site of the shared array whose centre lies on the die."""
+    columns = int((die[0] - first[0]) // PITCH_UM) + 1
+    rows = int((die[1] - first[1]) // PITCH_UM) + 1
     for j in range(rows):
         for i in range(columns):
             if pattern == "even":
@@ -75,7 +75,7 @@ def sites(die, pattern):
                 rail = "VDD" if j % 2 == 0 else "VSS"
             else:
                 raise ValueError(f"unknown pattern {pattern}")
-            yield FIRST_UM + PITCH_UM * i, FIRST_UM + PITCH_UM * j, rail
+            yield first[0] + PITCH_UM * i, first[1] + PITCH_UM * j, rail
 
 
 def feed_points(x, y, rail, straps):
@@ -105,10 +105,10 @@ def feed_points(x, y, rail, straps):
     return points
 
 
-def source_lines(die, straps, pattern):
+def source_lines(die, straps, pattern, first=(FIRST_UM, FIRST_UM)):
     feeds = {"VDD": [], "VSS": []}
     bumps = {"VDD": [], "VSS": []}
-    for x, y, rail in sites(die, pattern):
+    for x, y, rail in sites(die, pattern, first):
         points = feed_points(x, y, rail, straps)
         if not points:
             raise ValueError(f"bump at ({x}, {y}) um on {rail} is over no strap of its rail")
@@ -140,13 +140,15 @@ def main():
     parser.add_argument("--pattern", choices=("even", "odd", "rows"), required=True)
     parser.add_argument("--config", required=True, help="sign-off configuration that holds the block")
     parser.add_argument("--out", help="write a copy of the configuration with these feed points")
+    parser.add_argument("--offset", nargs=2, type=float, default=(FIRST_UM, FIRST_UM), metavar=("X", "Y"),
+                        help="the array's first site in the block's frame, in um (default 25 25)")
     parser.add_argument("--check", action="store_true", help="fail if the configuration holds other feed points")
     arguments = parser.parse_args()
 
     die, straps = read_straps(arguments.def_file)
     print(f"bump sources: die {die[0]:g} x {die[1]:g} um, "
           + ", ".join(f"{net} {len(items)} straps on M8 and M9" for net, items in straps.items()))
-    lines, bumps, feeds = source_lines(die, straps, arguments.pattern)
+    lines, bumps, feeds = source_lines(die, straps, arguments.pattern, tuple(arguments.offset))
     for rail in ("VDD", "VSS"):
         layers = sorted({point[0] for point in feeds[rail]})
         print(f"bump sources: {rail} {len(bumps[rail])} bumps, {len(feeds[rail])} feed points on {' '.join(layers)}")

@@ -142,12 +142,12 @@ def matches(name, patterns):
     return any(re.fullmatch(p.replace("*", ".*"), bare) for p in patterns)
 
 
-def check_outline(settings, design):
+def check_outline(settings, design, target=ASPECT):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = height / width
-    report(abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE, "aspect",
-           f"die {width:.2f} x {height:.2f} um, height over width {aspect:.3f} (target {ASPECT})")
+    report(abs(aspect - target) <= target * ASPECT_TOLERANCE, "aspect",
+           f"die {width:.2f} x {height:.2f} um, height over width {aspect:.3f} (target {target:g})")
     config_die = [float(v) for v in settings.get("DIE_AREA", "0 0 0 0").split()]
     report(all(abs(a - b) < 0.001 for a, b in zip(config_die, die)), "die matches the settings",
            f"settings {settings.get('DIE_AREA')}, DEF {' '.join(f'{v:g}' for v in die)}")
@@ -421,6 +421,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--chains", help="chain report of the stitch, for the trunk regions")
+    parser.add_argument("--aspect", type=float, default=ASPECT,
+                        help=f"die height over width (default {ASPECT:g}; the narrow outline's is 2)")
     parser.add_argument("--only", default=",".join(CHECKS),
                         help=f"comma-separated groups of checks, of {', '.join(CHECKS)}")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -436,7 +438,7 @@ def main():
     sizes, lef_pins = read_lef_sizes(arguments.lef_dir)
     design = read_def(arguments.def_file)
     if "outline" in groups:
-        check_outline(settings, design)
+        check_outline(settings, design, arguments.aspect)
     if "utilization" in groups:
         check_utilization(settings, design, sizes)
     if "slvt" in groups:
