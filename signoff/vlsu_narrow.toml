@@ -1,0 +1,242 @@
+# Sign-off of the VLSU bank slice's narrow outline: release 1.2's logic at 937.5 MHz on a
+# 117.99 x 235.98 um outline, with its own floorplan, pins, grid, tree and scan order
+
+include = "signoff/vlsu_narrow.limits.toml"
+design = "build/eco/design.json"
+
+# Timing audits of all five modes take about 40 minutes a corner on one core
+patience = 4
+
+[vars]
+results = "build/flow/results/asap7/vlsu/narrow"
+
+[files]
+synth = "build/eco/synth/vlsu.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+# The cluster's wiring to the slice only stretches: the ports and the order of the pins along each
+# edge stay release 1.2's. Pin layers are held by the project's own pin check, since pin_order
+# compares edge and order only.
+
+[frozen]
+start = "build/flow/results/asap7/vlsu/eco1/6_final.def"
+keep = ["ports", "pin_order"]
+reason = "The narrow outline keeps release 1.2's ports and pin order for the cluster's wiring"
+
+# Modes, the functional one first
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/tap.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# SRAMs
+
+# The kit's SRAM views with internal power and leakage taken out (timing unchanged), so that the
+# analysed SRAM power is exactly the specification's macro_mw. Made by scripts/sram_power_views.py.
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+lib = { typical = "build/views/fakeram_256x64.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+lib = { typical = "build/views/fakeregfile_64x64.lib" }
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rp_rst_n"]
+reason = "Asynchronous reset pins, each into its own three-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request$*"]
+reason = "Register port request, rp_clk into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.request_write$*", "u_regport.request_address*", "u_regport.request_data*"]
+reason = "Register port command, held while the synchronized request takes it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.ack$*"]
+reason = "Register port acknowledge, clk into rp_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.result*"]
+reason = "Register port read result, held from before the acknowledge until the handshake ends"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.request$*"]
+reason = "MBIST start request, tck into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done$*", "u_mbist.hold_q$*"]
+reason = "MBIST done and busy, clk into tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail_q*", "u_mbist.pass$*"]
+reason = "MBIST result, held while the synchronized done lets Capture-DR take it"
+
+# Scan, stitched by the layout flow
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The chains are stitched after placement. The RTL declares the scan ports and ties the outputs low."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches where a chain changes clock or clock branch"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "uop_data[51]", "uop_data[52]", "uop_data[53]", "uop_data[54]", "uop_data[55]", "uop_data[56]",
+    "uop_data[57]", "uop_data[58]", "uop_data[59]", "uop_data[60]", "uop_data[61]", "uop_data[62]",
+    "uop_data[63]", "uop_data[64]", "uop_data[65]", "uop_data[66]", "uop_data[67]", "uop_data[68]",
+    "uop_data[69]", "uop_data[70]", "uop_data[71]", "uop_data[72]", "uop_data[73]", "uop_data[74]",
+    "uop_data[75]", "uop_data[76]", "uop_data[77]", "uop_data[78]", "uop_data[79]", "uop_data[80]",
+    "uop_data[81]", "uop_data[82]", "uop_data[83]", "uop_data[84]", "uop_data[85]", "uop_data[86]",
+    "uop_data[87]", "uop_data[88]", "uop_data[89]", "uop_data[90]", "uop_data[91]", "uop_data[92]",
+    "uop_data[93]", "uop_data[94]", "uop_data[95]", "uop_data[96]", "uop_data[97]", "uop_data[98]",
+    "uop_data[99]", "uop_data[100]", "uop_data[101]", "uop_data[102]", "uop_data[103]", "uop_data[104]",
+    "uop_data[105]", "uop_data[106]", "uop_data[107]", "uop_data[108]", "uop_data[109]", "uop_data[110]",
+    "uop_data[111]", "uop_data[112]", "uop_data[113]", "uop_data[114]", "uop_data[115]", "uop_data[116]",
+    "uop_data[117]", "uop_data[118]", "uop_data[119]", "uop_data[120]", "uop_data[121]", "uop_data[122]",
+    "uop_data[123]", "uop_data[124]", "uop_data[125]", "uop_data[126]", "uop_data[127]", "rp_wdata[5]",
+    "rp_wdata[6]", "rp_wdata[7]", "rp_wdata[8]", "rp_wdata[9]", "rp_wdata[10]", "rp_wdata[11]",
+    "rp_wdata[12]", "rp_wdata[13]", "rp_wdata[14]", "rp_wdata[15]", "rp_wdata[16]", "rp_wdata[17]",
+    "rp_wdata[18]", "rp_wdata[19]", "rp_wdata[20]", "rp_wdata[21]", "rp_wdata[22]", "rp_wdata[23]",
+    "rp_wdata[24]", "rp_wdata[25]", "rp_wdata[26]", "rp_wdata[27]", "rp_wdata[28]", "rp_wdata[29]",
+    "rp_wdata[30]", "rp_wdata[31]",
+]
+reason = "The interface reserves uop_data bits 127 to 51 and ignores them, and no register takes write data above bit 4"
+
+# Power
+
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
+# One bump array on a 50 um pitch, shared by the two rails, at (9 + 50i, 18 + 50j) um from the die
+# origin: three columns and five rows. The rails alternate like a checkerboard; the assignment
+# signed off here is the worse of the two on the final layout, and make narrow-ir-patterns runs the
+# other, the row pattern and the vertical offset with four rows. Each pad is about 20 um wide and
+# feeds only the M9 straps of its own rail under it that lie inside the die, at points 8 um apart.
+# Bump feed points, written by scripts/bump_sources.py
+# Pattern even: VDD at (9, 18) (109, 18) (59, 68) (9, 118) (109, 118) (59, 168) (9, 218) (109, 218), VSS at (59, 18) (9, 68) (109, 68) (59, 118) (9, 168) (109, 168) (59, 218)
+sources.VDD = [
+    ["M9", 6.92, 10],
+    ["M9", 6.92, 18],
+    ["M9", 6.92, 26],
+    ["M9", 106.922, 10],
+    ["M9", 106.922, 18],
+    ["M9", 106.922, 26],
+    ["M9", 102.735, 10],
+    ["M9", 102.735, 18],
+    ["M9", 102.735, 26],
+    ["M9", 56.921, 60],
+    ["M9", 56.921, 68],
+    ["M9", 56.921, 76],
+    ["M9", 52.734, 60],
+    ["M9", 52.734, 68],
+    ["M9", 52.734, 76],
+    ["M9", 6.92, 110],
+    ["M9", 6.92, 118],
+    ["M9", 6.92, 126],
+    ["M9", 106.922, 110],
+    ["M9", 106.922, 118],
+    ["M9", 106.922, 126],
+    ["M9", 102.735, 110],
+    ["M9", 102.735, 118],
+    ["M9", 102.735, 126],
+    ["M9", 56.921, 160],
+    ["M9", 56.921, 168],
+    ["M9", 56.921, 176],
+    ["M9", 52.734, 160],
+    ["M9", 52.734, 168],
+    ["M9", 52.734, 176],
+    ["M9", 6.92, 210],
+    ["M9", 6.92, 218],
+    ["M9", 6.92, 226],
+    ["M9", 106.922, 210],
+    ["M9", 106.922, 218],
+    ["M9", 106.922, 226],
+    ["M9", 102.735, 210],
+    ["M9", 102.735, 218],
+    ["M9", 102.735, 226],
+]
+sources.VSS = [
+    ["M9", 65.241, 10],
+    ["M9", 65.241, 18],
+    ["M9", 65.241, 26],
+    ["M9", 61.081, 10],
+    ["M9", 61.081, 18],
+    ["M9", 61.081, 26],
+    ["M9", 15.24, 60],
+    ["M9", 15.24, 68],
+    ["M9", 15.24, 76],
+    ["M9", 11.08, 60],
+    ["M9", 11.08, 68],
+    ["M9", 11.08, 76],
+    ["M9", 115.242, 60],
+    ["M9", 115.242, 68],
+    ["M9", 115.242, 76],
+    ["M9", 111.082, 60],
+    ["M9", 111.082, 68],
+    ["M9", 111.082, 76],
+    ["M9", 65.241, 110],
+    ["M9", 65.241, 118],
+    ["M9", 65.241, 126],
+    ["M9", 61.081, 110],
+    ["M9", 61.081, 118],
+    ["M9", 61.081, 126],
+    ["M9", 15.24, 160],
+    ["M9", 15.24, 168],
+    ["M9", 15.24, 176],
+    ["M9", 11.08, 160],
+    ["M9", 11.08, 168],
+    ["M9", 11.08, 176],
+    ["M9", 115.242, 160],
+    ["M9", 115.242, 168],
+    ["M9", 115.242, 176],
+    ["M9", 111.082, 160],
+    ["M9", 111.082, 168],
+    ["M9", 111.082, 176],
+    ["M9", 65.241, 210],
+    ["M9", 65.241, 218],
+    ["M9", 65.241, 226],
+    ["M9", 61.081, 210],
+    ["M9", 61.081, 218],
+    ["M9", 61.081, 226],
+]
+# End of bump feed points
