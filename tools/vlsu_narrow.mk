@@ -39,3 +39,34 @@ narrow-grt: $(NARROW_LAYOUT_NETLIST)
 
 narrow-final: $(NARROW_LAYOUT_NETLIST)
 	$(NARROW_FLOW) flow-final
+
+# Trial record: density by region, congestion map and floorplan picture of a stage, and the path
+# classes at global route (make path-classes with the variables of narrow-trial-paths)
+NARROW_RECORD_VARIANT ?= narrow_trial
+NARROW_RECORD_DIR := build/narrow/$(NARROW_RECORD_VARIANT)
+NARROW_RECORD_RESULTS := $(FLOW_BUILD)/results/asap7/vlsu/$(NARROW_RECORD_VARIANT)
+
+.PHONY: narrow-region-density narrow-congestion-map narrow-trial-picture narrow-trial-paths narrow-paths
+
+narrow-region-density:
+	@mkdir -p $(NARROW_RECORD_DIR)
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(NARROW_RECORD_VARIANT) $(NARROW_RECORD_RESULTS)/3_place.def $(NARROW_RECORD_RESULTS)/2_floorplan.def
+	python3 scripts/region_density.py --def $(NARROW_RECORD_RESULTS)/2_floorplan.def --out $(NARROW_RECORD_DIR)/regions_floorplan.txt
+	python3 scripts/region_density.py --def $(NARROW_RECORD_RESULTS)/3_place.def --out $(NARROW_RECORD_DIR)/regions_placed.txt
+	python3 scripts/region_density.py --def $(FLOW_BUILD)/results/asap7/vlsu/base/3_place.def --out $(NARROW_RECORD_DIR)/regions_release_1.1.txt
+
+narrow-congestion-map:
+	@mkdir -p $(NARROW_RECORD_DIR)
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(NARROW_RECORD_VARIANT) $(NARROW_RECORD_RESULTS)/5_1_grt.def
+	python3 scripts/congestion_map.py --guides $(NARROW_RECORD_RESULTS)/route.guide --def $(NARROW_RECORD_RESULTS)/5_1_grt.def \
+	  --out $(NARROW_RECORD_DIR)/congestion.png
+
+narrow-trial-picture:
+	@mkdir -p $(NARROW_RECORD_DIR)
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(NARROW_RECORD_RESULTS)/5_1_grt.def --out $(NARROW_RECORD_DIR)/floorplan.png
+
+narrow-trial-paths:
+	$(MAKE) --no-print-directory path-classes PATH_VARIANT=narrow_trial PATH_STAGE=5_1_grt PATH_SDC_DIR=constraints PATH_PERIOD_PS=1066.7
+
+narrow-paths:
+	$(MAKE) --no-print-directory path-classes PATH_VARIANT=narrow PATH_STAGE=$(PATH_STAGE) PATH_SDC_DIR=constraints PATH_PERIOD_PS=1066.7
