@@ -235,19 +235,21 @@ handoff-check-model: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vlsu_$(c
 	done; exit $$failed
 
 # Pin order of the final layout, which must match the committed table
+HANDOFF_PIN_ORDER ?= doc/pin_order.csv
+
 handoff-pin-order:
 	@mkdir -p $(HANDOFF_DIR)
 	@$(PYTHON) scripts/pin_order.py --def $(HANDOFF_DEF) --out $(HANDOFF_DIR)/pin_order.csv
-	@if cmp -s $(HANDOFF_DIR)/pin_order.csv doc/pin_order.csv; then \
-	  echo "PASS pin order: doc/pin_order.csv matches the final layout"; \
+	@if cmp -s $(HANDOFF_DIR)/pin_order.csv $(HANDOFF_PIN_ORDER); then \
+	  echo "PASS pin order: $(HANDOFF_PIN_ORDER) matches the final layout"; \
 	else \
-	  diff doc/pin_order.csv $(HANDOFF_DIR)/pin_order.csv | head -10; \
-	  echo "FAIL pin order: doc/pin_order.csv differs from the final layout, run make pin-order"; exit 1; \
+	  diff $(HANDOFF_PIN_ORDER) $(HANDOFF_DIR)/pin_order.csv | head -10; \
+	  echo "FAIL pin order: $(HANDOFF_PIN_ORDER) differs from the final layout, run make pin-order"; exit 1; \
 	fi
 
 # Write the committed table from the final layout
 pin-order:
-	$(PYTHON) scripts/pin_order.py --def $(HANDOFF_DEF) --out doc/pin_order.csv
+	$(PYTHON) scripts/pin_order.py --def $(HANDOFF_DEF) --out $(HANDOFF_PIN_ORDER)
 
 # The chain check must lose the serialize register of ECO 1 once its scan mux is cut from chain 0
 eco-chains-bad-input: $(ECO_RESULTS)/6_final.def $(ECO_CHAINS)
