@@ -6,6 +6,8 @@ OWN_CONFIG ?= flow/config.mk
 OWN_SDC_DIR ?= constraints
 OWN_SIGNOFF_CONFIG ?= signoff/vlsu.toml
 OWN_PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
+OWN_ASPECT ?= 1.5
+OWN_BUMP_OFFSET ?= 25 25
 OWN_CHECK_STEPS := netlist-scan netlist-reset netlist-mbist netlist-mbist-fault own-slvt own-outline own-chains \
 	own-clock-tree own-bump-sources
 OWN_BAD_INPUTS := own-slvt-bad-input own-outline-bad-input own-chains-bad-input own-chains-stray-bad-input \
@@ -41,7 +43,7 @@ own-slvt: $(OWN_DEF)
 
 # The outline is sized at 53% of the placed design; the tree and repair buffers come later
 own-outline: $(OWN_DEF) $(OWN_PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(OWN_DEF) --config $(OWN_CONFIG) --only outline
+	python3 scripts/check_floorplan.py --def $(OWN_DEF) --config $(OWN_CONFIG) --aspect $(OWN_ASPECT) --only outline
 	python3 scripts/check_floorplan.py --def $(OWN_PLACED_DEF) --config $(OWN_CONFIG) --only utilization
 
 own-chains: $(OWN_DEF)
@@ -137,7 +139,8 @@ own-reset-bad-input: $(OWN_BAD_NETLISTS)/refill_ready_unreset/files.f
 
 # The drop analysis must feed the bumps on the grid that the layout has
 own-bump-sources: $(OWN_DEF)
-	$(PYTHON) scripts/bump_sources.py --def $(OWN_DEF) --pattern $(IR_SIGNED_PATTERN) --config $(OWN_SIGNOFF_CONFIG) --check
+	$(PYTHON) scripts/bump_sources.py --def $(OWN_DEF) --pattern $(IR_SIGNED_PATTERN) --offset $(OWN_BUMP_OFFSET) \
+	  --config $(OWN_SIGNOFF_CONFIG) --check
 
 # Feed points of another pattern must be rejected. The placed layout has the same grid as the final one.
 own-bump-sources-bad-input: $(OWN_PLACED_DEF)

@@ -110,11 +110,12 @@ g1067-signoff: g1067-final $(G1067_DESIGN) $(SRAM_VIEWS)
 # and every reference was replaced.
 G1067_SERIALIZE := u_regport.cfg_serialize$$_DFFE_PP_
 G1067_NETLIST_BENCH := $(G1067_DIR)/netlist_tb.sv
+G1067_BENCH_NETLIST ?= build/own_checks_1067/netlist/vlsu.v
 
 $(G1067_NETLIST_BENCH): $(ECO_DESIGN) tools/vlsu_1067.mk FORCE
 	@mkdir -p $(dir $@)
-	@grep -qF '\$(G1067_SERIALIZE) ' build/own_checks_1067/netlist/vlsu.v || \
-	  { echo 'FAIL grade bench: no register $(G1067_SERIALIZE) in the netlist of the grade'; exit 1; }
+	@grep -qF '\$(G1067_SERIALIZE) ' $(G1067_BENCH_NETLIST) || \
+	  { echo 'FAIL grade bench: no register $(G1067_SERIALIZE) in $(G1067_BENCH_NETLIST)'; exit 1; }
 	@sed -e 's/dut\.spare_regport_dff_2\.QN/dut.\\$(G1067_SERIALIZE) .QN/g' \
 	  -e 's/the serialize register, a spare flop with an inverted output,/the serialize register, a synthesized flop with an inverted output,/' \
 	  $(ECO_DIR)/src/tests/netlist/netlist_tb.sv > $@.new
