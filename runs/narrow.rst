@@ -1,0 +1,166 @@
+narrow: the narrow outline
+==========================
+
+The derivative lays out release 1.2's logic at 937.5 MHz on a 117.99 x 235.98 um outline. Its plan
+is ``doc/plan_narrow.rst`` and its targets are in the specification, section "The narrow outline".
+Each run below names its make target; the layout variant is ``narrow`` and the trial's is
+``narrow_trial``.
+
+Trial
+-----
+
+Run ``narrow-trial`` (``make narrow-trial``, 8 threads, commit 827ec87) laid out release 1.2's
+netlist on the planned floorplan, pins and grid through global route, with timing reported after
+global route and no gate. It took about five minutes from the netlist. The placed pins pass the pin
+check (edge, order, name and layer of all 1,874 pins against release 1.2's table), and the floorplan
+check passes on the placed design with the aspect ratio 2.
+
+Timing
+~~~~~~
+
+``make narrow-trial-paths`` timed the globally routed database in each mode in a session of its
+own, at SS with OCV and uncertainty, on wires estimated from the global routes, and sorted the setup
+endpoints within 10% of the period (106.7 ps) by cause (``excerpts/narrow-trial-classes.txt``). No
+endpoint fails in any mode. Release 1.1's global route, timed the same way, is beside it
+(``excerpts/release-1.1-grt-classes.txt``).
+
+.. list-table:: Trial after global route, func mode (mbist, tap and capture list the same paths)
+   :header-rows: 1
+
+   * - Class
+     - Endpoints within 106.7 ps
+     - Worst slack (ps)
+     - Release 1.1, worst slack (ps)
+   * - TAP output enable into the first lockup latch (time borrowed)
+     - 1
+     - +0.0
+     - +0.0
+   * - Arbitration loop
+     - 800
+     - +23.3
+     - +22.5
+   * - Sequencer to sequencer
+     - 13
+     - +23.6
+     - +43.4
+   * - Register port counters
+     - 70
+     - +31.0
+     - +14.7
+   * - Lane, within one lane
+     - 264
+     - +31.0
+     - +34.3
+   * - SRAM read and write (sequencer into a return buffer's read enable)
+     - 3
+     - +31.4
+     - +81.4
+   * - Address generators
+     - 37
+     - +44.6
+     - +42.2
+   * - Register port, its counters apart
+     - 6
+     - +48.2
+     - over 106.7
+   * - Lane to micro-op queue
+     - 1
+     - +49.3
+     - +55.1
+   * - Response crossbar, within itself
+     - 12
+     - +50.6
+     - +102.9
+   * - Bank to bank (a read-modify-write flag into another bank's data)
+     - 1
+     - +73.9
+     - over 106.7
+   * - Lane to sequencer, sequencer to lane, micro-op queue to sequencer
+     - 6
+     - +83.3
+     - +52.6
+   * - Sequencer to return buffer bookkeeping
+     - 4
+     - +103.0
+     - over 106.7
+
+The arbitration loop, the one single-cycle loop, keeps release 1.1's margin. The classes that lost
+margin are those whose ends moved apart: the return buffers now stand at the west edge, 10 um from
+it, while the sequencer that drives their read enables stays in the middle (+31.4 ps against
++81.4 ps), and the response crossbar's selects and data registers spread along the taller middle.
+The 8-cycle load path has no stage within 10% of the period. Hold after global route is +15.1 ps,
+the repair's 15 ps margin.
+
+Density, congestion and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make narrow-region-density`` measured cell area by region in release 1.1's placed design, in the
+narrow floorplan's rows and in the trial's placed design (``excerpts/narrow-trial-regions.txt``):
+
+.. list-table:: Cells by region, um2 (density of the region's rows)
+   :header-rows: 1
+
+   * - Region
+     - Release 1.1 placed
+     - Narrow rows
+     - Trial placed
+   * - West column
+     - 1,713 (44.4%)
+     - 1,862
+     - 696 (37.4%)
+   * - Middle
+     - 3,967 (56.2%)
+     - 5,472
+     - 3,003 (54.9%)
+   * - Bank columns (strips between the bank rows)
+     - 1 (0.3%)
+     - 436
+     - 186 (42.7%)
+   * - Shared channel
+     - 1,794 (47.0%)
+     - 3,901
+     - 1,985 (50.9%)
+   * - North field
+     - 72 (7.8%)
+     - 3,478
+     - 1,646 (47.3%)
+   * - All regions
+     - 7,549 (47.0%)
+     - 15,211
+     - 7,537 (49.5%)
+
+The placer moved about 1,650 um2 into the north field, mostly lane logic beside the store data pins
+at the top of the west edge, so the middle stays at release 1.1's density. The strips between the
+bank rows (1.5 um of rows, since the bank rows stand 47.52 um apart) took 186 um2 of bank logic.
+
+Global route ended with 2 gcell edges over the planning capacity on M3 (0 edges short of tracks),
+against 99 on release 1.1's global route, with 629,348 um of wire (592,077 um on release 1.1). Its
+tightest area is at (75.2, 143.6) um in the shared channel, 109% of what detailed routing can fill
+(``tools/excerpts/narrow-trial-grt.txt``). The congestion map (``make narrow-congestion-map``,
+``scripts/congestion_map.py``, an estimate from the route guides) shows the same thing: the only
+band over 70% of its tracks is the shared channel between the bank columns, where the request and
+response crossbars meet the bank logic; 20 gcells, 0.02% of the die, are over 100% (114 gcells on
+release 1.1's guides by the same script).
+
+.. image:: ../doc/images/vlsu_narrow_trial_congestion.png
+   :width: 30%
+
+Congestion map of the trial after global route: the larger of horizontal and vertical track use per
+0.57 um gcell, blue under 50%, green to 70%, yellow to 85%, orange to 100% and red over, macros
+outlined, north up.
+
+.. image:: ../doc/images/vlsu_narrow_trial_floorplan.png
+   :width: 60%
+
+The trunk runs from the clock pin to the register centroid at (47.8, 139.5) um, which is higher than
+the plan's estimate because the lanes spread into the north field: 179 um of Manhattan length, three
+buffers. The tree's latency at the tree stage is 280.4 to 306.5 ps (release 1.1: 263.8 to
+289.3 ps), skew 26.1 ps.
+
+Judgement
+~~~~~~~~~
+
+Setup is met in every mode at global route with release 1.1's margins on the loop, global route has
+no overflow beyond the tracks, and the middle's density is release 1.1's. No fix was needed before
+detailed routing, so the derivative's layout carries the trial's settings through routing, the ECO
+stage and the final stage, with the route gate of release 1.1 in place of the trial's report.
