@@ -535,3 +535,99 @@ its timing audits ended, and ``release-2.0`` its release build, whose runs cover
        netlist, the own check plants one more at 1066.7 MHz and prints the cycle count; the spares
        are counted on the grade's layout; CI runs the grade's lock, design and bench checks.
      - sign-off ``gatesim``; own MBIST checks; ``.ci/run``
+
+Narrow outline review
+---------------------
+
+Findings N1 to N4 were made on the narrow outline's architecture before its plan was written. The
+written plan (``doc/plan_narrow.rst``) then went to one reviewer with the requirements, the
+specification and the plan alone, after the trial's floorplan stage and before the first full
+layout, who gave five more (N5 to N9). That reviewer read no other file and ran nothing, so its
+figures are its own arithmetic. Run ``narrow-trial`` is the trial through global route and
+``narrow-1`` the first full layout and sign-off (``runs/narrow.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Slices 235.98 um tall abutted in a column meet the 50 um bump array 14.02 um lower at each
+       step, so every few slices get four bump rows instead of five, and an abutted slice covers the
+       114 south pins of the slice below, which no top wire can then reach.
+     - High
+     - The slices stack on a 250 um pitch (five bump pitches), which keeps every slice at the same
+       offset and leaves a 14 um channel for the south wiring; both are requirements on the top. The
+       drop is signed off at the chosen offset (9, 18) um with the worse checkerboard, and the other
+       checkerboard, the rows and the four-row offset are analysed.
+     - sign-off ``ir`` (run ``narrow-1``), ``make narrow-ir-patterns``, ``doc/integration.rst``
+   * - N2
+     - At release 1.1's macro rules the middle between the return buffer halo (29.5 um) and the west
+       bank column (48.5 um) is 19 um wide against 37 um, about 4,400 um2 for 4,100 to 4,700 um2 of
+       cells, which would stretch the arbitration loop around the macros.
+     - High
+     - A region budget before the first placement. The return buffers stand at the west keep-out,
+       the banks pack from the south to free a north field, and the shared channel keeps 20 um.
+     - density by region, path classes and congestion map of run ``narrow-trial``
+   * - N3
+     - The goals on die area within 0.5% and a ratio of 1.99 to 2.01 pass 96 outlines on the site
+       and row grid, 117.29 to 118.42 um wide, which would move a column of 16 slices by up to
+       34.6 um and their bump offsets with them.
+     - Medium
+     - The outline is 117.99 x 235.98 um (437 and 874 rows), held by goals on die area, width and
+       height to 0.01 um.
+     - sign-off ``goals`` (run ``narrow-1``)
+   * - N4
+     - ``pin_order`` compares only edge and order, so a layout that moves ``uop_data[98]`` from M6
+       to M4, or every west pin to M4, passes while the cluster's wiring expects the layers of
+       release 1.2.
+     - Medium
+     - The project's pin check compares edge, order, name and layer of every pin with release 1.2's
+       ``doc/pin_order.csv``, positions ignored.
+     - ``make narrow-pin-check`` on the placed design in CI and on the routed layout, with its bad
+       input (``uop_data[98]`` moved to M4)
+   * - N5
+     - The plan said the middle needs about 29 um against the 28.1 um it gets. At 0.62 density the
+       middle's own 3,967 um2 need 32.8 um, and 37.5 um with the west column's overflow, so about
+       1,130 um2 (20%) must leave the middle and west column, and without a fence the placer might
+       move lane or arbiter cells north.
+     - Medium
+     - The plan gives the true figures and names the north field as the home of the store image
+       buffers, beside the top of the store data pins and off the loop. The trial placed 1,036 um2
+       of store buffer registers there without a fence, kept the replay queues, address
+       generators and crossbars in the middle, and held the loop at +23.3 ps, so no fence was set.
+     - run ``narrow-trial`` (density by region, registers by unit in the north field, path classes)
+   * - N6
+     - The plan and specification called 437 rows the nearest width to the required 118.16 um, where
+       438 rows (118.26 um) is nearer.
+     - Low
+     - The reason is given as it is: 438 rows fill the core to 52.9%, below 53%, and 437 rows keep
+       release 1.1's 53.2%.
+     - review of the text; sign-off ``goals``
+   * - N7
+     - With the M9 groups offset as planned, the westmost VDD strap (centre 2.76 um) and the
+       eastmost VSS strap (115.24 um) cross the core edge; pdngen drew the eastern one but not the
+       western one, so VDD pads at x = 9 um fed one strap.
+     - Low
+     - The groups are laid as VDD VDD VSS VSS from a first strap centred 2.76 um from the die edge,
+       which the grid tool draws; every pad of the three columns lies over two straps of its rail,
+       all inside the die (6 feed points a pad).
+     - ``own-bump-sources`` and sign-off ``ir`` (run ``narrow-1``)
+   * - N8
+     - The four-row case recorded was the centred offset (9, 43), the most favourable of the four-row
+       offsets; (9, 36) leaves 47.8 um of core beyond the last row and about 2 mA more on its worst
+       bump. The plan did not list the other checkerboard and the row pattern.
+     - Low
+     - The analysis takes (9, 36) with both checkerboards, and the other checkerboard and the row
+       pattern at (9, 18).
+     - ``make narrow-ir-patterns`` (run ``narrow-1``)
+   * - N9
+     - The plan fixed the netlist and then named the synthesized structure second in its order of
+       fixes, so a loop that missed after floorplan fixes would have no permitted next step.
+     - Low
+     - Synthesis of the unchanged RTL is free, proved equal to the RTL by sign-off.
+     - review of the text

@@ -3,7 +3,8 @@ Plan of the narrow outline
 
 The derivative is specified in the specification, section "The narrow outline". This plan says how
 it is laid out and judged. It was written after the floorplan stage of the trial (macros, pins and
-grid placed, no cell placed) and before its first placement.
+grid placed, no cell placed) and before its first placement, and corrected after its review
+(``doc/design_review.rst``, rows N5 to N9) before the first full layout.
 
 What stays and what may change
 ------------------------------
@@ -23,16 +24,19 @@ Fixed, because the cluster's wiring must only stretch and its test program must 
 
 Free: the floorplan and macro placement within the specification's rules, pin positions along each
 edge, the power grid's straps, placement, the clock tree, the Vt mix within the 28% SLVT cap,
-repair, and the spare cells' places.
+repair, and the spare cells' places. Synthesis of the unchanged RTL is free too (its options and
+period), since sign-off proves any netlist equal to the RTL; the trial starts from release 1.2's
+netlist.
 
 Outline
 -------
 
 Release 1.1's placed design has 7,444 um2 of cells and taps and 6,554 um2 of macros; at 53% the
 core holds 26,411 um2. With the core 2.16 um inside the die, as on release 1.1, a die twice as tall
-as wide is then 118.16 um wide. The width and the height must both lie on the 0.27 um row grid: the
-nearest is 437 rows, 117.99 x 235.98 um (the next, 438 rows, is 118.26 um). Its core, 113.67 x 231.66
-um (2,105 sites by 858 rows), is filled to 53.2% by release 1.1's cells and macros. The die is
+as wide is then 118.16 um wide. The width and the height must both lie on the 0.27 um row grid. Of
+the two widths beside 118.16 um, 438 rows (118.26 um) is the nearer but fills its core to 52.9%,
+below the 53% rule; 437 rows, 117.99 x 235.98 um, keeps release 1.1's 53.2%. Its core, 113.67 x
+231.66 um (2,105 sites by 858 rows), is filled to 53.2% by release 1.1's cells and macros. The die is
 27,843 um2 against release 1.1's 27,776.6 um2. ``flow/config_narrow.mk`` sets the die and core.
 
 Region budget
@@ -95,12 +99,14 @@ channel between the bank columns' halos, and the north field above the bank colu
 
 The middle and the west column together carry 5,680 um2 of cells. At the placement density of
 release 1.1 (0.62) that takes 9,160 um2 of rows, against 7,334 um2 in the narrow middle and west
-column. Three decisions close the gap:
+column, so about 1,130 um2 of cells (20%) must go elsewhere. The middle's own cells alone would need
+a middle 32.8 um wide at that density, and 37.5 um with the west column's overflow, as release
+1.1's 37 um. Three decisions make room:
 
 1. **Return buffers against the west edge channel.** The return buffer column stands at the 10 um
    west keep-out (x = 10.04 to 18.40 um), pins west as on release 1.1, which moves the middle's west
-   edge from 29.5 to 20.4 um. The middle is then 28.1 um wide (20.40 to 48.49 um), against about 29
-   um that it needs at the placement density. The rows west of the return buffers are under 14 um
+   edge from 29.5 to 20.4 um. The middle is then 28.1 um wide (20.40 to 48.49 um), which closes
+   about half of the gap. The rows west of the return buffers are under 14 um
    and are dropped by the tap stage, so the writeback registers stand beside the buffers, in the
    rows between them (the west column's 1,862 um2) and at the middle's west edge.
 2. **Banks packed from the south.** The bank rows stand at the smallest pitch that keeps the 2 um
@@ -112,9 +118,12 @@ column. Three decisions close the gap:
 3. **The shared channel keeps its specified width**, 20 um between the halos (20.05 um on the site
    grid), which holds release 1.1's 1,794 um2 at 46%.
 
-The placer is free within these regions: no fence is set in the trial. The trial shows where the
-middle's cells go, whether into the north field or around the macros, and what that does to the
-arbitration loop.
+The north field carries the rest. The unit that belongs there is the store image buffers (about
+1,840 um2 of release 1.1's cells): they sit beside the top of the store data pins (111 to 212 um up
+the west edge) and are not part of the arbitration loop, while the lanes' address generators and
+replay queues, the arbiter and both crossbars must stay in the middle. No fence is set in the trial;
+the trial records which units moved north, and a fence on the store image buffers is the first fix
+if the loop's cells go there instead.
 
 Macro placement
 ---------------
@@ -175,16 +184,19 @@ die in both axes (117.99 - 100 = 17.99 and 235.98 - 200 = 35.98 um left over), s
 x = 9, 59 and 109 um and five rows at y = 18, 68, 118, 168 and 218 um hold 15 sites, against 12 on
 release 1.1. The outer columns' 20 um pads reach 1 um past the die edges; only the straps under them
 inside the die are fed. With the slices stacked on a 250 um pitch every slice meets the array at this
-offset. Vertical offsets over 35.98 um would leave four rows (12 sites): the analysis takes
-(9, 43) um, the centred four-row case.
+offset. Vertical offsets over 35.98 um would leave four rows (12 sites); of those, 36 um leaves the
+most core beyond the last row (47.8 um above the row at 186 um), so the analysis takes (9, 36) um.
+At (9, 18) the other checkerboard and the row pattern are analysed too (``make narrow-ir-patterns``).
 
 The grid is release 1.1's (``flow/narrow_pdn.tcl``), with the M9 groups moved to the new bump
-columns: each pad is centred between a group's VDD and VSS straps, so the M9 group offset is
-9 - 2.08 - 2.16 = 4.76 um from the core edge. Every pad in the middle column sits over two straps of
-each rail. The westmost VDD strap that a pad at x = 9 um would need lies outside the core, so a VDD
-pad there feeds one M9 strap; the M8 straps (one of each rail every 10.8 um, in the gaps of the M6
-straps) carry its share across. M8 follows the rows of any offset, since every 20 um pad row covers
-at least one strap of each rail. The sign-off configuration's feed points come from the DEF by
+columns. M9 carries 2.96 um straps 4.16 um apart in groups VDD VDD VSS VSS, repeated every 50/3 um,
+and every pad is centred between a group's second and third strap, so it lies over two straps of
+each rail. The first group's first strap is centred 2.76 um from the die edge (0.60 um from the
+core edge) and crosses the core edge. Without it a VDD pad at x = 9 um would feed one strap; with
+it, and with the last VSS strap centred at 115.24 um, every pad of the three columns lies over two
+full straps of its rail, all inside the die. M8 follows the rows of any offset, since every 20 um
+pad row covers at least one strap of each rail (one of each rail every 10.8 um, in the gaps of the
+M6 straps). The sign-off configuration's feed points come from the DEF by
 ``scripts/bump_sources.py --offset 9 18``.
 
 Trial and judgement

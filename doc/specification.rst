@@ -1262,7 +1262,8 @@ its constraints are those of the 937.5 MHz grade (``constraints/``), and its lay
        modulo 50 in the block's frame, unmirrored, which the top must keep: three bump columns (x =
        9, 59 and 109 um) and five rows (y = 18, 68, 118, 168 and 218 um), 15 sites. The worse
        checkerboard at that offset is signed off; the other checkerboard, the row pattern and the
-       vertical offset with the fewest bump rows are analysed and recorded.
+       vertical offset with the fewest bump rows (four rows, at (9, 36) um) are analysed and
+       recorded.
    * - Performance
      - 4 elements a cycle on conflict-free strides and a load latency of at most 8 cycles, both with
        ``serialize`` at 0.
@@ -1279,9 +1280,10 @@ its constraints are those of the 937.5 MHz grade (``constraints/``), and its lay
 
 The outline follows from release 1.1's utilization rule. Release 1.1's placed cells and taps take
 7,444 um2 and the macros 6,554 um2, so a core at 53% holds 26,411 um2. A die twice as tall as wide,
-with the core 2.16 um inside it, is then 118.16 um wide. The nearest width on the row grid whose
-double is also on it is 117.99 um (437 rows); its core, 113.67 x 231.66 um, is filled to 53.2%, as
-release 1.1's is.
+with the core 2.16 um inside it, is then 118.16 um wide. Of the two widths beside it on the row
+grid, 118.26 um (438 rows) fills its core to 52.9%, below the rule, and 117.99 um (437 rows) to
+53.2%, as release 1.1's core is. The outline is therefore 117.99 x 235.98 um, with a core of 113.67 x
+231.66 um.
 
 At the old bump offset, (25, 25) um, the narrow die would hold only two bump columns, at x = 25 and
 75 um, and the outer bank column would end about 33 um beyond the last one. At (9, 18) um the array

@@ -2,9 +2,7 @@
 #
 # Release 1.1's grid (rails, the M5/M6 mesh, M8 straps in the gaps of the M6 straps, M9 straps in
 # groups of four), with the M9 groups shifted to the narrow outline's bump columns. The bump array's
-# offset in the block's frame is NARROW_BUMP_OFFSET (x and y in um, 50 um pitch). Every pad is centred
-# between the first two straps of a group, a VDD and a VSS strap, so that a pad sits over two straps
-# of each rail where the core holds both.
+# offset in the block's frame is NARROW_BUMP_OFFSET (x and y in um, 50 um pitch).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,25 +28,25 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # wherever it falls, lies over at least one strap of each rail
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.749 -starts_with GROUND
 
-# M9: 2.96 um straps 4.16 um apart in groups VDD VSS VSS VDD, three groups to a bump pitch. The first
-# group's VDD strap lies half a strap pitch west of a bump column; the offset counts from the core
-# edge to that strap's centre line, taken down by whole group pitches to the first strap inside the
-# core.
+# M9: 2.96 um straps 4.16 um apart in groups VDD VDD VSS VSS, three groups to a bump pitch. A pad is
+# centred between a group's second and third strap, so it lies over two straps of each rail. The
+# offset counts from the core edge to the centre of a group's first strap, taken down by whole
+# group pitches to the westmost group whose first strap still lies on the die: at a bump column
+# 9 um from the die edge that strap crosses the core edge, and without it the pads of that column
+# would feed one VDD strap.
 set m9_width 2.96
 set m9_spacing 1.2
+set m9_step [expr {$m9_width + $m9_spacing}]
 set group_pitch [expr {$bump_pitch / 3.0}]
-set m9_offset [expr {$bump_x - ($m9_width + $m9_spacing) / 2.0 - $core_left}]
-while {$m9_offset - $group_pitch >= $m9_width / 2.0} {
+set m9_offset [expr {$bump_x - 1.5 * $m9_step - $core_left}]
+while {$m9_offset - $group_pitch + $core_left >= $m9_width / 2.0} {
   set m9_offset [expr {$m9_offset - $group_pitch}]
-}
-if {$m9_offset < $m9_width / 2.0} {
-  set m9_offset [expr {$m9_offset + $group_pitch}]
 }
 set m9_offset [expr {round($m9_offset * 1000) / 1000.0}]
 puts [format "Narrow grid: bump array at (%.2f, %.2f) um mod %.0f, M9 group offset %.3f um from the core edge" \
   $bump_x $bump_y $bump_pitch $m9_offset]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch [format %.3f $group_pitch] \
-  -offset $m9_offset -nets {VDD VSS VSS VDD}
+  -offset $m9_offset -nets {VDD VDD VSS VSS}
 
 # Stitch M5 to M8 by via stacks alone, with no M7 straps, at the cut pitches of the kit's rules
 add_pdn_connect -grid core -layers {M1 M2}
