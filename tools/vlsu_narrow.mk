@@ -137,9 +137,10 @@ narrow-bad-inputs: narrow-netlist-bench
 	$(MAKE) --no-print-directory narrow-pin-check-bad-input || status=1; exit $$status
 
 # Drop of the other checkerboard and the row pattern at the chosen offset, and of both checkerboards
-# at the vertical offset with four bump rows, each a drop run of its own on the final layout
+# at the vertical offset with four bump rows that leaves the most core beyond the last row (36 um),
+# each a drop run of its own on the final layout
 NARROW_IR_DIR := build/ir_narrow
-NARROW_IR_CASES := odd:9:18 rows:9:18 even:9:43 odd:9:43
+NARROW_IR_CASES := odd:9:18 rows:9:18 even:9:36 odd:9:36
 
 .PHONY: narrow-ir-patterns
 narrow-ir-patterns: $(NARROW_RESULTS)/6_final.def $(SRAM_VIEWS)
