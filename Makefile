@@ -83,6 +83,19 @@ ci:
 #   make power-split, vt-by-unit   both grades' power split and cells by unit and Vt
 #   make release-2.0          the release build of both grades, as run release-2.0 ran it
 
+# The narrow outline (tools/vlsu_narrow.mk), release 1.2's logic at 937.5 MHz on 117.99 x 235.98 um:
+#   make narrow-final         its layout, variant narrow, after release 1.2's netlist
+#   make narrow-signoff       signoff/vlsu_narrow.toml with the record, then the own checks and pin check on it
+#   make narrow-handoff       its views with the model checked, its pin order file and the pin check
+#   make narrow-ir-patterns   the drop of the other checkerboard, the rows and the four-row offset
+#   make narrow-trial         the trial: the planned floorplan through global route, variant narrow_trial
+#   make narrow-trial-paths, narrow-region-density, narrow-congestion-map, narrow-trial-picture
+#                             the trial's record: path classes, density by region, congestion, floorplan
+#   make narrow-own-checks, narrow-bad-inputs, narrow-pin-check, narrow-pin-check-bad-input
+#                             the own checks on its layout and their bad inputs
+#   make narrow-early-checks, narrow-ci-checks   what CI runs of it
+#   make release-3.0          the release build of the three designs, as run release-3.0 ran it
+
 # The release build of both grades from a clean checkout: release 1.1 and 1.2 rebuilt, release 1.2
 # signed off with its own checks, the grade signed off with its record and own checks, its hand-off
 # and drop patterns, and the grade's release run
@@ -93,6 +106,18 @@ release-2.0:
 	$(MAKE) g1067-signoff
 	$(MAKE) g1067-handoff g1067-ir-patterns
 	$(SIGNOFF) run signoff/vlsu_1067.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release_1067
+
+# The release build of the three designs from a clean checkout: release 1.1, 1.2, 2.0 and the narrow
+# outline laid out, release 1.2 and 2.0 signed off with their own checks, the narrow outline signed
+# off with its record, own checks, hand-off and drop patterns, and its release run
+.PHONY: release-3.0
+release-3.0:
+	$(MAKE) eco-layout g1067-final narrow-final
+	$(MAKE) eco-signoff
+	$(MAKE) g1067-signoff
+	$(MAKE) narrow-signoff
+	$(MAKE) narrow-handoff narrow-ir-patterns
+	$(SIGNOFF) run signoff/vlsu_narrow.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release_narrow
 
 # Static drop with the other bump patterns. signoff/vlsu.toml holds the feed points of the
 # checkerboard assignment that gives the larger drop. The other assignment and the row pattern each

@@ -158,42 +158,51 @@ sources.VDD = [
     ["M9", 6.92, 10],
     ["M9", 6.92, 18],
     ["M9", 6.92, 26],
+    ["M9", 2.76, 10],
+    ["M9", 2.76, 18],
+    ["M9", 2.76, 26],
     ["M9", 106.922, 10],
     ["M9", 106.922, 18],
     ["M9", 106.922, 26],
-    ["M9", 102.735, 10],
-    ["M9", 102.735, 18],
-    ["M9", 102.735, 26],
+    ["M9", 102.762, 10],
+    ["M9", 102.762, 18],
+    ["M9", 102.762, 26],
     ["M9", 56.921, 60],
     ["M9", 56.921, 68],
     ["M9", 56.921, 76],
-    ["M9", 52.734, 60],
-    ["M9", 52.734, 68],
-    ["M9", 52.734, 76],
+    ["M9", 52.761, 60],
+    ["M9", 52.761, 68],
+    ["M9", 52.761, 76],
     ["M9", 6.92, 110],
     ["M9", 6.92, 118],
     ["M9", 6.92, 126],
+    ["M9", 2.76, 110],
+    ["M9", 2.76, 118],
+    ["M9", 2.76, 126],
     ["M9", 106.922, 110],
     ["M9", 106.922, 118],
     ["M9", 106.922, 126],
-    ["M9", 102.735, 110],
-    ["M9", 102.735, 118],
-    ["M9", 102.735, 126],
+    ["M9", 102.762, 110],
+    ["M9", 102.762, 118],
+    ["M9", 102.762, 126],
     ["M9", 56.921, 160],
     ["M9", 56.921, 168],
     ["M9", 56.921, 176],
-    ["M9", 52.734, 160],
-    ["M9", 52.734, 168],
-    ["M9", 52.734, 176],
+    ["M9", 52.761, 160],
+    ["M9", 52.761, 168],
+    ["M9", 52.761, 176],
     ["M9", 6.92, 210],
     ["M9", 6.92, 218],
     ["M9", 6.92, 226],
+    ["M9", 2.76, 210],
+    ["M9", 2.76, 218],
+    ["M9", 2.76, 226],
     ["M9", 106.922, 210],
     ["M9", 106.922, 218],
     ["M9", 106.922, 226],
-    ["M9", 102.735, 210],
-    ["M9", 102.735, 218],
-    ["M9", 102.735, 226],
+    ["M9", 102.762, 210],
+    ["M9", 102.762, 218],
+    ["M9", 102.762, 226],
 ]
 sources.VSS = [
     ["M9", 65.241, 10],
