@@ -169,3 +169,12 @@ narrow-handoff: narrow-final
 
 narrow-pin-order:
 	$(NARROW_HANDOFF_MAKE) pin-order
+
+# CI: the derivative's placed design against its floorplan and scan targets, and the pin check with
+# its bad input
+.PHONY: narrow-ci-checks
+narrow-ci-checks: narrow-place
+	python3 scripts/check_floorplan.py --def $(NARROW_RESULTS)/3_place.def --config flow/config_narrow.mk --aspect 2 \
+	  --chains $(NARROW_REPORTS)/scan_chains.rpt
+	$(MAKE) --no-print-directory narrow-pin-check NARROW_PIN_DEF=$(NARROW_RESULTS)/3_place.def
+	$(MAKE) --no-print-directory narrow-pin-check-bad-input NARROW_PIN_DEF=$(NARROW_RESULTS)/3_place.def
