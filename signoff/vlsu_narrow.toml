@@ -148,104 +148,105 @@ from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
 # One bump array on a 50 um pitch, shared by the two rails, at (9 + 50i, 18 + 50j) um from the die
-# origin: three columns and five rows. The rails alternate like a checkerboard; the assignment
-# signed off here is the worse of the two on the final layout, and make narrow-ir-patterns runs the
-# other, the row pattern and the vertical offset with four rows. Each pad is about 20 um wide and
+# origin: three columns and five rows. The rails alternate like a checkerboard. Of the two
+# assignments, VDD on the sites where i + j is odd gives the larger drop on the final layout (VDD
+# 1.795% against 1.793% for VSS with the other), and is the one signed off here; make
+# narrow-ir-patterns runs the other, the row pattern and the vertical offset with four rows. Each pad is about 20 um wide and
 # feeds only the M9 straps of its own rail under it that lie inside the die, at points 8 um apart.
 # Bump feed points, written by scripts/bump_sources.py
-# Pattern even: VDD at (9, 18) (109, 18) (59, 68) (9, 118) (109, 118) (59, 168) (9, 218) (109, 218), VSS at (59, 18) (9, 68) (109, 68) (59, 118) (9, 168) (109, 168) (59, 218)
+# Pattern odd: VDD at (59, 18) (9, 68) (109, 68) (59, 118) (9, 168) (109, 168) (59, 218), VSS at (9, 18) (109, 18) (59, 68) (9, 118) (109, 118) (59, 168) (9, 218) (109, 218)
 sources.VDD = [
-    ["M9", 6.92, 10],
-    ["M9", 6.92, 18],
-    ["M9", 6.92, 26],
-    ["M9", 2.76, 10],
-    ["M9", 2.76, 18],
-    ["M9", 2.76, 26],
-    ["M9", 106.922, 10],
-    ["M9", 106.922, 18],
-    ["M9", 106.922, 26],
-    ["M9", 102.762, 10],
-    ["M9", 102.762, 18],
-    ["M9", 102.762, 26],
-    ["M9", 56.921, 60],
-    ["M9", 56.921, 68],
-    ["M9", 56.921, 76],
-    ["M9", 52.761, 60],
-    ["M9", 52.761, 68],
-    ["M9", 52.761, 76],
-    ["M9", 6.92, 110],
-    ["M9", 6.92, 118],
-    ["M9", 6.92, 126],
-    ["M9", 2.76, 110],
-    ["M9", 2.76, 118],
-    ["M9", 2.76, 126],
-    ["M9", 106.922, 110],
-    ["M9", 106.922, 118],
-    ["M9", 106.922, 126],
-    ["M9", 102.762, 110],
-    ["M9", 102.762, 118],
-    ["M9", 102.762, 126],
-    ["M9", 56.921, 160],
-    ["M9", 56.921, 168],
-    ["M9", 56.921, 176],
-    ["M9", 52.761, 160],
-    ["M9", 52.761, 168],
-    ["M9", 52.761, 176],
-    ["M9", 6.92, 210],
-    ["M9", 6.92, 218],
-    ["M9", 6.92, 226],
-    ["M9", 2.76, 210],
-    ["M9", 2.76, 218],
-    ["M9", 2.76, 226],
-    ["M9", 106.922, 210],
-    ["M9", 106.922, 218],
-    ["M9", 106.922, 226],
-    ["M9", 102.762, 210],
-    ["M9", 102.762, 218],
-    ["M9", 102.762, 226],
+    ["M9", 56.921, 10],
+    ["M9", 56.921, 18],
+    ["M9", 56.921, 26],
+    ["M9", 52.761, 10],
+    ["M9", 52.761, 18],
+    ["M9", 52.761, 26],
+    ["M9", 6.92, 60],
+    ["M9", 6.92, 68],
+    ["M9", 6.92, 76],
+    ["M9", 2.76, 60],
+    ["M9", 2.76, 68],
+    ["M9", 2.76, 76],
+    ["M9", 106.922, 60],
+    ["M9", 106.922, 68],
+    ["M9", 106.922, 76],
+    ["M9", 102.762, 60],
+    ["M9", 102.762, 68],
+    ["M9", 102.762, 76],
+    ["M9", 56.921, 110],
+    ["M9", 56.921, 118],
+    ["M9", 56.921, 126],
+    ["M9", 52.761, 110],
+    ["M9", 52.761, 118],
+    ["M9", 52.761, 126],
+    ["M9", 6.92, 160],
+    ["M9", 6.92, 168],
+    ["M9", 6.92, 176],
+    ["M9", 2.76, 160],
+    ["M9", 2.76, 168],
+    ["M9", 2.76, 176],
+    ["M9", 106.922, 160],
+    ["M9", 106.922, 168],
+    ["M9", 106.922, 176],
+    ["M9", 102.762, 160],
+    ["M9", 102.762, 168],
+    ["M9", 102.762, 176],
+    ["M9", 56.921, 210],
+    ["M9", 56.921, 218],
+    ["M9", 56.921, 226],
+    ["M9", 52.761, 210],
+    ["M9", 52.761, 218],
+    ["M9", 52.761, 226],
 ]
 sources.VSS = [
-    ["M9", 65.241, 10],
-    ["M9", 65.241, 18],
-    ["M9", 65.241, 26],
-    ["M9", 61.081, 10],
-    ["M9", 61.081, 18],
-    ["M9", 61.081, 26],
-    ["M9", 15.24, 60],
-    ["M9", 15.24, 68],
-    ["M9", 15.24, 76],
-    ["M9", 11.08, 60],
-    ["M9", 11.08, 68],
-    ["M9", 11.08, 76],
-    ["M9", 115.242, 60],
-    ["M9", 115.242, 68],
-    ["M9", 115.242, 76],
-    ["M9", 111.082, 60],
-    ["M9", 111.082, 68],
-    ["M9", 111.082, 76],
-    ["M9", 65.241, 110],
-    ["M9", 65.241, 118],
-    ["M9", 65.241, 126],
-    ["M9", 61.081, 110],
-    ["M9", 61.081, 118],
-    ["M9", 61.081, 126],
-    ["M9", 15.24, 160],
-    ["M9", 15.24, 168],
-    ["M9", 15.24, 176],
-    ["M9", 11.08, 160],
-    ["M9", 11.08, 168],
-    ["M9", 11.08, 176],
-    ["M9", 115.242, 160],
-    ["M9", 115.242, 168],
-    ["M9", 115.242, 176],
-    ["M9", 111.082, 160],
-    ["M9", 111.082, 168],
-    ["M9", 111.082, 176],
-    ["M9", 65.241, 210],
-    ["M9", 65.241, 218],
-    ["M9", 65.241, 226],
-    ["M9", 61.081, 210],
-    ["M9", 61.081, 218],
-    ["M9", 61.081, 226],
+    ["M9", 15.24, 10],
+    ["M9", 15.24, 18],
+    ["M9", 15.24, 26],
+    ["M9", 11.08, 10],
+    ["M9", 11.08, 18],
+    ["M9", 11.08, 26],
+    ["M9", 115.242, 10],
+    ["M9", 115.242, 18],
+    ["M9", 115.242, 26],
+    ["M9", 111.082, 10],
+    ["M9", 111.082, 18],
+    ["M9", 111.082, 26],
+    ["M9", 65.241, 60],
+    ["M9", 65.241, 68],
+    ["M9", 65.241, 76],
+    ["M9", 61.081, 60],
+    ["M9", 61.081, 68],
+    ["M9", 61.081, 76],
+    ["M9", 15.24, 110],
+    ["M9", 15.24, 118],
+    ["M9", 15.24, 126],
+    ["M9", 11.08, 110],
+    ["M9", 11.08, 118],
+    ["M9", 11.08, 126],
+    ["M9", 115.242, 110],
+    ["M9", 115.242, 118],
+    ["M9", 115.242, 126],
+    ["M9", 111.082, 110],
+    ["M9", 111.082, 118],
+    ["M9", 111.082, 126],
+    ["M9", 65.241, 160],
+    ["M9", 65.241, 168],
+    ["M9", 65.241, 176],
+    ["M9", 61.081, 160],
+    ["M9", 61.081, 168],
+    ["M9", 61.081, 176],
+    ["M9", 15.24, 210],
+    ["M9", 15.24, 218],
+    ["M9", 15.24, 226],
+    ["M9", 11.08, 210],
+    ["M9", 11.08, 218],
+    ["M9", 11.08, 226],
+    ["M9", 115.242, 210],
+    ["M9", 115.242, 218],
+    ["M9", 115.242, 226],
+    ["M9", 111.082, 210],
+    ["M9", 111.082, 218],
+    ["M9", 111.082, 226],
 ]
 # End of bump feed points
