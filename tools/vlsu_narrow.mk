@@ -103,7 +103,7 @@ narrow-early-checks: $(ECO_DESIGN) $(SRAM_VIEWS)
 
 # Sign-off of the derivative's layout, then the project's own checks on it
 NARROW_OUT := build/signoff/vlsu_narrow
-NARROW_IR_SIGNED := even
+NARROW_IR_SIGNED := odd
 NARROW_BUMP_OFFSET := 9 18
 
 .PHONY: narrow-signoff narrow-own-checks narrow-bad-inputs narrow-netlist-bench
@@ -140,7 +140,7 @@ narrow-bad-inputs: narrow-netlist-bench
 # at the vertical offset with four bump rows that leaves the most core beyond the last row (36 um),
 # each a drop run of its own on the final layout
 NARROW_IR_DIR := build/ir_narrow
-NARROW_IR_CASES := odd:9:18 rows:9:18 even:9:36 odd:9:36
+NARROW_IR_CASES := even:9:18 rows:9:18 even:9:36 odd:9:36
 
 .PHONY: narrow-ir-patterns
 narrow-ir-patterns: $(NARROW_RESULTS)/6_final.def $(SRAM_VIEWS)
