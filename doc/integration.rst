@@ -918,6 +918,131 @@ since the chains follow each layout's placement, and its own at-speed frequency 
 MBIST. With ``tck`` at 25 MHz, one ``tck`` cycle is 42.7 ``clk`` cycles in the faster grade against
 37.5.
 
+The narrow outline
+------------------
+
+A cluster that stacks the slices in a column beside each register file takes the narrow outline:
+release 1.2's logic at 937.5 MHz on a 117.99 x 235.98 um die, twice as tall as wide. The interface,
+registers, IDCODE (``0x10051001``), cycle counts, port budgets and clocks are release 1.2's. Every pin
+keeps release 1.2's edge, place in the order along its edge and layer, so the cluster's wiring to the
+slice only stretches; the positions are the derivative's own (``doc/pin_order_narrow.csv``). Its
+figures below are from run ``narrow-1`` (``runs/narrow.rst``).
+
+.. image:: images/vlsu_narrow_floorplan.png
+   :alt: Floorplan of the narrow outline: macros, unit regions, clock trunk and pin sides
+   :width: 80%
+
+.. list-table:: Requirements on the cluster top
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Requirement
+   * - Outline
+     - 117.99 x 235.98 um, origin at the southwest corner, R0 only
+   * - Stacking
+     - Slices in a column on a 250 um pitch (five bump pitches). That leaves a 14.02 um channel
+       under each slice for the cluster's wiring to its 114 south pins, and keeps every slice at the
+       same offset on the bump array. Abutted slices would cover the south pins of the slice below
+       and meet the array 14.02 um lower at each step, losing a bump row every few slices.
+   * - Bump array
+     - One array on a 50 um pitch, shared by VDD and VSS, pads about 20 um wide, at (9, 18) um modulo
+       50 in the slice's frame: x = 9, 59 and 109 um, y = 18, 68, 118, 168 and 218 um (15 sites).
+       The outer columns' pads reach 1 um past the slice's west and east edges; the slice's M9
+       straps under them lie inside the die.
+   * - Pattern
+     - Checkerboard, either assignment (7 and 8 bumps a rail), or the rails alternating by rows
+   * - Current a bump
+     - 9.3 mA on the rail with 7 bumps at the peak power of 45.3 mW (one rail's 65 mA), 8.1 mA on
+       the rail with 8
+   * - Clock
+     - ``clk`` at the southwest corner (x = 5.34 um on the south edge), as release 1.2
+
+.. list-table:: The narrow outline beside release 1.2
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Narrow outline
+   * - Outline
+     - 136.08 x 204.12 um, 27,776.6 um2
+     - 117.99 x 235.98 um, 27,843.3 um2
+   * - Sign-off configuration
+     - ``signoff/vlsu_eco1.toml``
+     - ``signoff/vlsu_narrow.toml``
+   * - Hand-off
+     - ``make handoff``, ``build/handoff/``
+     - ``make narrow-handoff``, ``build/handoff_narrow/``: GDS, netlists, LEF, Liberty and SPEF at SS
+       and FF, SDC per mode, ``pin_order.csv`` and ``scan_chains.rpt``
+   * - Pins
+     - ``doc/pin_order.csv``
+     - the same edges, order and layers; positions along the west and east edges stretched by 1.156
+       and along the south edge by 0.867, snapped to the layer's tracks
+   * - Port budgets
+     - 375, 420, 470 ps; register port 40%
+     - the same
+   * - Setup and hold inside the slice
+     - setup +26.5 ps at SS, hold +10.6 ps at FF
+     - setup +36.1 ps at SS in func, mbist, tap and capture, hold +11.0 ps at FF (every mode at
+       least that)
+   * - Clock insertion and skew
+     - 306.9 ps, skew 37.8 ps (44.5 ps in shift and capture)
+     - 330.2 ps, skew 36.0 ps (44.2 ps in shift and capture), against 350 and 80 ps
+   * - Timing model against the block
+     - 7,058 of 7,058 figures a corner, largest 1.74 ps (SS), 1.13 ps (FF)
+     - 7,058 of 7,058, largest 1.93 ps (SS), 1.00 ps (FF)
+   * - Power at the power window (typical corner, SRAMs as specified)
+     - 44.98 mW, leakage 0.011 mW
+     - 45.34 mW (cells 10.19 mW internal, 9.14 mW switching, 0.010 mW leakage; SRAM arrays 26.0 mW)
+   * - Scan chains
+     - 16 chains of 672 to 673 flops, 94 lockup latches
+     - 16 chains of 672 to 673 flops in the derivative's placement order, 87 lockup latches
+   * - MBIST
+     - 2,852 cycles at 937.5 MHz
+     - 2,852 cycles at 937.5 MHz
+   * - Spare cells
+     - 438 of 448 left after ECO 1
+     - all 448 with 64 tie cells, for the derivative's own metal ECOs
+
+.. list-table:: Static IR drop of the narrow outline at the peak window, run ``narrow-1``, by bump pattern
+   :header-rows: 1
+
+   * - Pattern and offset
+     - VDD
+     - VSS
+     - Source
+   * - Checkerboard at (9, 18) um, VDD where i + j is odd (signed off)
+     - 12.6 mV (1.80%)
+     - 12.1 mV (1.73%)
+     - sign-off ``ir``
+   * - Checkerboard at (9, 18) um, VDD where i + j is even
+     - 11.8 mV (1.68%)
+     - 12.6 mV (1.79%)
+     - ``make narrow-ir-patterns``
+   * - Rows at (9, 18) um, VDD at y = 18, 118 and 218 um
+     - 11.7 mV (1.67%)
+     - 13.0 mV (1.85%)
+     - ``make narrow-ir-patterns``
+   * - Checkerboard at (9, 36) um, four rows, VDD where i + j is even
+     - 12.8 mV (1.82%)
+     - 12.2 mV (1.75%)
+     - ``make narrow-ir-patterns``
+   * - Checkerboard at (9, 36) um, four rows, VDD where i + j is odd
+     - 12.4 mV (1.78%)
+     - 12.7 mV (1.82%)
+     - ``make narrow-ir-patterns``
+
+Every pattern stays within the 2.4% limit, and the worst, the rows, leaves 3.8 mV (0.55%) for your
+bumps, package and top grid. The worst drop of every pattern lies at the east edge, beside the
+eastern bank column, where the cells are farthest from the bump columns at x = 59 and 109 um. A top
+that shifts the array vertically keeps within the limit too: at (9, 36) um, the offset that leaves
+four bump rows with the most core beyond the last one, the drop is 1.82%.
+
+The insertion delay is 23 ps longer than release 1.2's because the trunk climbs to a register
+centroid at 139.5 um; the top balances the slice's ``clk`` against the register file and cache
+controller with the derivative's own timing models. The power and drop rest on the specification's
+SRAM power and the typical-only SRAM views, so they are estimates.
+
 Known limits
 ------------
 

@@ -164,3 +164,46 @@ Setup is met in every mode at global route with release 1.1's margins on the loo
 no overflow beyond the tracks, and the middle's density is release 1.1's. No fix was needed before
 detailed routing, so the derivative's layout carries the trial's settings through routing, the ECO
 stage and the final stage, with the route gate of release 1.1 in place of the trial's report.
+
+Layout and sign-off
+-------------------
+
+Run ``narrow-1`` (``make narrow-final``, 8 threads, commit b70f35e) carried the trial's settings
+through the tree, routing, the ECO stage and the final stage, with release 1.1's route gate, after the
+review's grid fix (M9 groups laid VDD VDD VSS VSS from a first strap 2.76 um from the die edge, so
+that every pad of the outer bump columns lies over two straps of its rail). The layout to GDS took
+about ten minutes. Global route ended as in the trial (2 gcell edges over the planning capacity, 0
+short of tracks), and detailed routing and the ECO stage left no violation.
+
+The ECO stage timed every mode at SS and FF on the extracted wires, inserted 18 hold buffers,
+resized 4 cells and routed 44 nets again, with setup unchanged:
+
+.. list-table:: ECO stage of ``narrow-1``, flow figures on the extracted wires (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS before
+     - Hold FF before
+     - Setup SS after
+     - Hold FF after
+   * - func, mbist, tap
+     - +29.5
+     - +7.9
+     - +29.5
+     - +12.4
+   * - shift
+     - +862.6
+     - +6.5
+     - +862.6
+     - +12.4
+   * - capture
+     - +29.5
+     - +6.5
+     - +29.5
+     - +12.4
+
+The first sign-off attempt was stopped after a few minutes: the configuration still held the feed
+points of the trial's grid, which the own check ``own-bump-sources`` caught on the routed layout.
+The feed points were written again from the routed DEF. Drop runs of both checkerboards at (9, 18)
+um then gave 1.793% (VSS, VDD on even sites) and 1.795% (VDD, VDD on odd sites), so the odd
+assignment, the worse by 0.002 points, is the one signed off.
