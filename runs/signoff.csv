@@ -72,3 +72,28 @@ vlsu_eco1,setup_slack_ns,0
 vlsu_eco1,synth_cells,38849
 vlsu_eco1,timed_endpoints,118527
 vlsu_eco1,wire_length_um,480953
+vlsu_narrow,bench_bubble_elements_per_cycle,3.2
+vlsu_narrow,bench_cycles,4964
+vlsu_narrow,bench_elements_per_cycle,4
+vlsu_narrow,bench_load_latency_cycles,7
+vlsu_narrow,bench_mbist_cycles,2558
+vlsu_narrow,bench_power_from_ns,1865.5
+vlsu_narrow,bench_power_to_ns,3464.5
+vlsu_narrow,bench_serialize_load_ready_low_cycles,10
+vlsu_narrow,bench_serialize_store_ready_low_cycles,8
+vlsu_narrow,bench_short_elements_per_cycle,4
+vlsu_narrow,bench_store8_elements_per_cycle,4
+vlsu_narrow,bench_store_byte_elements_per_cycle,4
+vlsu_narrow,cell_area_um2,7937.63
+vlsu_narrow,core_area_um2,26332.8
+vlsu_narrow,die_area_um2,27843.3
+vlsu_narrow,excepted_endpoints,438
+vlsu_narrow,exceptions,26
+vlsu_narrow,hold_slack_ns,0.010987
+vlsu_narrow,max_delays_ns,51.0667
+vlsu_narrow,period_ns,1.0667
+vlsu_narrow,power_mw,45.3403
+vlsu_narrow,setup_slack_ns,0
+vlsu_narrow,synth_cells,38849
+vlsu_narrow,timed_endpoints,118497
+vlsu_narrow,wire_length_um,519631
