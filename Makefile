@@ -24,6 +24,12 @@ mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } > $(1).new \
   && if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
 endef
 
+# SRAM views for power, with internal power and leakage removed. Set ahead of the includes, whose
+# sign-off targets name them as prerequisites.
+SRAM_VIEWS := build/views/fakeram_256x64.lib build/views/fakeregfile_64x64.lib
+$(SRAM_VIEWS): scripts/sram_power_views.py
+	$(PYTHON) scripts/sram_power_views.py build/views
+
 include tools/synth.mk
 include $(filter-out tools/synth.mk tools/equivalence.mk,$(sort $(wildcard tools/*.mk)))
 include tools/equivalence.mk
@@ -38,11 +44,6 @@ synth: $(SYNTH_NETLIST)
 flow-place: synth
 
 equiv: equiv-synth equiv-place
-
-# SRAM views for power, with internal power and leakage removed
-SRAM_VIEWS := build/views/fakeram_256x64.lib build/views/fakeregfile_64x64.lib
-$(SRAM_VIEWS): scripts/sram_power_views.py
-	$(PYTHON) scripts/sram_power_views.py build/views
 
 # Constraints and taps of the placed design in every mode
 early: flow-place $(SRAM_VIEWS)
