@@ -207,3 +207,102 @@ points of the trial's grid, which the own check ``own-bump-sources`` caught on t
 The feed points were written again from the routed DEF. Drop runs of both checkerboards at (9, 18)
 um then gave 1.793% (VSS, VDD on even sites) and 1.795% (VDD, VDD on odd sites), so the odd
 assignment, the worse by 0.002 points, is the one signed off.
+
+``signoff run signoff/vlsu_narrow.toml -j 12 --record`` then ended in **SIGNOFF PASS**: 29 checks
+passed, ``frozen`` 2 of 2 (ports and pin order against release 1.2's routed DEF), ``goals`` 9 of 9
+(die area 27,843.3 um2, width and height among them), 25 figures written to ``runs/signoff.csv``
+under ``vlsu_narrow``, in 2,762 s (``excerpts/narrow-1-signoff.txt``). The three mutants that
+survive are release 1.2's, each traced as unable to change a port.
+
+``make narrow-own-checks`` passed 9 of 9 on the routed layout, and the pin check passed on the placed
+and the routed design (``excerpts/narrow-1-own-checks.txt``); ``make narrow-bad-inputs`` rejected
+all nine bad inputs, the pin check's among them. ``make narrow-handoff`` passed: the timing model
+agrees with the block on all 7,058 figures at SS (largest difference 1.93 ps) and at FF (1.00 ps),
+the pin order equals ``doc/pin_order_narrow.csv``, and the pin check passes on the final DEF
+(``excerpts/narrow-1-handoff.txt``).
+
+Final figures
+~~~~~~~~~~~~~
+
+.. list-table:: Run ``narrow-1`` beside release 1.2 (run ``release-1.2``, and ``release-2.0`` for the
+   path classes and power split)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Narrow outline
+   * - Setup at SS, func, mbist, tap, capture (sign-off)
+     - +26.5 ps
+     - +36.1 ps, on the arbitration loop into a bank's data register
+   * - Setup at SS, shift
+     - +865.6 ps
+     - +863.7 ps
+   * - Hold at FF (sign-off)
+     - +10.6 ps (func, mbist, tap), +11.2 ps (shift, capture)
+     - +11.2 ps (func, mbist, tap), +11.0 ps (shift, capture)
+   * - Hold at SS
+     - (not recorded)
+     - +30.9 ps in every mode
+   * - Clock insertion, every mode
+     - 306.9 ps
+     - 330.2 ps
+   * - Clock skew
+     - 37.8 ps; 44.5 ps in shift and capture
+     - 36.0 ps; 44.2 ps in shift and capture
+   * - SLVT share
+     - 0.21% (105 cells)
+     - 0.14% (69 of 49,032 cells; 1,437 LVT)
+   * - Power at the power window
+     - 44.98 mW
+     - 45.34 mW (cells 10.19 internal, 9.14 switching, 0.010 leakage; SRAMs 26.0 and their pins 1.05)
+   * - Drop, signed-off checkerboard
+     - VDD 1.48%, VSS 1.65% at (25, 25) um
+     - VDD 1.80%, VSS 1.73% at (9, 18) um, VDD on odd sites
+   * - Drop, other checkerboard
+     - 1.51% and 1.65%
+     - 1.68% and 1.79%
+   * - Drop, rows
+     - 1.54% and 1.63%
+     - 1.67% and 1.85%
+   * - Drop, four-row offset (9, 36) um, both checkerboards
+     - (no such offset)
+     - 1.82% and 1.75%; 1.78% and 1.82%
+   * - Setup classes within 10% of the period (laypnr on sign-off's SS wires)
+     - arbitration loop 660 ends (+39.1 ps), register port counters 48 (+25.2 ps), lanes 234 (+54.1 ps)
+     - arbitration loop 688 ends (+30.0 ps), register port counters 55 (+39.9 ps), lanes 210 (+52.3 ps)
+       (``excerpts/narrow-1-final-classes.txt``)
+   * - Global route overflow
+     - 99 gcell edges over the planning capacity, free tracks on all
+     - 2, free tracks on all
+   * - Wire length (sign-off)
+     - 480,953 um
+     - 519,631 um
+   * - Cell area (sign-off)
+     - 7,925.7 um2
+     - 7,937.6 um2
+   * - Cells and spares
+     - 49,170 placed cells, 448 spares and 64 ties, 10 spares used by ECO 1
+     - 49,035 placed cells, 448 spares and 64 ties, all unused
+   * - Scan chains
+     - 16 of 672 to 673 flops, 94 lockup latches
+     - 16 of 672 to 673 flops, 87 lockup latches
+   * - MBIST
+     - 2,852 cycles to the done status, a planted fault names ``g_retbuf[2]``
+     - 2,852 cycles, a planted fault names ``g_retbuf[2]``
+   * - Timing model, largest difference
+     - 1.74 ps (SS), 1.13 ps (FF)
+     - 1.93 ps (SS), 1.00 ps (FF)
+
+The setup margin is 9.6 ps better than release 1.2's on the same netlist, because the register port
+counters, release 1.2's worst class, came out of placement repair with more slack here, and the
+arbitration loop keeps about release 1.1's margin. The trunk's third buffer costs 23 ps of
+insertion, which still leaves 19.8 ps under the cap. The drop is higher than release 1.2's, since
+the die is narrower than three bump columns' reach and the east edge lies 9 um beyond the last
+column's centre, but every pattern keeps 0.55 points under the limit.
+
+.. image:: ../doc/images/vlsu_narrow_routed.png
+   :width: 40%
+
+The routed layout of ``narrow-1``, drawn by the flow into ``build/flow/vlsu_narrow_routed.png`` and
+scaled to 600 px wide with ImageMagick's ``convert``. The floorplan picture is in the integration
+notes (``make narrow-trial-picture`` draws it for any variant).

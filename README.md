@@ -128,6 +128,82 @@ Known weaknesses of the 937.5 MHz grade:
 - The chain check follows a plain flop into a chain only behind an AO22 scan mux with the scan data
   on A2, the form that ECO 1 uses.
 
+## Release 3.0
+
+Release 3.0 adds the narrow outline: release 1.2's logic at 937.5 MHz on a 117.99 x 235.98 um die,
+twice as tall as wide, for a cluster that stacks the slices in a column beside each register file.
+Every pin keeps release 1.2's edge, place in the order along its edge and layer, so the cluster's
+wiring only stretches. The floorplan, pin positions, power grid, tree and scan order are its own.
+Release 1.2 and release 2.0 stay as they were and are built and signed off from the same commit. The
+derivative's specification is the section "The narrow outline" of
+[doc/specification.rst](doc/specification.rst), its plan [doc/plan_narrow.rst](doc/plan_narrow.rst),
+its review rows N1 to N9 in [doc/design_review.rst](doc/design_review.rst), its integration notes
+the section "The narrow outline" of [doc/integration.rst](doc/integration.rst), and its run record
+[runs/narrow.rst](runs/narrow.rst), with the trial by cause, the review's fix and the final figures
+beside release 1.2's.
+
+<img src="doc/images/vlsu_narrow_floorplan.png" alt="Floorplan of the narrow outline" width="480">
+
+Floorplan of the narrow outline's routed layout (run `narrow-1`), routing hidden: the banks packed
+from the south in two columns on the east, the return buffers against the west edge channel, the
+store image buffers in the north field, and the clock trunk from the southwest corner.
+
+RELEASE_BUILD_PARAGRAPH
+
+### Which command builds which design
+
+| Design | Layout | Sign-off and own checks | Hand-off | Drop patterns |
+|---|---|---|---|---|
+| Release 1.1 (937.5 MHz, 136.08 x 204.12 um) | `make flow-final` | `make signoff` (also makes release 1.2) | superseded by release 1.2's | `make ir-patterns` |
+| Release 1.2 (ECO 1 on 1.1) | `make eco-layout` | `make eco-signoff` | `make handoff` | `make ir-patterns IR_CONFIG=signoff/vlsu_eco1.toml IR_DEF=build/flow/results/asap7/vlsu/eco1/6_final.def` |
+| Release 2.0 (1066.7 MHz grade) | `make g1067-final` | `make g1067-signoff` | `make g1067-handoff` | `make g1067-ir-patterns` |
+| Release 3.0 (narrow outline) | `make narrow-final` | `make narrow-signoff` | `make narrow-handoff` | `make narrow-ir-patterns` |
+
+`make release-3.0` runs the whole release build of the three designs, as run `release-3.0` did.
+The Makefile's header lists every target of each design.
+
+### Targets against results, the three designs
+
+Figures of release 1.2 and 2.0 are from run `release-2.0` (or `release-1.2` where marked), those of
+the narrow outline from run `narrow-1`. Timing is at SS with 5% OCV and 28 ps setup uncertainty,
+hold at FF with 8 ps; power at the typical corner at each design's power window, with the SRAMs at
+the specification's figures.
+
+| Target | Release 1.2 (937.5 MHz) | Release 2.0 (1066.7 MHz) | Narrow outline: specification | Narrow outline (`narrow-1`) | Source |
+|---|---|---|---|---|---|
+| `clk` period | setup +26.5 ps | setup +29.8 ps at 0.9375 ns | 1.0667 ns | setup +36.1 ps in func, mbist, tap, capture | sign-off `slack` 90 of 90 |
+| Hold at FF, every mode | +10.6 ps | +12.8 ps | at least 5 ps (`hold_slack_ns` goal) | +11.0 ps (shift, capture), +11.2 ps (func, mbist, tap) | sign-off `slack`, `goals` |
+| Port budgets | met | met | 375, 420, 470 ps; register port 40% | met | sign-off `sdc`, `slack` |
+| Outline | 136.08 x 204.12 um | release 1.2's | 117.99 x 235.98 um, area, width and height to 0.01 um | 117.99 x 235.98 um, 27,843.3 um2, 53.5% placed | sign-off `goals`, own outline check |
+| Ports and pin order | release 1.1's | release 1.2's, shapes too | release 1.2's edges, order and layers | equal (`frozen` ports and pin order); pin check 1,874 of 1,874 on placed and routed | sign-off `frozen`, `make narrow-pin-check` |
+| Clock insertion | 306.9 ps | 304.6 ps | at most 350 ps | 330.2 ps | own clock script |
+| Clock skew | 37.8 ps; 44.5 ps in shift, capture | 34.5 ps; 48.5 ps | at most 80 ps | 36.0 ps; 44.2 ps in shift, capture | own clock script |
+| SLVT share | 0.21% | 0.36% | at most 28% | 0.14% (69 cells) | own SLVT check |
+| Static drop, signed-off checkerboard | 1.48%, 1.65% | 1.55%, 1.57% | at most 2.4% a rail, bumps at (9, 18) um | VDD 1.80%, VSS 1.73% (VDD on odd sites) | sign-off `ir` |
+| Static drop, other patterns | 1.51%, 1.65%; rows 1.54%, 1.63% | 1.56%, 1.59%; rows 1.61%, 1.76% | analysed | other checkerboard 1.68%, 1.79%; rows 1.67%, 1.85%; four rows at (9, 36) um 1.82%, 1.75% and 1.78%, 1.82% | `make narrow-ir-patterns` |
+| Power at the power window | 44.98 mW | 50.97 mW | (reported) | 45.34 mW (estimate) | sign-off `power` |
+| Throughput, latency | 4.000, 7 | 4.000, 7 | 4 elements a cycle, at most 8 cycles | 4.000, 7 | bench `workload`, `latency` |
+| Scan | 16 chains of 672 to 673, 94 lockups | 87 lockups | 16 chains within 1%, lockups | 16 chains of 672 to 673 flops, 87 lockups; every chain shifts | chain check, own scan run |
+| Reset | known outputs from four start states | the same | the same | pass from unknown, ones, zeros and random | own reset runs |
+| MBIST | 2,852 cycles | 3,241 cycles at 1066.7 MHz | at 937.5 MHz, under 40,000 cycles | 2,852 cycles; a planted fault names `g_retbuf[2]` | own netlist runs |
+| Timing model | 1.74 ps, 1.13 ps | 1.65 ps, 1.13 ps | every port at SS and FF | 7,058 of 7,058 a corner, largest 1.93 ps (SS), 1.00 ps (FF) | `make narrow-handoff` |
+| Spares | 438 of 448 left | all 448 | as in release 1.1 | all 448 and 64 tie cells | DEF |
+| DRC, LVS, equivalence | pass | pass | as a stock block; netlist equal to the RTL | pass, pass, pass | sign-off `drc`, `lvs`, `equiv`, `rtl` |
+
+### Hand-off of the narrow outline
+
+| Deliverable | Where |
+|---|---|
+| Routed GDS, merged | `build/handoff_narrow/vlsu.gds` (`make narrow-handoff`) |
+| Netlist, with and without physical-only cells | `build/handoff_narrow/vlsu.v`, `vlsu_physical.v` |
+| LEF abstract | `build/handoff_narrow/vlsu.lef` |
+| Timing models at SS and FF, checked on every port, and SPEF at each | `build/handoff_narrow/vlsu_ss.lib`, `vlsu_ff.lib`, `vlsu_ss.spef`, `vlsu_ff.spef` |
+| Constraints of each mode, plain SDC | `build/handoff_narrow/sdc/*.sdc` |
+| Pin order of the narrow outline | [doc/pin_order_narrow.csv](doc/pin_order_narrow.csv), checked against the layout by the hand-off |
+| Chain report | `build/handoff_narrow/scan_chains.rpt` |
+| Sign-off record | [runs/narrow.rst](runs/narrow.rst), `runs/signoff.csv` (`vlsu_narrow`) |
+| Pictures | [doc/images/vlsu_narrow_floorplan.png](doc/images/vlsu_narrow_floorplan.png), [doc/images/vlsu_narrow_routed.png](doc/images/vlsu_narrow_routed.png) |
+
 ## Release 2.0
 
 Release 2.0 adds the 1066.7 MHz grade: release 1.2's logic, outline, pins, pin order, bumps and
