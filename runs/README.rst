@@ -276,6 +276,28 @@ flow as it then stood; their scripts landed in the commit named.
      - 7,921.6 (grade, sign-off)
      - 49,148 (grade)
      - release 1.1 and 1.2 rebuilt byte for byte; the grade's layout equal to ``g1067-1``'s and signed off with ``signoff/vlsu_1067.toml`` (SIGNOFF PASS, record written), own checks 9 of 9 on the grade once its bench read the grade's serialize register, release 1.2 signed off again, the grade's hand-off checked, the release run of the grade (`g1067`_)
+   * - ``narrow-trial``
+     - 827ec87
+     - global route, narrow outline
+     - +23.3 on the arbitration loop (estimate, every mode; +0.0 on a lockup latch that borrows)
+     - 0
+     - +15.1
+     - 2 edges, free tracks
+     -
+     - 8,047 (flow, macros left out)
+     - 49,017
+     - the planned floorplan, pins and grid through global route: no class fails, the middle at 54.9%, the store image buffers in the north field; no fix needed before routing (`narrow`_)
+   * - ``narrow-1``
+     - b70f35e (layout), 91d2366 (configuration)
+     - sign-off of the narrow outline
+     - +36.1 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - as ``narrow-trial``
+     - 0
+     - 7,937.6 (sign-off)
+     - 49,035
+     - the trial's settings with the review's grid fix carried through routing: SIGNOFF PASS with the record written, own checks 9 of 9, pin check on placed and routed design, hand-off checked, drop of five patterns (`narrow`_)
 
 .. _place-1: place-1.rst
 .. _depth: depth.rst
@@ -289,3 +311,4 @@ flow as it then stood; their scripts landed in the commit named.
 .. _release-1.1: release-1.1.rst
 .. _eco-1: eco-1.rst
 .. _g1067: g1067.rst
+.. _narrow: narrow.rst

@@ -73,8 +73,25 @@ checkout of commit 1a78d0d, whose ECO sign-off recorded its figures in `runs/sig
 
 ## Open
 
-Nothing of the sign-off command and nothing of the project's own checks is open, for either grade:
-`signoff/pending` is empty. Known weaknesses of the 1066.7 MHz grade:
+Nothing of the sign-off command and nothing of the project's own checks is open, for any of the
+three designs: `signoff/pending` is empty. Known weaknesses of the narrow outline:
+
+- Its clock insertion is 330.2 ps against the 350 ps cap, 19.8 ps of margin against release 1.2's
+  43 ps, because the trunk climbs to a register centroid at 139.5 um and takes a third buffer. No
+  change to the trunk or the tree was tried, since the cap and the skew are met in every mode.
+- Its drop (1.80% signed off, 1.85% for the rows) is higher than release 1.2's. The outer bump
+  columns' pads reach 1 um past the die's west and east edges, and the east edge lies 9 um beyond
+  the last column's centre; the drop was analysed only at offsets (9, 18) and (9, 36) um.
+- Its trial record reproduces at commit 827ec87 only: the review's grid fix changed the M9 straps
+  that `make narrow-trial` now lays, though not the placement or the routes' timing.
+- The congestion map is an estimate drawn from the route guides, not the router's own capacity.
+- Its setup margin rests on the layout alone (+36.1 ps at SS). No fix was needed after the trial.
+- Its figures through the SRAMs, its power and its drop rest on the same typical-only SRAM views and
+  specified SRAM power as release 1.2's.
+- Its own netlist runs use the 1066.7 MHz grade's generated copy of release 1.2's netlist bench, for
+  the same reason (the serialize register is a synthesized flop here too).
+
+Known weaknesses of the 1066.7 MHz grade:
 
 - Its setup margin rests on the layout alone (+29.8 ps at SS). No fix beyond release 1.1's settings
   was needed, and none was kept: synthesis at the grade's period came out worse after global route
