@@ -169,8 +169,9 @@ Clock trunk and tree
 The trunk script of release 1.1 (``flow/clock_trunk.tcl``) already derives everything by query: it
 starts beside the clock pin, ends at the centroid of the registers after placement, and places one
 BUFx16f buffer for every 160 um of Manhattan length on M6 and M7 with a double-width rule. With the
-banks packed from the south, the register centroid stays near the die's middle height; the trunk is
-planned at about 45 um across and 110 um up, two buffers. The tree below it is built as on release
+banks packed from the south, the register centroid was expected near the die's middle height, about
+45 um across and 110 um up, two buffers. The trial placed the store image buffers in the north field,
+which raised the centroid to (47.8, 139.5) um, so the trunk took three buffers over 179 um. The tree below it is built as on release
 1.1 (macro clock pins on the register tree, test clock muxes moved to their registers). The far
 corner is 354 um from the pin along the axes against 340 um on release 1.1, whose insertion was
 306.9 ps of the 350 ps cap and whose skew was 37.8 ps; the trial's tree shows the margin before any
