@@ -298,6 +298,17 @@ flow as it then stood; their scripts landed in the commit named.
      - 7,937.6 (sign-off)
      - 49,035
      - the trial's settings with the review's grid fix carried through routing: SIGNOFF PASS with the record written, own checks 9 of 9, pin check on placed and routed design, hand-off checked, drop of five patterns (`narrow`_)
+   * - ``release-3.0``
+     - ad21336
+     - release build of the three designs
+     - +36.1 (sign-off, narrow); +29.8 (release 2.0); +26.5 (release 1.2)
+     - 0
+     - +11.0 (narrow); +12.8 (release 2.0); +10.6 (release 1.2)
+     - as ``narrow-trial``
+     - 0
+     - 7,937.6 (narrow, sign-off)
+     - 49,035 (narrow)
+     - release 1.1, 1.2 and 2.0 rebuilt byte for byte, and the narrow outline equal to ``narrow-1``; the three designs signed off with their records unchanged, own checks 9 of 9 on each, the narrow outline's hand-off and drop patterns, its release run SIGNOFF PASS with the record compared 27 of 27 (`narrow`_)
 
 .. _place-1: place-1.rst
 .. _depth: depth.rst

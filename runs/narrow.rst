@@ -306,3 +306,38 @@ column's centre, but every pattern keeps 0.55 points under the limit.
 The routed layout of ``narrow-1``, drawn by the flow into ``build/flow/vlsu_narrow_routed.png`` and
 scaled to 600 px wide with ImageMagick's ``convert``. The floorplan picture is in the integration
 notes (``make narrow-trial-picture`` draws it for any variant).
+
+Release build
+-------------
+
+Run ``release-3.0`` is the release build of the three designs: a clean checkout of commit ad21336
+with an empty build folder. A first attempt, at commit d1473a6, stopped at its first sign-off: the
+sign-off targets of the make includes named the SRAM power views as prerequisites before the
+Makefile had set them, so a clean build made no views and every timing and power check stopped on
+the missing files. The Makefile now sets them ahead of the includes (commit a29c8f2); the build
+folder was emptied and the build started again.
+
+``make eco-layout g1067-final narrow-final`` (8 threads, about 13 minutes) rebuilt all four routed
+DEFs byte for byte: release 1.1 (sha256 beginning 9acec364), release 1.2 (fb8c8840), release 2.0
+(95a25bbb) and the narrow outline (b50ff167, equal to ``narrow-1``'s). Then, side by side:
+
+- ``make narrow-signoff SIGNOFF_CORES=7``: **SIGNOFF PASS**, 29 checks passed, the record written
+  equal to ``narrow-1``'s; own checks 9 of 9 and the pin check on the placed and routed design
+  (``excerpts/release-3.0-signoff.txt``).
+- ``make g1067-signoff SIGNOFF_CORES=6``: release 2.0 signed off again, **SIGNOFF PASS**, 29 checks
+  passed, its record unchanged, own checks 9 of 9 (``excerpts/release-3.0-g1067-signoff.txt``).
+- ``make narrow-handoff``: every check passed, and the LEF and both timing models are byte for byte
+  those of ``narrow-1`` (``excerpts/release-3.0-handoff.txt``).
+- ``make narrow-ir-patterns``: the four other patterns gave ``narrow-1``'s figures
+  (``excerpts/release-3.0-ir-patterns.txt``).
+- ``make eco-signoff SIGNOFF_CORES=6``, started once the first two were in their timing audits:
+  release 1.2 signed off again with ``signoff/vlsu_eco1.toml``, **SIGNOFF PASS**, 29 checks passed,
+  its record unchanged, own checks 9 of 9 (``excerpts/release-3.0-eco1-signoff.txt``).
+- The release run, ``signoff run signoff/vlsu_narrow.toml -j 7 --release``, started after
+  ``make narrow-signoff`` had written the record: **SIGNOFF PASS**, 30 checks passed, the record
+  compared 27 of 27, nothing pending, 3,560 s (``excerpts/release-3.0-release.txt``).
+
+The build's ``runs/signoff.csv`` came out unchanged for all three configurations. CI (``.ci/run``)
+passed 13 of 13 steps in a fresh clone of commit df83e79 with an empty home folder, in 700 s while
+the release build's layouts ran beside it; its two new steps, the narrow outline's lock, design and
+bench checks and its placement with the floorplan and pin checks, took 37 s and 62 s.

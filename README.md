@@ -19,7 +19,14 @@ TAP in the south, and the clock trunk from the `clk` pin at the southwest corner
 `make flow-floorplan-picture` draws it from the final DEF. The routed picture is in the run record,
 [runs/release-1.1.rst](runs/release-1.1.rst).
 
-**Status: release 2.0 (commit bc1b822): the 1066.7 MHz grade signed off beside release 1.2.**
+**Status: release 3.0 (commit ad21336): the narrow outline signed off beside release 1.2 and 2.0.**
+The narrow outline lays out release 1.2's logic at 937.5 MHz on a 117.99 x 235.98 um die for a
+cluster that stacks the slices in a column, with release 1.2's pin edges, order and layers; its
+release build rebuilt and signed off all three designs from one clean checkout, and the section
+[Release 3.0](#release-30) gives the three designs' targets and results. Nothing is open in
+`signoff/pending`.
+
+**Release 2.0 (commit bc1b822): the 1066.7 MHz grade signed off beside release 1.2.**
 The faster grade lays out release 1.2's logic at a `clk` period of 937.5 ps on release 1.2's outline,
 pins and abstract, and release 1.2 stays the 937.5 MHz grade, rebuilt byte for byte and signed off
 again from the same commit; the section [Release 2.0](#release-20) gives both grades' targets and
@@ -165,7 +172,34 @@ Floorplan of the narrow outline's routed layout (run `narrow-1`), routing hidden
 from the south in two columns on the east, the return buffers against the west edge channel, the
 store image buffers in the north field, and the clock trunk from the southwest corner.
 
-RELEASE_BUILD_PARAGRAPH
+The release build, run `release-3.0`, started from a clean checkout of commit ad21336 with an empty
+build folder. `make eco-layout g1067-final narrow-final` rebuilt release 1.1, release 1.2 and release
+2.0 byte for byte (routed DEFs sha256 beginning 9acec364, fb8c8840 and 95a25bbb) and the narrow
+outline's layout (b50ff167, equal to the development build's run `narrow-1`), in about 13 minutes.
+Then, two or three at a time:
+
+- `make narrow-signoff`: `signoff/vlsu_narrow.toml` with the derivative's locked limits ended in
+  **SIGNOFF PASS** (29 checks passed; `frozen` keeps ports and pin order against release 1.2's
+  routed DEF; `goals` 9 of 9 with the die's area, width and height; the record written to
+  `runs/signoff.csv` under `vlsu_narrow`, equal to `narrow-1`'s). Its own checks passed 9 of 9, and
+  the pin check passed on the placed and the routed design.
+- `make g1067-signoff` and `make eco-signoff`: release 2.0 and release 1.2 signed off again,
+  **SIGNOFF PASS** each (29 checks passed), their records unchanged, own checks 9 of 9 on each.
+- `make narrow-handoff`: every check passed; the timing model agreed with the block on all 7,058
+  figures at SS (largest difference 1.93 ps) and FF (1.00 ps), and the pin order equals
+  `doc/pin_order_narrow.csv`.
+- `make narrow-ir-patterns`: the other checkerboard, the rows and the four-row offset within the
+  limit (1.85% at most).
+- The release run, `signoff run signoff/vlsu_narrow.toml -j 7 --release` on the same build, after
+  the record was written: **SIGNOFF PASS** (30 checks passed, the record compared 27 of 27, nothing
+  pending, 3,560 s).
+
+A first attempt at commit d1473a6 stopped at its first sign-off: the sign-off targets named the SRAM
+power views as prerequisites before the Makefile had set them, so a clean build made none. The
+Makefile now sets them first (commit a29c8f2). Release 3.0 is commit ad21336; the commits after it
+change only documents and run records. Nothing is open in `signoff/pending`. CI (`.ci/run`) passed
+all 13 steps, the narrow outline's configuration and placed design checks among them, in a fresh
+clone of commit df83e79 with an empty home folder, in 12 minutes.
 
 ### Which command builds which design
 
@@ -182,7 +216,8 @@ The Makefile's header lists every target of each design.
 ### Targets against results, the three designs
 
 Figures of release 1.2 and 2.0 are from run `release-2.0` (or `release-1.2` where marked), those of
-the narrow outline from run `narrow-1`. Timing is at SS with 5% OCV and 28 ps setup uncertainty,
+the narrow outline from run `narrow-1`, which run `release-3.0` reproduced (the same layout, record,
+views and drop figures). Timing is at SS with 5% OCV and 28 ps setup uncertainty,
 hold at FF with 8 ps; power at the typical corner at each design's power window, with the SRAMs at
 the specification's figures.
 
