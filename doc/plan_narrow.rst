@@ -50,12 +50,12 @@ shared channel 20 um between the halos) and with the return buffers where releas
 (19.2 um from the west edge), the middle between the return buffer halo (x = 29.5 um) and the west
 bank column's halo (x = 48.5 um) would be 19 um wide against release 1.1's 37 um.
 
-The budget below counts cell area by region in release 1.1's placed design (``make narrow-region-
-density``, which reads its ``3_place.def`` too) and row area by region in the narrow floorplan, the
-rows that the tap stage leaves, both from ``scripts/region_density.py``. Regions come from the
-macros: the west column up to the return buffers' halo, the middle up to the west bank column's
-halo, the shared channel between the bank columns' halos, and the north field above the bank
-columns' halo.
+The budget below counts cell area by region in release 1.1's placed design (``make
+narrow-region-density``, which reads its ``3_place.def`` too) and row area by region in the narrow
+floorplan, the rows that the tap stage leaves, both from ``scripts/region_density.py``. Regions come
+from the macros: the west column up to the return buffers' halo, the middle up to the west bank
+column's halo, the shared channel between the bank columns' halos, and the north field above the
+bank columns' halo.
 
 .. list-table::
    :header-rows: 1
