@@ -20,6 +20,8 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--eco", default="eco", help="folder with the patches and bench.json")
     parser.add_argument("--out", required=True, help="folder to create, relative to the project")
+    parser.add_argument("--patch", action="append", default=[],
+                        help="a further patch, applied after the ECO's (the power revision's RTL changes)")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -34,7 +36,7 @@ def main():
     print(f"eco sources: copied {', '.join(COPIED)} into {source}")
 
     # Apply the patches in name order
-    for patch in sorted(eco.glob("*.patch")):
+    for patch in sorted(eco.glob("*.patch")) + [Path(path) for path in args.patch]:
         result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-s", "-i", str(patch.resolve())],
                                 cwd=source, capture_output=True, text=True)
         if result.returncode != 0 or result.stdout.strip():
