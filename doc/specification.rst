@@ -1291,3 +1291,75 @@ is centred on the die: the outer columns' pads reach 1 um past the west and east
 pads there feed the block's M9 straps under them that lie inside the die. A slice abutted to the
 one below would meet the array 14.02 um lower in each step up the column and lose a bump row every
 few slices; the 250 um pitch keeps every slice at (9, 18).
+
+The power revision
+------------------
+
+The cluster's power budget at peak is short, and the 937.5 MHz slice is asked for 2.3 mW back at
+the same workload in the same footprint. The power revision is release 1.2 with less power: at most
+42.67 mW at the bench's power window, against release 1.2's 44.978 mW. It is a drop-in replacement
+for release 1.2, with the same function at every port cycle for cycle, the same outline, pins, grid,
+bumps and abstract, and the same clock arrival at the registers. Nothing of the released designs
+changes: releases 1.2, 2.0 and 3.0 stay as they are, built from the same repository. The revision's
+RTL changes stand as a patch on release 1.2's RTL (``revision/rtl.patch``), its configuration is
+``signoff/vlsu_power.toml`` with its limits ``signoff/vlsu_power.limits.toml``, its constraints are
+those of the 937.5 MHz grade (``constraints/``), and its plan is ``doc/plan_power.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - The power revision
+   * - Power
+     - At most 42.67 mW at the bench's power window (release 1.2's 44.978 mW less 2.3 mW), as the
+       sign-off power check measures it on the routed netlist with its parasitics, the SRAMs at
+       2.5 mW a bank and 1.5 mW a return buffer.
+   * - Function and bench
+     - Release 1.2's at every port in every mode, cycle for cycle, judged by release 1.2's bench
+       (``tb/`` with ECO 1's bench patch and runs) unchanged. Every bench figure equals release
+       1.2's: 4,964 cycles, load latency 7, 4 elements a cycle and the others of
+       ``runs/signoff.csv``. The IDCODE stays ``0x10051001``; the cluster's own identification
+       names the revision.
+   * - RTL changes
+     - Only for power, each with its reason from the budget of ``doc/plan_power.rst``: enables
+       that follow the valid bits or the state where a register group loaded without need, and
+       inputs of the SRAMs and of wide logic held while unused. Each change has an assertion, run
+       by the bench, that a register it no longer loads is not read before its next load.
+   * - Clock gates
+     - Inferred by synthesis on every register group with an enable of at least four bits, with the
+       RTL's gate cell. Each gate's test enable is ``scan_en``, so that every chain shifts; in
+       capture the functional enable rules. Registers whose enable arrives too late for a gate keep
+       their multiplexer.
+   * - Clocks and modes
+     - The 937.5 MHz grade's: ``clk`` at 1.0667 ns in ``func``, ``mbist``, ``tap`` and ``capture``;
+       scan shift at 100 MHz on ``clk``; ``rp_clk`` 100 MHz and ``tck`` 25 MHz, asynchronous to
+       ``clk``. Uncertainty 28 ps for setup and 8 ps for hold. Setup at SS (0.63 V, 100 C) with 5%
+       OCV; hold at SS and FF, with at least 5 ps at FF in every mode, the gating checks included.
+   * - Port budgets
+     - Micro-op 375 ps, writeback and store data 420 ps, refill and evict 470 ps, register port 40%
+       of its period.
+   * - Clock tree
+     - Insertion at most 350 ps and skew at most 80 ps over all ``clk`` sinks in every mode; port
+       registers within 30 ps of the mean arrival. The mean arrival at the registers stays within
+       5 ps of release 1.2's, 262.9 ps at SS and 154.2 ps at FF, in every mode, because the
+       cluster balances its tree against it and counts every port budget from it.
+   * - Footprint
+     - Release 1.2's outline (136.08 x 204.12 um), pins (shapes, edges, order of
+       ``doc/pin_order.csv``, layers), M8 and M9 grid with its vias, bump array and checkerboard, so
+       that the LEF abstract equals release 1.2's.
+   * - Vt
+     - SLVT at most 28% of the cells.
+   * - Drop
+     - Static drop at most 2.4% a rail at the peak window at the revision's power, on release 1.2's
+       bump array. The checkerboard signed off for release 1.2 is signed off; the other
+       checkerboard and the row pattern are analysed and recorded.
+   * - Test
+     - 16 placement-ordered chains within 1% of each other, with a lockup latch wherever a chain
+       crosses tree branches (gated ones included) or clocks. MBIST at 937.5 MHz, started and read
+       through the TAP, passing on the final netlist in under 40,000 cycles.
+   * - Spares
+     - Spare cells as in release 1.1.
+   * - Views
+     - Its own timing models at SS and FF, netlist, SPEF, SDC per mode and GDS; its LEF abstract and
+       pin order equal release 1.2's.

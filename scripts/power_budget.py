@@ -27,7 +27,14 @@ GATE = re.compile(r"^ICG")
 CLOCK_NAME = re.compile(r"^(clkbuf|clock_trunk|cts|clkload)")
 BUFFER = re.compile(r"^(BUF|HB|CKINV|INV)")
 SUBUNIT = re.compile(r"^(g_\w+)\[\d+\]\.(u_\w+)\.?(u_\w+)?|^(u_\w+)")
-CELL_KINDS = ["registers", "clock gates", "clock buffers", "logic", "macro pins"]
+CELL_KINDS = ["registers", "clock gates", "clock buffers", "logic", "hold buffers", "setup buffers", "port buffers",
+              "macro pins"]
+HOLD_NAME = re.compile(r"^hold\d+$")
+SETUP_NAME = re.compile(r"^(rebuffer|split|wire|gain|load_slew|max_cap|max_length)\d+$")
+PORT_NAME = re.compile(r"^(input|output)\d+$")
+
+# Repair buffers take the unit of the registers around them, like synthesized logic
+fp.LOGIC_NAME = re.compile(r"^(_\d+_|remap\d+|hold\d+|rebuffer\d+|split\d+|wire\d+|gain\d+|input\d+|output\d+)$")
 
 
 def subunit_of(name):
@@ -128,10 +135,17 @@ def main():
             group = "clock tree"
         elif REGISTER.match(cell) or LATCH.match(cell):
             kind = "registers"
+        elif HOLD_NAME.match(name):
+            kind = "hold buffers"
+        elif SETUP_NAME.match(name):
+            kind = "setup buffers"
+        elif PORT_NAME.match(name):
+            kind = "port buffers"
         else:
             kind = "logic"
         by_unit[group][kind] += total
-        if kind != "registers" or LATCH.match(cell) or name.startswith("spare_"):
+        unused_spare = name.startswith("spare_") and rates.get((name, "CLK"), 0.0) == 0.0
+        if kind != "registers" or LATCH.match(cell) or unused_spare:
             continue
         if clock_source(name) == "gated":
             feed = "behind a clock gate"
@@ -148,29 +162,35 @@ def main():
         entry[3] += output
 
     lines = [f"Power budget of {args.def_file}", f"from {args.instances} and {args.activity}", ""]
-    lines.append(f"{'unit':14s}" + "".join(f"{kind:>15s}" for kind in CELL_KINDS) + f"{'total':>10s}")
+    lines.append(f"{'unit':14s}" + "".join(f"{kind:>14s}" for kind in CELL_KINDS) + f"{'total':>10s}")
     totals = defaultdict(float)
     for group in sorted(by_unit, key=lambda item: -sum(by_unit[item].values())):
         row = by_unit[group]
-        lines.append(f"{group:14s}" + "".join(f"{row[kind]:15.3f}" for kind in CELL_KINDS)
+        lines.append(f"{group:14s}" + "".join(f"{row[kind]:14.3f}" for kind in CELL_KINDS)
                      + f"{sum(row.values()):10.3f}")
         for kind in CELL_KINDS:
             totals[kind] += row[kind]
     own = sum(totals.values())
-    lines.append(f"{'slice, own':14s}" + "".join(f"{totals[kind]:15.3f}" for kind in CELL_KINDS) + f"{own:10.3f}")
+    lines.append(f"{'slice, own':14s}" + "".join(f"{totals[kind]:14.3f}" for kind in CELL_KINDS) + f"{own:10.3f}")
     arrays = 8 * args.macro_mw[0] + 4 * args.macro_mw[1]
     lines.append(f"SRAM arrays (specified) {arrays:.3f} mW, total {own + arrays:.3f} mW")
     lines += ["", "Registers by unit and clock feed: count, mW, clock edges per cycle, output changes per cycle"]
     lines.append(f"{'unit':34s}{'feed':24s}{'count':>7s}{'mW':>9s}{'edges':>8s}{'changes':>9s}")
-    feed_totals = defaultdict(lambda: [0, 0.0])
+    feed_totals = defaultdict(lambda: [0, 0.0, 0.0])
     for sub in sorted(census, key=lambda item: -sum(entry[1] for entry in census[item].values())):
         for feed, (count, total, edges, output) in sorted(census[sub].items()):
             lines.append(f"{sub:34s}{feed:24s}{count:7d}{total:9.3f}{edges / count:8.3f}{output / count:9.3f}")
             feed_totals[feed][0] += count
             feed_totals[feed][1] += total
+            feed_totals[feed][2] += edges
     lines.append("")
-    for feed, (count, total) in sorted(feed_totals.items()):
+    for feed, (count, total, _) in sorted(feed_totals.items()):
         lines.append(f"all units, {feed:24s}{count:7d}{total:9.3f} mW")
+    registers = sum(entry[0] for entry in feed_totals.values())
+    gated, _, gated_edges = feed_totals.get("behind a clock gate", [0, 0.0, 0.0])
+    lines.append(f"register clock pins behind a gate: {gated} of {registers} ({100.0 * gated / max(registers, 1):.1f}%)")
+    lines.append(f"clock edges stopped at gated registers in the window: "
+                 f"{100.0 * (1 - gated_edges / max(gated, 1)):.1f}%")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
