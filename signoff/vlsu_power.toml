@@ -2,16 +2,17 @@
 # revision's RTL changes and inferred clock gates, laid out anew in release 1.2's outline, pins and grid
 
 include = "signoff/vlsu_power.limits.toml"
-design = "build/power/design.json"
+design = "$sources/design.json"
 
 # Timing audits of all five modes take about 40 minutes a corner on one core
 patience = 4
 
 [vars]
 results = "build/flow/results/asap7/vlsu/power"
+sources = "build/power"
 
 [files]
-synth = "build/power/synth/vlsu.v"
+synth = "$sources/synth/vlsu.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
