@@ -31,3 +31,68 @@ power-early-checks: $(POWER_DESIGN) $(SRAM_VIEWS)
 power-mutants: $(POWER_DESIGN) $(SRAM_VIEWS)
 	$(SIGNOFF) run $(POWER_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff_power_mutants
+
+# Synthesis with inferred clock gates. POWER_NAME names a step's variant, and POWER_SYNTH_DESIGN its
+# sources: release 1.2's (build/eco/design.json) for inferred gating alone, the revision's otherwise.
+POWER_NAME ?= power
+POWER_SYNTH_DESIGN ?= $(POWER_DESIGN)
+POWER_SYNTH_DIR := build/$(POWER_NAME)/synth
+POWER_NETLIST := $(POWER_SYNTH_DIR)/vlsu.v
+POWER_GATE_MIN_BITS ?= 4
+POWER_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_SYNTH_DESIGN)"))["files"]))' 2>/dev/null)
+
+$(POWER_SYNTH_DIR)/stamps/synth.sha256: $(POWER_SYNTH_DESIGN) FORCE
+	@$(call content_stamp,$@,$(POWER_SYNTH_DESIGN) $(POWER_RTL) tools/synth_power.tcl constraints/vlsu.sdc \
+	  constraints/tap.sdc /opt/signoff/sdc.tcl,$(POWER_GATE_MIN_BITS) $(shell $(GATESYN) --version))
+
+$(POWER_NETLIST): $(POWER_SYNTH_DIR)/stamps/synth.sha256
+	@mkdir -p $(POWER_SYNTH_DIR)
+	@rm -rf $(POWER_SYNTH_DIR)/stages $(POWER_SYNTH_DIR)/hints
+	@echo "synthesis of $(POWER_SYNTH_DESIGN) with clock gates: log in $(POWER_SYNTH_DIR)/synth.log"
+	@POWER_GATE_MIN_BITS=$(POWER_GATE_MIN_BITS) $(GATESYN) tools/synth_power.tcl $(POWER_SYNTH_DIR) $(POWER_RTL) \
+	  > $(POWER_SYNTH_DIR)/synth.log 2>&1 || { grep -E "ERROR|Error" $(POWER_SYNTH_DIR)/synth.log | head -20; exit 1; }
+	@grep -E "FLOW-04[0-2]|SEQ-0" $(POWER_SYNTH_DIR)/synth.log || true
+	@cat $(POWER_SYNTH_DIR)/counts.txt
+
+# The revision's flow: a make of its own with the variant's names, in release 1.2's pins
+POWER_CONFIG ?= flow/config_power.mk
+POWER_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=$(POWER_NAME) FLOW_CONFIG=$(POWER_CONFIG) \
+	FLOW_NETLIST=$(POWER_NETLIST) FLOW_STAMPS=$(FLOW_BUILD)/stamps/$(POWER_NAME) \
+	FLOW_ROUTED_PICTURE=$(FLOW_BUILD)/vlsu_$(POWER_NAME)_routed.png \
+	FLOW_EXTRA_2_1_floorplan='flow/release_pins.tcl flow/power_floorplan.tcl flow/gate_test_enable.tcl' \
+	FLOW_EXTRA_3_3_place_gp=flow/release_pins.tcl
+POWER_RESULTS = $(FLOW_BUILD)/results/asap7/vlsu/$(POWER_NAME)
+POWER_REPORTS = $(FLOW_BUILD)/reports/asap7/vlsu/$(POWER_NAME)
+
+.PHONY: power-synth power-place power-grt power-final power-measure power-budget
+
+power-synth: $(POWER_NETLIST)
+
+power-place: $(POWER_NETLIST)
+	$(POWER_FLOW) $(POWER_RESULTS)/3_place.odb
+
+power-grt: $(POWER_NETLIST)
+	$(POWER_FLOW) $(POWER_RESULTS)/5_1_grt.odb
+
+power-final: $(POWER_NETLIST)
+	$(POWER_FLOW) flow-final
+
+# Power of a step's routed layout as sign-off measures it, then its split by unit, kind and register
+# feed: make power-measure POWER_NAME=power_gating POWER_SYNTH_DESIGN=build/eco/design.json
+POWER_MEASURE_DIR = build/power_steps/$(POWER_NAME)
+
+power-measure: $(POWER_RESULTS)/6_final.def $(SRAM_VIEWS)
+	$(SIGNOFF) run $(POWER_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only power \
+	  -D results=$(POWER_RESULTS) -D sources=$(dir $(POWER_SYNTH_DESIGN)) --out $(POWER_MEASURE_DIR)/signoff
+	$(MAKE) --no-print-directory power-budget POWER_BUDGET_DEF=$< POWER_BUDGET_RUN=$(POWER_MEASURE_DIR)/signoff \
+	  POWER_BUDGET_OUT=$(POWER_MEASURE_DIR)/budget.txt
+
+# Split of a sign-off power run: release 1.2's by default
+POWER_BUDGET_DEF ?= $(ECO_RESULTS)/6_final.def
+POWER_BUDGET_RUN ?= build/signoff/vlsu_eco1
+POWER_BUDGET_OUT ?= $(POWER_DIR)/budget_release_1.2.txt
+
+power-budget:
+	@mkdir -p $(dir $(POWER_BUDGET_OUT))
+	$(PYTHON_EXE) scripts/power_budget.py --def $(POWER_BUDGET_DEF) --instances $(POWER_BUDGET_RUN)/power/instances.tsv \
+	  --activity $(POWER_BUDGET_RUN)/activity/activity.tcl --out $(POWER_BUDGET_OUT)
