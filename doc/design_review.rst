@@ -631,3 +631,121 @@ figures are its own arithmetic. Run ``narrow-trial`` is the trial through global
      - Low
      - Synthesis of the unchanged RTL is free, proved equal to the RTL by sign-off.
      - review of the text
+
+Power revision review
+---------------------
+
+Findings P1 to P4 were made on the power revision's architecture and draft limits before its plan
+was written. The written plan (``doc/plan_power.rst``) then went to one reviewer with the
+requirements, the specification and the plan alone, before the first layout, who gave eight more
+(P5 to P12). That reviewer read no other file and ran nothing, so its figures are its own
+arithmetic. The runs are recorded in ``runs/power.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - About 6,700 of release 1.2's 10,766 flops already sit behind RTL gates and about 2,000 load
+       on every edge with no enable, so inferred gating on the frozen RTL gives about 1 mW against
+       the 2.3 mW asked.
+     - High
+     - A power budget by unit, kind and register feed before any layout, naming each step's
+       estimate. The RTL may change for power, each change with its reason, the function at every
+       port unchanged and an assertion that a register no longer loaded is not read before its next
+       load.
+     - the plan's budget; the power split before and after each step, inferred gating alone
+       measured on release 1.2's RTL; sign-off ``power``
+   * - P2
+     - A goal of 42.7 mW passes 42.699 mW, 2.279 mW back instead of 2.3.
+     - Medium
+     - The goal is 42.67 mW, release 1.2's 44.978 mW less 2.3 mW.
+     - sign-off ``goals``
+   * - P3
+     - A tree rebuilt with fewer, smaller buffers and new gates can move the mean clock arrival by
+       15 ps within the 350 ps and 80 ps caps, which the slice's own sign-off cannot see and the
+       cluster, balanced against 262.9 ps at SS and 154.2 ps at FF, would fail at setup or hold.
+     - High
+     - The mean arrival at the registers stays within 5 ps of release 1.2's at SS and FF in every
+       mode. The project's clock script reports it and fails beyond 5 ps; the revision delivers its
+       own timing model.
+     - own check ``own-clock-tree`` at SS and FF with its bad input; the hand-off's model check
+   * - P4
+     - ``ports``, ``pins``, ``pin_order`` and ``outline`` compare ports, pin shapes, order and die,
+       not the supply straps, so a changed grid script would pass while the straps under the bumps
+       move.
+     - Medium
+     - The ``[frozen]`` table also keeps the layers M8, M9, V7 and V8 against release 1.2's routed
+       DEF.
+     - sign-off ``frozen``
+   * - P5
+     - Moving the refill registers' branch 20 to 30 ps early at FF puts them 34 to 51 ps early at
+       SS, past the 30 ps rule on port registers; meant at SS, it removes only a third to a half of
+       the delay their hold needs. Their paths into the banks lose the same hold. The plan's setup
+       figure named the wrong budget.
+     - High
+     - The offset is stated per corner: 15 to 20 ps early at SS (9 to 12 ps at FF), 10 ps inside
+       the rule. Step 3 is estimated at 0.3 to 0.5 mW, the paths into the banks are timed before
+       the saving counts, and the mean's move (0.8 ps) is counted.
+     - own clock check (port registers, mean arrival); sign-off ``clocks`` and ``slack``
+   * - P6
+     - A writeback register that holds while its valid is low shows the last beat again at the
+       pins, where release 1.2 shows whatever the stage took; the bench looks only under
+       ``wb_valid``, so nothing checks the pins in idle cycles.
+     - Medium
+     - A project check runs release 1.2 and the revision side by side on every bench run and
+       compares every output bit at every edge, masking only bits that the interface description
+       calls undefined in words.
+     - ``make power-lockstep`` and its bad input
+   * - P7
+     - Synthesis judges an enable with ideal clocks, but after the tree a gate's clock leads its
+       registers' by its branch, more than the arbitration loop's 26.5 ps. The replay heads stay
+       busy, so their gate would save nothing.
+     - Medium
+     - Groups that stay busy in the window (replay heads, the address generators' per-element
+       fields) get no gate. Synthesis counts the tree behind each gate; the gating checks are read
+       at global route, and a late gate goes on the synthesis script's list of groups without one.
+     - gating slack per mode and corner at global route and sign-off ``slack``
+   * - P8
+     - 300 to 400 new branches need at least as many lockup latches, 0.55 to 0.74 mW if each took
+       every edge, which the budget did not count.
+     - Medium
+     - Chains are stitched branch by branch, and each latch is clocked from the branch it leaves,
+       so latches on gated branches idle with their gate; only about ten leave the free tree. The
+       budget counts them.
+     - lockup count by clock source in the run record; the power split
+   * - P9
+     - A mutant that makes an enable unconditional gives back release 1.2's function, which the
+       unchanged bench passes.
+     - Medium
+     - Each changed group has an assertion that it holds while its enable is low, which fails on
+       such a mutant.
+     - sign-off ``mutants``; the bad inputs of the assertions
+   * - P10
+     - Step 1 laid out alone adds multiplexers to registers that still take every edge, and saves
+       clock power only once step 2 gates them; the estimates of steps 1 and 2 did not follow from
+       the plan's own figures.
+     - Low
+     - Steps 1 and 2 are judged together, with inferred gating on release 1.2's RTL measured alone
+       as their reference; the estimates are recomputed from the register edges stopped.
+     - runs ``power-gating`` and ``power-1`` in ``runs/power.rst``
+   * - P11
+     - If bank ``data_q`` loads only with the macro's write enable, the first cycle of a partial
+       store's read-modify-write does not take the store data, and the merge writes stale bytes.
+     - Low
+     - The enable is a store grant of any mask, a refill or the merge cycle. The bench's four-field
+       8-bit store phase exercises the read-modify-write.
+     - the bench (``workload`` and random runs), ``make power-lockstep``
+   * - P12
+     - Sign-off has read 1.4 to 3.1 ps less hold than the ECO stage, so a hold margin lowered
+       toward the 5 ps goal would fail at sign-off, and lowering it from 12 to 8.1 ps frees less than
+       a buffer an endpoint.
+     - Low
+     - The ECO stage's hold margin stays at 8.1 ps or more, and step 4 rests on setup buffers
+       with slack.
+     - sign-off ``slack`` and ``goals`` (hold at FF)

@@ -5,7 +5,7 @@ The power revision is release 1.2's slice with 2.31 mW less power at the bench's
 release 1.2's footprint. It is specified in the specification, section "The power revision". This
 plan sets the power budget, the steps that meet it and how each step is judged. It was written from
 release 1.2's sign-off power run before any layout of the revision, and corrected after its review
-(``doc/design_review.rst``, rows P1 to P4 and the rows that follow them) before the first layout.
+(``doc/design_review.rst``, rows P1 to P12) before the first layout.
 
 What stays and what may change
 ------------------------------
@@ -229,15 +229,23 @@ registers (``u_line_port.refill_data_q``), about three a bit, and take 0.625 mW,
 data changes with every refill, in half the window's cycles. The input budget's minimum delay is 0
 from the mean arrival, and these registers sit behind an RTL clock gate whose branch ends about 5 ps
 after the mean; at FF, with the 5% derate, the 8 ps uncertainty and the flow's 15 ps hold margin,
-each bit needs about 35 ps of delay. The register port budget of 470 ps leaves these registers some
-590 ps for setup, so a branch that reaches them 20 to 30 ps before the mean costs nothing at setup
-and removes most of these buffers. The other 2,642 hold buffers take 0.52 mW.
+each bit needs about 35 ps of delay. Arrivals scale from FF to SS by 262.9 / 154.2 = 1.7, and these
+are port registers, which must stay within 30 ps of the mean at SS. A branch that reaches them 15 to
+20 ps before the mean at SS (9 to 12 ps at FF) keeps 10 ps to that rule and removes about a third
+of the delay, 0.2 to 0.3 mW of these buffers. Setup from the pins keeps about 500 ps (the refill
+budget of 470 ps leaves 527 ps inside the period, less the earlier edge). The registers' own paths
+into the banks launch that much earlier and lose as much hold, which is timed before the saving is
+counted. 512 registers moved 17 ps move the mean by 0.8 ps. The other 2,642 hold buffers take
+0.52 mW.
 
 Steps and their estimated savings
 ---------------------------------
 
-The steps run in this order, each judged on its own layout (below). The estimates come from the
-tables above, with the valid duties of the window, and each names what it rests on.
+The steps run in this order. Steps 1 and 2 are judged together, because an enable written in the
+RTL saves clock power only once synthesis turns it into a gate, and alone it adds a multiplexer to
+registers that take every edge all the same. Inferred gating on release 1.2's RTL alone is laid out
+and measured too, as the reference for step 1. The estimates come from the tables above, with the
+valid duties of the window, and each names what it rests on.
 
 .. list-table:: Estimated saving of each step at the window
    :header-rows: 1
@@ -247,57 +255,82 @@ tables above, with the valid duties of the window, and each names what it rests 
      - Estimate
      - Reason
    * - 1. RTL enables
-     - Bank ``data_q`` and ``mask_q`` load only for a write, ``row_q`` only when an access starts;
-       the response crossbar's payload registers load only under their stage's valid bit; the
-       return buffer's beat and writeback registers only under the beat's valid bit; the address
-       generators' per-micro-op fields only on ``start``. Each group's enable becomes a clock gate
-       in step 2.
-     - 1.6 to 2.0 mW
-     - Half of the edges of about 1,900 registers (about 1.7 mW of clock pin and leaf buffer
-       power), and the payload held still in idle cycles, so that the crossbar logic, the SRAMs'
-       write data pins and the hold buffers ahead of them toggle less (0.3 to 0.5 mW of 4.6 mW),
-       less the new gates.
+     - Bank ``data_q`` and ``mask_q`` load only for a store grant (any mask, so that the first
+       cycle of a read-modify-write takes its data), a refill or the merge cycle, and ``row_q``
+       only when an access starts; the response crossbar's payload registers load only under their
+       stage's valid bit; the return buffer's beat and writeback registers only under the beat's
+       valid bit; the address generators' per-micro-op fields only on ``start``.
+     - With step 2: 2.0 to 3.0 mW
+     - 978 register edges a cycle stop (bank data and mask 576 at half, row 64 at a quarter,
+       crossbar 776 and writeback 384 at half, per-micro-op fields 96 at all), 1.8 mW at 1.84 uW
+       an edge. The payload held still in idle cycles makes the crossbar logic, the SRAMs' write
+       data pins and the hold buffers ahead of them toggle less (0.3 to 0.5 mW of 4.6 mW).
    * - 2. Inferred clock gating
      - Synthesis turns every register group's enable into an ICG, with the test enable on
-       ``scan_en``; registers already behind an RTL gate get none.
-     - 0.8 to 1.2 mW
-     - About 2,000 registers with an enable. Those that hold in the window (return buffer counts,
-       lane store data, sequencer bookkeeping, part of the register port) take 1.6 mW in their
-       clock pins and about 1 mW in their leaf buffers. A gate's own clock pin costs about 1.1 uW,
-       so 300 to 400 new gates take back 0.3 to 0.45 mW. The address generators' per-element
-       fields and the replay heads stay busy, and the register port's counters count by bit.
+       ``scan_en``. Registers already behind an RTL gate get none, and neither do groups that
+       stay busy in the window (the replay heads and the address generators' per-element fields),
+       where a gate saves nothing and its enable comes from the arbitration loop.
+     - Alone, on release 1.2's RTL: 0.8 to 1.2 mW
+     - Registers with an enable that hold in the window (return buffer counts, lane store data,
+       sequencer bookkeeping, part of the register port) take 1.6 mW in their clock pins and about
+       1 mW in their leaf buffers, of which the tree above the gates keeps part. A gate's own clock
+       pin costs about 1.1 uW, so 300 to 400 new gates take back 0.3 to 0.45 mW, and the register
+       port's counters count by bit and get no gate.
    * - 3. Tree for power
      - The tree rebuilt for the gated design: gates beside their registers, leaf buffers sized for
-       their load, the refill data registers' branch 20 to 30 ps before the mean, the trunk's
+       their load, the refill data registers' branch 15 to 20 ps before the mean at SS, the trunk's
        route kept.
-     - 0.4 to 0.7 mW
-     - Most of the 0.625 mW of hold buffers on ``rf_data``, and smaller leaf buffers under the
-       new gates.
+     - 0.3 to 0.5 mW
+     - 0.2 to 0.3 mW of hold buffers on ``rf_data``, and smaller leaf buffers under the new gates.
    * - 4. Recovery
-     - Setup buffers and upsized cells removed or downsized where a path has slack; hold repair to
-       a smaller margin where sign-off's 5 ps goal allows.
-     - 0.2 to 0.4 mW
-     - Setup buffers take 0.98 mW and hold buffers 0.52 mW outside the refill port.
+     - Setup buffers and upsized cells removed or downsized where a path has slack.
+     - 0.1 to 0.3 mW
+     - Setup buffers take 0.98 mW, of which 0.45 mW sit on the lanes and arbiter around the
+       arbitration loop and stay. Hold repair cannot go below the ECO stage's margin: sign-off has
+       read 1.4 to 3.1 ps less hold than that stage, so its margin stays at 8.1 ps or more, and at
+       most one buffer an endpoint could go.
    * - Sum
      -
-     - 3.0 to 4.3 mW
+     - 2.4 to 3.8 mW
      - Against 2.31 mW needed.
 
-Inferred gating alone would give about 1 mW, short of the target: the RTL changes of step 1 carry
-the budget. If the first layout with steps 1 and 2 measures under 1.8 mW of saving, the register
-groups of the census are taken up again before the tree work, and the best figure is recorded if
-the target stays out of reach.
+Inferred gating alone gives about 1 mW, short of the target: the RTL changes of step 1 carry the
+budget. If the first layout with steps 1 and 2 measures under 2.0 mW of saving, the register groups
+of the census are taken up again before the tree work, and the best figure is recorded if the target
+stays out of reach.
+
+Function at every port
+----------------------
+
+Release 1.2's bench judges the ports where it looks, mostly under their valid bits. The revision
+must show release 1.2's value at every output in every cycle, data ports in idle cycles included.
+A project check runs release 1.2 and the revision side by side on every run of that bench, both
+built from their RTL with their modules renamed apart, and compares every output bit at every edge
+of its clock (``make power-lockstep``). Only bits that the interface description calls undefined
+in words may be masked, under exactly that condition. The check is shown to fail on a revision that
+changes one output in an idle cycle.
+
+Each RTL change carries two assertions: that a register it no longer loads is not read before its
+next load, and that the register holds its value while its enable is low. The second fails on a
+mutant that leaves the enable open, which the bench would otherwise pass, since such a mutant only
+costs power.
 
 Clock gates and scan
 --------------------
 
 Synthesis uses the RTL's own gate cell (``ICGx1_ASAP7_75t_R``) for inferred gates on groups of at
-least four bits, and none behind an RTL gate. It ties each new gate's test enable low; the scan
-stage of the layout flow connects it to ``scan_en``, as the RTL's gates are, so that every chain
-shifts with the gates open, and in capture the functional enable rules. A gate whose enable arrives
-too late for the gate's setup at SS stays a multiplexer (synthesis leaves it); the run record lists
-those by class. The chains stay 16 within 1%, with a lockup latch wherever a chain crosses from one
-gate's branch to another or to the free tree.
+least four bits. Its estimate counts the tree behind each gate, so an enable that would come late at
+the gate stays a multiplexer; the gating checks are read again at global route, and a group whose
+gate misses there goes on the synthesis script's list of groups without a gate. Synthesis ties each
+new gate's test enable low; the scan stage of the layout flow connects it to ``scan_en``, as the
+RTL's gates are, so that every chain shifts with the gates open, and in capture the functional
+enable rules.
+
+The chains stay 16 within 1%. Chains are stitched branch by branch, so each new gate's registers
+form one segment, and a lockup latch goes wherever a chain leaves a branch, clocked from the branch
+it leaves. About 400 new branches add about 400 latches. A latch on a gated branch sees an edge
+only when its gate opens; only latches that leave the free tree's regions, about ten, see every
+edge (about 20 uW).
 
 Clock tree and arrival
 ----------------------
@@ -313,8 +346,9 @@ How each step is judged
 
 Each step is laid out through detailed routing in release 1.2's floorplan (the layout runs in
 minutes), and its power is measured by the sign-off command's power check alone on that layout
-(``signoff run --only power`` into a folder of its own), so that every step is measured as the
-sign-off measures the final design. ``scripts/power_budget.py`` then splits it by unit and kind,
+(``signoff run --only power`` into a folder of its own, ``make power-measure``). That check runs
+the bench's workload on the step's own routed netlist for its activity, so the new gates' clock nets
+have theirs, and every step is measured as the sign-off measures the final design. ``scripts/power_budget.py`` then splits it by unit and kind,
 counts the registers behind a gate and the gated edges stopped in the window. Timing is read at
 global route first (setup at SS in every mode, hold at FF, the gating checks at both), and a step
 is routed only with no overflow and setup nearly met. The run record ``runs/power.rst`` keeps the
@@ -330,7 +364,8 @@ Risks
   read at global route, and a late enable stays a multiplexer.
 - New gates deepen the tree. Gated branches must balance against free ones within the 80 ps skew
   cap and keep the mean arrival within 5 ps.
-- A gate that stays open only loses power, so a mutant that opens it survives the bench. Such
-  mutants are traced and listed, not killed by a change to the design.
+- A gate that stays open only loses power, so the bench alone would pass a mutant that opens it.
+  The hold assertions catch such mutants; any that still survives is traced and listed, and the
+  design is not changed to remove it.
 - The SRAM views are typical only, and the arrays' power is the specification's figure, so every
   power figure is an estimate in the same way as release 1.2's.
