@@ -11,11 +11,12 @@ OWN_BUMP_OFFSET ?= 25 25
 OWN_CHECK_STEPS := netlist-scan netlist-reset netlist-mbist netlist-mbist-fault own-slvt own-outline own-chains \
 	own-clock-tree own-bump-sources
 OWN_BAD_INPUTS := own-slvt-bad-input own-outline-bad-input own-chains-bad-input own-chains-stray-bad-input \
-	own-clock-tree-bad-input own-scan-bad-input own-reset-bad-input own-bump-sources-bad-input
+	own-clock-tree-bad-input own-clock-arrival-bad-input own-scan-bad-input own-reset-bad-input own-bump-sources-bad-input
 
 .PHONY: own-checks own-bad-inputs own-slvt own-outline own-chains own-clock-tree own-clock-tree-smoke \
 	own-slvt-bad-input own-outline-bad-input own-chains-bad-input own-chains-stray-bad-input \
-	own-clock-tree-bad-input own-scan-bad-input own-reset-bad-input own-bump-sources own-bump-sources-bad-input
+	own-clock-tree-bad-input own-clock-arrival-bad-input own-scan-bad-input own-reset-bad-input own-bump-sources \
+	own-bump-sources-bad-input
 
 # Run every step, go on after a failure, and sum up
 own-checks:
@@ -49,16 +50,28 @@ own-outline: $(OWN_DEF) $(OWN_PLACED_DEF)
 own-chains: $(OWN_DEF)
 	python3 scripts/check_floorplan.py --def $(OWN_DEF) --config $(OWN_CONFIG) --chains $(OWN_CHAINS) --only chains
 
-# Insertion delay and skew of clk in every mode, one session each
+# Insertion delay and skew of clk in every mode, one session each, at each corner of
+# OWN_CLOCK_CORNERS. OWN_CLOCK_ARRIVAL lists mode:corner:ps references of the mean arrival at the
+# registers, which the script then holds within 5 ps.
+OWN_CLOCK_CORNERS ?= SS
+OWN_CLOCK_ARRIVAL ?=
+
 own-clock-tree: $(OWN_DEF)
 	@mkdir -p $(OWN_DIR)/clock
-	@failed=0; for mode in $(OWN_MODES); do \
-	  CLOCK_MODE=$$mode CLOCK_DESIGN=$(OWN_DEF) CLOCK_SDC=$(OWN_SDC_DIR)/$$mode.sdc REPORT_DIR=$(OWN_DIR)/clock \
-	    $(LAYPNR) -exit -threads $(OWN_THREADS) scripts/check_clock_tree.tcl > $(OWN_DIR)/clock/$$mode.log 2>&1 \
+	@failed=0; for corner in $(OWN_CLOCK_CORNERS); do for mode in $(OWN_MODES); do \
+	  log=$(OWN_DIR)/clock/$$mode$$([ $$corner = SS ] || echo _$$corner).log; \
+	  reference=""; for entry in $(OWN_CLOCK_ARRIVAL); do \
+	    case $$entry in $$mode:$$corner:*) reference=$${entry##*:} ;; esac; \
+	  done; \
+	  env CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DESIGN=$(OWN_DEF) CLOCK_SDC=$(OWN_SDC_DIR)/$$mode.sdc \
+	    REPORT_DIR=$(OWN_DIR)/clock $${reference:+CLOCK_ARRIVAL_PS=$$reference} \
+	    $(LAYPNR) -exit -threads $(OWN_THREADS) scripts/check_clock_tree.tcl > $$log 2>&1 \
 	    || failed=1; \
-	  grep -E "^(PASS|FAIL|clock tree: [0-9]+ clk sinks|clock tree: (earliest|latest))" $(OWN_DIR)/clock/$$mode.log \
-	    || { echo "FAIL clock tree $$mode: no result, log in $(OWN_DIR)/clock/$$mode.log"; tail -5 $(OWN_DIR)/clock/$$mode.log; failed=1; }; \
-	done; exit $$failed
+	  grep -E "^(PASS|FAIL|clock tree: [0-9]+ clk sinks|clock tree: (earliest|latest|mean arrival))" $$log \
+	    || { echo "FAIL clock tree $$mode $$corner: no result, log in $$log"; tail -5 $$log; failed=1; }; \
+	  if [ -n "$(OWN_CLOCK_ARRIVAL)" ] && [ -z "$$reference" ]; then \
+	    echo "FAIL mean arrival $$mode $$corner: no reference given"; failed=1; fi; \
+	done; done; exit $$failed
 
 # Run the clock script on the placed design with ideal clocks, which tests the script only
 own-clock-tree-smoke: $(OWN_PLACED_DEF)
@@ -103,6 +116,12 @@ own-clock-tree-bad-input:
 	$(call expect_failure,clock_tree,env CLOCK_MODE=func CLOCK_DESIGN=tests/cases/clock_skew.def \
 	  CLOCK_SDC=tests/cases/clock_skew.sdc REPORT_DIR=$(OWN_DIR)/bad_inputs/clock \
 	  $(LAYPNR) -exit -threads $(OWN_THREADS) scripts/check_clock_tree.tcl,^FAIL skew func)
+
+# The mean arrival against release 1.2's, on a tree whose registers sit far earlier
+own-clock-arrival-bad-input:
+	$(call expect_failure,clock_arrival,env CLOCK_MODE=func CLOCK_CORNER=SS CLOCK_ARRIVAL_PS=262.9 \
+	  CLOCK_DESIGN=tests/cases/clock_skew.def CLOCK_SDC=tests/cases/clock_skew.sdc REPORT_DIR=$(OWN_DIR)/bad_inputs/clock \
+	  $(LAYPNR) -exit -threads $(OWN_THREADS) scripts/check_clock_tree.tcl,^FAIL mean arrival func SS)
 
 # Netlist of the bad-input layout, by default the placed one that CI has, with one defect planted
 # by a script of tests/cases. The layout is hashed, not made, so that these targets never start the flow.

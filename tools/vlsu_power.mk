@@ -96,3 +96,44 @@ power-budget:
 	@mkdir -p $(dir $(POWER_BUDGET_OUT))
 	$(PYTHON_EXE) scripts/power_budget.py --def $(POWER_BUDGET_DEF) --instances $(POWER_BUDGET_RUN)/power/instances.tsv \
 	  --activity $(POWER_BUDGET_RUN)/activity/activity.tcl --out $(POWER_BUDGET_OUT)
+
+# Release 1.2 and the revision side by side on every run of the bench, every output compared at every
+# edge of its clock (scripts/lockstep_sources.py, tests/lockstep/vlsu_lockstep.sv), on the simulator
+POWER_LOCKSTEP_DIR := $(POWER_DIR)/lockstep
+POWER_LOCKSTEP_THREADS ?= 4
+
+# $(1) folder, $(2) generator options
+define power_lockstep_runs
+	@python3 scripts/lockstep_sources.py --out $(1) $(2) || exit 1
+	@set -f; failed=0; \
+	while IFS= read -r entry; do \
+	  name=$$(echo "$$entry" | sed 's/ *+period_ns=[^ ]*//; s/^ *+//; s/ *+/,/g; s/[^A-Za-z0-9_=,.-]/_/g'); \
+	  log=$(1)/run.$$name.log; \
+	  poppy sim -f $(1)/files.f --top vlsu_tb --seed 1 --threads $(POWER_LOCKSTEP_THREADS) \
+	    --build-threads $(POWER_LOCKSTEP_THREADS) --cache $(1)/cache $$entry > $$log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|^ERROR' $$log \
+	     && sed '/^ *$$/d' $$log | tail -n 1 | grep -q '^LOCKSTEP PASS'; then \
+	    echo "$$entry: pass, $$(sed '/^ *$$/d' $$log | tail -n 1)"; \
+	  else \
+	    echo "$$entry: FAIL ($$log)"; grep -m 3 '^ERROR\|BENCH FAIL' $$log; grep '^LOCKSTEP FAIL' $$log; failed=1; \
+	  fi; \
+	done < $(1)/runs.txt; exit $$failed
+endef
+
+.PHONY: power-lockstep power-lockstep-bad-input
+
+power-lockstep:
+	$(call power_lockstep_runs,$(POWER_LOCKSTEP_DIR)/revision,$(POWER_LOCKSTEP_OPTIONS))
+
+# The comparison must fail on release 1.2 with wb_be held while no beat is valid
+power-lockstep-bad-input:
+	@if $(MAKE) --no-print-directory power-lockstep POWER_LOCKSTEP_DIR=$(POWER_LOCKSTEP_DIR)/bad \
+	    POWER_LOCKSTEP_OPTIONS='--revision-patch none --patch tests/lockstep/stale_wb_be.patch' \
+	    > $(POWER_DIR)/lockstep_bad_input.log 2>&1; then \
+	  echo "FAIL: the lockstep comparison let a held wb_be through"; exit 1; \
+	elif grep -q '^LOCKSTEP FAIL .* wb_be' $(POWER_LOCKSTEP_DIR)/bad/revision/run.test=workload.log; then \
+	  grep '^LOCKSTEP FAIL' $(POWER_LOCKSTEP_DIR)/bad/revision/run.test=workload.log; \
+	  echo "PASS: the lockstep comparison rejects wb_be held while no beat is valid"; \
+	else \
+	  tail -5 $(POWER_DIR)/lockstep_bad_input.log; echo "FAIL: the lockstep comparison failed for another reason"; exit 1; \
+	fi
