@@ -28,7 +28,7 @@ define BENCH_RUN_ALL
 	  eval "$(2) $$entry +period_ns=$(BENCH_PERIOD_NS)" > $$log 2>&1; code=$$?; \
 	  verdict=$$(grep -v '^- \|^FIGURE ' $$log | sed '/^ *$$/d' | tail -n 1); \
 	  grep '^FIGURE ' $$log | sed 's/^/  /'; \
-	  if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|%Fatal' $$log; then \
+	  if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^ERROR\|BENCH FAIL\|%Error\|%Fatal' $$log; then \
 	    echo "  pass ($$log)"; \
 	  else \
 	    echo "  FAIL ($$log):"; grep -m 5 'ERROR\|BENCH FAIL\|%Error\|%Fatal' $$log | sed 's/^/    /'; failed=1; \

@@ -29,7 +29,8 @@ set_keep_registers
 # Gate each register group that shares an enable, of at least POWER_GATE_MIN_BITS bits. Registers
 # behind the RTL's own gates get none, so that no gate stands behind another.
 set min_bits [expr {[info exists ::env(POWER_GATE_MIN_BITS)] ? $::env(POWER_GATE_MIN_BITS) : 4}]
-set_clock_gating -cells $gate_cell -not_behind_gates -min_bits $min_bits
+set max_bits [expr {[info exists ::env(POWER_GATE_MAX_BITS)] ? $::env(POWER_GATE_MAX_BITS) : 0}]
+set_clock_gating -cells $gate_cell -not_behind_gates -min_bits $min_bits -max_bits $max_bits
 read_rtl -top vlsu -ignore_assertions {*}$rtl
 
 # Time against the TAP mode, which leaves the MBIST select free and so covers func and mbist

@@ -39,17 +39,18 @@ POWER_SYNTH_DESIGN ?= $(POWER_DESIGN)
 POWER_SYNTH_DIR := build/$(POWER_NAME)/synth
 POWER_NETLIST := $(POWER_SYNTH_DIR)/vlsu.v
 POWER_GATE_MIN_BITS ?= 4
+POWER_GATE_MAX_BITS ?= 0
 POWER_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_SYNTH_DESIGN)"))["files"]))' 2>/dev/null)
 
 $(POWER_SYNTH_DIR)/stamps/synth.sha256: $(POWER_SYNTH_DESIGN) FORCE
 	@$(call content_stamp,$@,$(POWER_SYNTH_DESIGN) $(POWER_RTL) tools/synth_power.tcl constraints/vlsu.sdc \
-	  constraints/tap.sdc /opt/signoff/sdc.tcl,$(POWER_GATE_MIN_BITS) $(shell $(GATESYN) --version))
+	  constraints/tap.sdc /opt/signoff/sdc.tcl,$(POWER_GATE_MIN_BITS) $(POWER_GATE_MAX_BITS) $(shell $(GATESYN) --version))
 
 $(POWER_NETLIST): $(POWER_SYNTH_DIR)/stamps/synth.sha256
 	@mkdir -p $(POWER_SYNTH_DIR)
 	@rm -rf $(POWER_SYNTH_DIR)/stages $(POWER_SYNTH_DIR)/hints
 	@echo "synthesis of $(POWER_SYNTH_DESIGN) with clock gates: log in $(POWER_SYNTH_DIR)/synth.log"
-	@POWER_GATE_MIN_BITS=$(POWER_GATE_MIN_BITS) $(GATESYN) tools/synth_power.tcl $(POWER_SYNTH_DIR) $(POWER_RTL) \
+	@POWER_GATE_MIN_BITS=$(POWER_GATE_MIN_BITS) POWER_GATE_MAX_BITS=$(POWER_GATE_MAX_BITS) $(GATESYN) tools/synth_power.tcl $(POWER_SYNTH_DIR) $(POWER_RTL) \
 	  > $(POWER_SYNTH_DIR)/synth.log 2>&1 || { grep -E "ERROR|Error" $(POWER_SYNTH_DIR)/synth.log | head -20; exit 1; }
 	@grep -E "FLOW-04[0-2]|SEQ-0" $(POWER_SYNTH_DIR)/synth.log || true
 	@cat $(POWER_SYNTH_DIR)/counts.txt
