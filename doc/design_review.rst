@@ -724,8 +724,10 @@ arithmetic. The runs are recorded in ``runs/power.rst``.
        unchanged bench passes.
      - Medium
      - Each changed group has an assertion that it holds while its enable is low, which fails on
-       such a mutant.
-     - sign-off ``mutants``; the bad inputs of the assertions
+       such a mutant in the bench's runs. Sign-off's mutant runs use a netlist without the RTL's
+       assertions, so there a mutant that only opens a gate is traced and listed instead.
+     - the bad inputs of the assertions (an opened enable fires its hold assertion); sign-off
+       ``mutants`` with its survivors traced
    * - P10
      - Step 1 laid out alone adds multiplexers to registers that still take every edge, and saves
        clock power only once step 2 gates them; the estimates of steps 1 and 2 did not follow from
