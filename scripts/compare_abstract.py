@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Abstract of a grade against the released one, obstructions aside"""
+"""Abstract of a grade against the released one, obstructions aside unless --obstructions is given"""
 
 import argparse
 import sys
@@ -35,6 +35,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reference", required=True, help="the released abstract")
     parser.add_argument("--lef", required=True, help="the abstract to compare")
+    parser.add_argument("--obstructions", action="store_true",
+                        help="hold the obstructions equal too, for a drop-in replacement")
     args = parser.parse_args()
 
     reference, reference_obs = sections(args.reference)
@@ -56,6 +58,17 @@ def main():
             print(f"  {len(reference)} lines against {len(candidate)}")
         return 1
     same = "equal" if reference_obs == candidate_obs else "different"
+    if args.obstructions and reference_obs != candidate_obs:
+        print(f"FAIL abstract obstructions: {args.lef} has {len(candidate_obs)} obstruction lines against "
+              f"{len(reference_obs)} in {args.reference}")
+        shown = 0
+        for left, right in zip(reference_obs, candidate_obs):
+            if left != right:
+                print(f"  {left.strip()!r} against {right.strip()!r}")
+                shown += 1
+                if shown == 5:
+                    break
+        return 1
     print(f"PASS abstract: {args.lef} equals {args.reference} in size, {pins} pins and their shapes "
           f"and the supply straps; obstructions {same} ({len(candidate_obs)} lines against {len(reference_obs)})")
     return 0
