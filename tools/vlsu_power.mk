@@ -39,7 +39,7 @@ POWER_SYNTH_DESIGN ?= $(POWER_DESIGN)
 POWER_SYNTH_DIR := build/$(POWER_NAME)/synth
 POWER_NETLIST := $(POWER_SYNTH_DIR)/vlsu.v
 POWER_GATE_MIN_BITS ?= 4
-POWER_GATE_MAX_BITS ?= 0
+POWER_GATE_MAX_BITS ?= 64
 POWER_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_SYNTH_DESIGN)"))["files"]))' 2>/dev/null)
 
 $(POWER_SYNTH_DIR)/stamps/synth.sha256: $(POWER_SYNTH_DESIGN) FORCE
@@ -137,4 +137,85 @@ power-lockstep-bad-input:
 	  echo "PASS: the lockstep comparison rejects wb_be held while no beat is valid"; \
 	else \
 	  tail -5 $(POWER_DIR)/lockstep_bad_input.log; echo "FAIL: the lockstep comparison failed for another reason"; exit 1; \
+	fi
+
+# Sign-off of the revision's layout with its record, then the project's own checks on it
+POWER_OUT := build/signoff/vlsu_power
+POWER_OWN_DIR := build/own_checks_power
+# Release 1.2's mean arrival of clk at the registers by mode and corner (doc/integration.rst), which
+# the revision keeps within 5 ps
+POWER_ARRIVAL_REFERENCES := func:SS:262.9 mbist:SS:262.9 tap:SS:262.9 shift:SS:262.8 capture:SS:262.8 \
+	func:FF:154.2 mbist:FF:154.2 tap:FF:154.2 shift:FF:154.2 capture:FF:154.2
+# The revision synthesizes the patched RTL, so its netlist bench reads the serialize register at the
+# synthesized flop, as the 1066.7 MHz grade's does
+POWER_NETLIST_BENCH := $(POWER_DIR)/netlist_tb.sv
+POWER_OWN = OWN_DIR=$(POWER_OWN_DIR) OWN_DEF=$(POWER_RESULTS)/6_final.def \
+	OWN_PLACED_DEF=$(POWER_RESULTS)/3_place.def OWN_CHAINS=$(POWER_REPORTS)/scan_chains.rpt \
+	OWN_CONFIG=$(POWER_CONFIG) OWN_SDC_DIR=constraints OWN_SIGNOFF_CONFIG=$(POWER_SIGNOFF_CONFIG) \
+	OWN_CLOCK_CORNERS='SS FF' OWN_CLOCK_ARRIVAL='$(POWER_ARRIVAL_REFERENCES)' \
+	NETLIST_BENCH=$(POWER_NETLIST_BENCH) NETLIST_EXCERPTS=runs/excerpts/power-scan-bist
+
+.PHONY: power-signoff power-own-checks power-bad-inputs power-netlist-bench power-ir-patterns power-handoff \
+	power-pin-check power-ci-checks
+
+power-signoff: power-final $(POWER_DESIGN) $(SRAM_VIEWS)
+	$(SIGNOFF) run $(POWER_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(POWER_OUT)
+	$(MAKE) --no-print-directory power-own-checks
+
+power-netlist-bench: $(ECO_DESIGN) $(POWER_DESIGN)
+	$(MAKE) --no-print-directory $(POWER_OWN) $(POWER_OWN_DIR)/netlist/vlsu.v
+	$(MAKE) --no-print-directory $(POWER_NETLIST_BENCH) G1067_NETLIST_BENCH=$(POWER_NETLIST_BENCH) \
+	  G1067_BENCH_NETLIST=$(POWER_OWN_DIR)/netlist/vlsu.v
+
+power-own-checks: power-netlist-bench
+	@status=0; $(MAKE) --no-print-directory own-checks $(POWER_OWN) || status=1; \
+	echo "--- power-pin-check, placed and routed"; \
+	$(MAKE) --no-print-directory power-pin-check POWER_PIN_DEF=$(POWER_RESULTS)/3_place.def || status=1; \
+	$(MAKE) --no-print-directory power-pin-check POWER_PIN_DEF=$(POWER_RESULTS)/6_final.def || status=1; \
+	exit $$status
+
+power-bad-inputs: power-netlist-bench
+	$(MAKE) --no-print-directory own-bad-inputs $(POWER_OWN)
+
+# Edge, order, name and layer of every pin against release 1.2's pin order table
+POWER_PIN_DEF ?= $(POWER_RESULTS)/6_final.def
+power-pin-check:
+	python3 scripts/check_pin_layers.py --def $(POWER_PIN_DEF) --reference doc/pin_order.csv
+
+# Drop of the other checkerboard and of the row pattern on the revision's layout
+power-ir-patterns: $(POWER_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory ir-patterns IR_CONFIG=$(POWER_SIGNOFF_CONFIG) IR_DEF=$< IR_DIR=build/ir_power
+
+# Hand-off views of the revision, checked as release 1.2's are: its own models checked on every port,
+# its abstract held equal to release 1.2's with the obstructions, and release 1.2's pin order
+POWER_HANDOFF := build/handoff_power
+POWER_HANDOFF_MAKE = $(MAKE) --no-print-directory HANDOFF_DIR=$(POWER_HANDOFF) HANDOFF_RESULTS=$(POWER_RESULTS) \
+	HANDOFF_SDC_DIR=constraints FLOW_SDC=constraints/flow.sdc
+
+power-handoff: power-final
+	$(POWER_HANDOFF_MAKE) handoff-views handoff-check-model handoff-pin-order
+	$(MAKE) --no-print-directory build/handoff/vlsu.lef
+	python3 scripts/compare_abstract.py --obstructions --reference build/handoff/vlsu.lef --lef $(POWER_HANDOFF)/vlsu.lef
+	cp $(POWER_REPORTS)/scan_chains.rpt $(POWER_HANDOFF)/scan_chains.rpt
+	@echo "handoff: views of $(POWER_RESULTS) in $(POWER_HANDOFF)"
+
+# CI: the revision's placed design against its floorplan and scan targets, and its pins
+power-ci-checks: power-place
+	python3 scripts/check_floorplan.py --def $(POWER_RESULTS)/3_place.def --config $(POWER_CONFIG) \
+	  --chains $(POWER_REPORTS)/scan_chains.rpt
+	$(MAKE) --no-print-directory power-pin-check POWER_PIN_DEF=$(POWER_RESULTS)/3_place.def
+
+# The abstract comparison with obstructions must fail an abstract whose first obstruction is 0.108 um
+# wider
+.PHONY: power-abstract-bad-input
+power-abstract-bad-input: build/handoff/vlsu.lef
+	@mkdir -p $(POWER_HANDOFF)/bad
+	@awk '/^ *OBS *$$/ {inside = 1} inside && !done && $$1 == "RECT" {$$4 = sprintf("%g", $$4 + 0.108); done = 1} {print}' \
+	  $< > $(POWER_HANDOFF)/bad/obstruction_wider.lef
+	@python3 scripts/compare_abstract.py --obstructions --reference $< --lef $(POWER_HANDOFF)/bad/obstruction_wider.lef \
+	  > $(POWER_HANDOFF)/bad/compare.txt; status=$$?; cat $(POWER_HANDOFF)/bad/compare.txt; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL abstract obstructions" $(POWER_HANDOFF)/bad/compare.txt; then \
+	  echo "PASS: the abstract comparison rejects a wider obstruction"; \
+	else \
+	  echo "FAIL: the abstract comparison let a wider obstruction through"; exit 1; \
 	fi
