@@ -1,0 +1,77 @@
+Run power-1: the power revision's layout (in progress)
+======================================================
+
+Layout ``make power-final`` (variant ``power``) at commit ff92277, on a rebuilt machine with an empty
+build folder. Routed DEF sha256 beginning 65e3f0e7; a second layout of the same settings under the
+variant name ``power_t2`` gave the same DEF byte for byte. Release 1.1 and 1.2 were rebuilt on the
+same machine first (``make eco-layout``): routed DEFs 9acec364 and fb8c8840, byte for byte.
+
+Status: the full sign-off (``signoff run signoff/vlsu_power.toml --record``) and the own checks were
+started on this layout and had not ended when this record was written. The revision is **not signed
+off**; the figures below are from sign-off's ``power`` check alone, the project's clock script and
+the flow's own timing after its ECO stage.
+
+Steps
+-----
+
+Each step is a routed layout measured by sign-off's ``power`` check (``make power-measure``) at the
+bench's power window, SRAMs at the specification's 26.0 mW. Target: at most 42.67 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - What changed
+     - mW
+     - Mean arrival SS / FF, ps
+   * - release 1.2
+     - (reference, rebuilt here)
+     - 44.978
+     - 263.0 / 153.9
+   * - power_gating
+     - inferred clock gating on release 1.2's RTL, 404 gates
+     - 44.055
+     - 266.4 / 157.5
+   * - power (earlier session)
+     - RTL patch and gating, groups without an upper size, 576 gates
+     - 41.323
+     - 264.9 / 156.1
+   * - power_mb64
+     - gate groups of at most 64 bits, 228 gates
+     - 40.408
+     - 268.0 (over by 5.1) / 157.9
+   * - power_hb
+     - hold repair with the HB delay cells: hold buffers 4,414 to 2,171, their power 1.013 to 0.381 mW
+     - 40.503
+     - 263.6 / 155.5
+   * - power_rec
+     - power recovery at 100% after the tree
+     - 41.177
+     - not measured
+   * - power_c1
+     - 64-bit groups, delay cells and recovery together
+     - 39.447
+     - 257.8 (under by 5.1) / 153.4
+   * - power-1
+     - the same, with the trunk's two buffers chosen among six masters for the mean arrival
+       (``BUFx24_ASAP7_75t_L`` then ``BUFx12f_ASAP7_75t_L``)
+     - **39.43**
+     - **263.1 / 154.8** (references 262.9 / 154.2)
+
+Figures of power-1
+------------------
+
+- Power 39.43 mW (release 1.2: 44.978 mW); the slice's own power 13.42 mW against 18.98 mW.
+  Split by unit and kind: ``runs/excerpts/power-budget.txt`` beside release 1.2's
+  ``runs/excerpts/power-budget-release-1.2.txt``.
+- Register clock pins behind a gate: 9,710 of 10,770 (90.2%; release 1.2 62.3%); clock edges
+  stopped at gated registers in the window 85.8% (95.2%).
+- Clock (project's clock script, every mode, ``runs/excerpts/power-clock.txt``): insertion 316.7 ps
+  at SS, 184.5 ps at FF; skew 50.4 ps (func, mbist, tap) and 63.5 ps (shift, capture) at SS; mean
+  arrival 263.1 ps (263.0 in shift and capture) at SS and 154.8 ps at FF, all within 5 ps of release
+  1.2's.
+- Flow timing after the ECO stage (not sign-off): setup at SS +23.6 ps on the gating check of
+  ``clockgate$_62/ENA`` in func, mbist, tap and capture; hold at FF +13.5 ps (func, mbist, tap),
+  +12.9 ps (shift, capture).
+- Placed design: 16 chains of 673 to 674 flops with lockups, pins 1,874 of 1,874 in release 1.2's
+  edges, order and layers.
