@@ -19,6 +19,18 @@ TAP in the south, and the clock trunk from the `clk` pin at the southwest corner
 `make flow-floorplan-picture` draws it from the final DEF. The routed picture is in the run record,
 [runs/release-1.1.rst](runs/release-1.1.rst).
 
+**In progress: the power revision (release 4.0), not signed off.** Release 1.2's function and
+footprint at lower power: its RTL patch (`revision/rtl.patch`), inferred clock gates, hold repair with
+delay cells, power recovery and a trunk sized for release 1.2's mean clock arrival. Its layout (run
+`power-1`, [runs/power.rst](runs/power.rst), at commit ff92277) measures **39.43 mW** at the power
+window against release 1.2's 44.978 mW and the 42.67 mW target, with the mean arrival at 263.1 ps
+(SS) and 154.8 ps (FF) against 262.9 and 154.2. Open: its full sign-off
+(`signoff run signoff/vlsu_power.toml --record`) and own checks had been started but not ended when
+this was written; its hand-off, drop patterns, release build and release run are still to come. The
+specification is the section "The power revision" of [doc/specification.rst](doc/specification.rst),
+the plan [doc/plan_power.rst](doc/plan_power.rst), and `make power-final`, `make power-signoff`,
+`make power-handoff` and `make power-ir-patterns` (tools/vlsu_power.mk) build and check it.
+
 **Status: release 3.0 (commit ad21336): the narrow outline signed off beside release 1.2 and 2.0.**
 The narrow outline lays out release 1.2's logic at 937.5 MHz on a 117.99 x 235.98 um die for a
 cluster that stacks the slices in a column, with release 1.2's pin edges, order and layers; its
