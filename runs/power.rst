@@ -6,8 +6,14 @@ build folder. Routed DEF sha256 beginning 65e3f0e7; a second layout of the same 
 variant name ``power_t2`` gave the same DEF byte for byte. Release 1.1 and 1.2 were rebuilt on the
 same machine first (``make eco-layout``): routed DEFs 9acec364 and fb8c8840, byte for byte.
 
-Status: the full sign-off (``signoff run signoff/vlsu_power.toml --record``) and the own checks were
-started on this layout and had not ended when this record was written. The revision is **not signed
+Status: the project's own checks passed 9 of 9 on this layout (``make power-own-checks``,
+``runs/excerpts/power-own-checks.txt``): 16 chains of 673 to 674 flops shift with 335 lockups
+counted by the run, reset gives known outputs from all four start states with IDCODE 10051001,
+MBIST passes in 2,852 cycles at 937.5 MHz and a planted fault names ``g_retbuf[2]``, SLVT 0.1%,
+outline 1.500 at 52.9%, and the pin check passes on the placed and routed design. Sign-off's
+``frozen`` check passed 8 of 8 (ports, pins, pin order, outline, M8, M9, V7, V8 against release
+1.2's routed DEF). The full sign-off (``signoff run signoff/vlsu_power.toml --record``) was still
+running when this record was written. The revision is **not signed
 off**; the figures below are from sign-off's ``power`` check alone, the project's clock script and
 the flow's own timing after its ECO stage.
 
