@@ -7,7 +7,7 @@ variant name ``power_t2`` gave the same DEF byte for byte. Release 1.1 and 1.2 w
 same machine first (``make eco-layout``): routed DEFs 9acec364 and fb8c8840, byte for byte.
 
 Status: the project's own checks passed 9 of 9 on this layout (``make power-own-checks``,
-``runs/excerpts/power-own-checks.txt``): 16 chains of 673 to 674 flops shift with 335 lockups
+``runs/excerpts/power-own-checks.txt``): 16 chains of 673 to 674 flops shift with 315 lockups
 counted by the run, reset gives known outputs from all four start states with IDCODE 10051001,
 MBIST passes in 2,852 cycles at 937.5 MHz and a planted fault names ``g_retbuf[2]``, SLVT 0.1%,
 outline 1.500 at 52.9%, and the pin check passes on the placed and routed design. Sign-off's
