@@ -81,3 +81,20 @@ Figures of power-1
   +12.9 ps (shift, capture).
 - Placed design: 16 chains of 673 to 674 flops with lockups, pins 1,874 of 1,874 in release 1.2's
   edges, order and layers.
+
+Drop and hand-off
+-----------------
+
+- Drop at the revision's power: sign-off's ``ir`` on the signed-off checkerboard (VDD where i + j
+  is even) passed within the full run; the other checkerboard 1.22% VDD and 1.18% VSS, the rows
+  1.25% and 1.35% (``make power-ir-patterns``, ``runs/excerpts/power-handoff-ir.txt``), all
+  against 2.4%.
+- Hand-off (``make power-handoff``): the abstract equals release 1.2's in size, 1,876 pins and
+  their shapes, supply straps and obstructions (16 lines of 16); a wider obstruction is rejected.
+  The pin order equals ``doc/pin_order.csv``. The FF timing model agrees with the block on all
+  7,058 figures (largest difference 1.36 ps).
+- **Open: the SS timing model misses one of 7,058 figures**: ``rf_valid`` setup to ``clk`` differs
+  from the block by 2.19 ps, against the check's 2 ps (or 2%). The cause was not traced in this
+  session; ``rf_valid`` feeds the enables of the refill registers' inferred clock gates, whose
+  gating check the model writer may take differently from the block's timing. The hand-off is not
+  complete until this is traced and fixed or its cause stated.
