@@ -94,7 +94,10 @@ Drop and hand-off
   The pin order equals ``doc/pin_order.csv``. The FF timing model agrees with the block on all
   7,058 figures (largest difference 1.36 ps).
 - **Open: the SS timing model misses one of 7,058 figures**: ``rf_valid`` setup to ``clk`` differs
-  from the block by 2.19 ps, against the check's 2 ps (or 2%). The cause was not traced in this
-  session; ``rf_valid`` feeds the enables of the refill registers' inferred clock gates, whose
-  gating check the model writer may take differently from the block's timing. The hand-off is not
-  complete until this is traced and fixed or its cause stated.
+  from the block by 2.19 ps (rise to fall: block -102.02 ps, model -99.83 ps), against the check's
+  2 ps (or 2%). The model asks for the data 2.19 ps earlier than the block needs, so the error is
+  pessimistic for setup; the matching hold figure is 1.88 ps optimistic, within the check. The
+  endpoint is ``u_line_port.refill_offered_q``; the same port's other figures differ by 1.2 to
+  1.4 ps, more than most ports (0.3 to 0.7 ps), which points at the load on ``rf_valid``'s port
+  buffer, whose net reaches the refill path's gate enables. The cause was not traced further, and
+  no layout change was tried, in this session. The hand-off stays incomplete until it is.
