@@ -24,10 +24,21 @@ footprint at lower power: its RTL patch (`revision/rtl.patch`), inferred clock g
 delay cells, power recovery and a trunk sized for release 1.2's mean clock arrival. Its layout (run
 `power-1`, [runs/power.rst](runs/power.rst), at commit ff92277) measures **39.43 mW** at the power
 window against release 1.2's 44.978 mW and the 42.67 mW target, with the mean arrival at 263.1 ps
-(SS) and 154.8 ps (FF) against 262.9 and 154.2. Open: its full sign-off
-(`signoff run signoff/vlsu_power.toml --record`) and own checks had been started but not ended when
-this was written; its hand-off, drop patterns, release build and release run are still to come. The
-specification is the section "The power revision" of [doc/specification.rst](doc/specification.rst),
+(SS) and 154.8 ps (FF) against 262.9 and 154.2. On that layout the own checks passed 9 of 9, the
+drop of the other checkerboard and the rows stays under 1.4%, and the abstract equals release 1.2's
+with its obstructions. Open:
+
+- the full sign-off (`signoff run signoff/vlsu_power.toml --record`): started on `power-1`; every
+  check that had ended had passed (frozen 8 of 8, slack 90 of 90, power, ir, equiv, bench, gatesim,
+  mutants and others), and the timing audits and the record had not ended when this was written;
+- the SS timing model misses one of 7,058 figures (`rf_valid` setup, 2.19 ps against 2 ps,
+  pessimistic), not traced;
+- the release build (releases 1.2, 2.0 and 3.0 byte for byte from the release commit, release 1.2
+  signed off again) and the release run; only release 1.1 and 1.2 were rebuilt here (DEFs 9acec364
+  and fb8c8840, byte for byte);
+- the integration notes for the revision, and the lockstep runs on this machine.
+
+The specification is the section "The power revision" of [doc/specification.rst](doc/specification.rst),
 the plan [doc/plan_power.rst](doc/plan_power.rst), and `make power-final`, `make power-signoff`,
 `make power-handoff` and `make power-ir-patterns` (tools/vlsu_power.mk) build and check it.
 
