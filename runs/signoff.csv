@@ -97,3 +97,28 @@ vlsu_narrow,setup_slack_ns,0
 vlsu_narrow,synth_cells,38849
 vlsu_narrow,timed_endpoints,118497
 vlsu_narrow,wire_length_um,519631
+vlsu_power,bench_bubble_elements_per_cycle,3.2
+vlsu_power,bench_cycles,4964
+vlsu_power,bench_elements_per_cycle,4
+vlsu_power,bench_load_latency_cycles,7
+vlsu_power,bench_mbist_cycles,2558
+vlsu_power,bench_power_from_ns,1865.5
+vlsu_power,bench_power_to_ns,3464.5
+vlsu_power,bench_serialize_load_ready_low_cycles,10
+vlsu_power,bench_serialize_store_ready_low_cycles,8
+vlsu_power,bench_short_elements_per_cycle,4
+vlsu_power,bench_store8_elements_per_cycle,4
+vlsu_power,bench_store_byte_elements_per_cycle,4
+vlsu_power,cell_area_um2,7622.82
+vlsu_power,core_area_um2,26325.6
+vlsu_power,die_area_um2,27776.6
+vlsu_power,excepted_endpoints,438
+vlsu_power,exceptions,26
+vlsu_power,hold_slack_ns,0.013065
+vlsu_power,max_delays_ns,51.0667
+vlsu_power,period_ns,1.0667
+vlsu_power,power_mw,39.4296
+vlsu_power,setup_slack_ns,0
+vlsu_power,synth_cells,36790
+vlsu_power,timed_endpoints,120842
+vlsu_power,wire_length_um,475641
