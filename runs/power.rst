@@ -1,21 +1,31 @@
-Run power-1: the power revision's layout (in progress)
-======================================================
+Run power-1: the power revision's layout and sign-off
+=====================================================
 
 Layout ``make power-final`` (variant ``power``) at commit ff92277, on a rebuilt machine with an empty
 build folder. Routed DEF sha256 beginning 65e3f0e7; a second layout of the same settings under the
 variant name ``power_t2`` gave the same DEF byte for byte. Release 1.1 and 1.2 were rebuilt on the
 same machine first (``make eco-layout``): routed DEFs 9acec364 and fb8c8840, byte for byte.
 
-Status: the project's own checks passed 9 of 9 on this layout (``make power-own-checks``,
+Sign-off: ``signoff run signoff/vlsu_power.toml -j 9 --record`` ended in **SIGNOFF PASS**: 29
+checks passed, ``frozen`` 8 of 8 (ports, pins, pin order, outline, M8, M9, V7 and V8 against release
+1.2's routed DEF), ``goals`` 10 of 10 with ``power_mw`` 39.43 against at most 42.67, slack 90 of 90,
+bench 17 of 17 with every figure equal to release 1.2's (``bench_cycles`` 4,964, load latency 7,
+4 elements a cycle), mutants with the same three survivors as release 1.2, and the record written
+to ``runs/signoff.csv`` under ``vlsu_power`` (``runs/excerpts/power-1-signoff.txt``).
+
+- Setup at SS: +29.8 ps on ``clk`` in func, mbist, tap and capture, at the gating check of
+  ``clockgate$_62`` from ``g_lane[0].u_lane.u_replay.due_q``. The recorded ``setup_slack_ns`` is 0, on
+  the ``tck`` lockup latch ``scan_lockup_0_0`` that borrows time, as in every release.
+- Hold: +13.1 ps at FF, +26.3 ps at TT and +44.4 ps at SS, in every mode.
+- Drop of the signed-off checkerboard: 1.21% (8.47 mV).
+
+The project's own checks passed 9 of 9 (``make power-own-checks``,
 ``runs/excerpts/power-own-checks.txt``): 16 chains of 673 to 674 flops shift with 315 lockups
 counted by the run, reset gives known outputs from all four start states with IDCODE 10051001,
 MBIST passes in 2,852 cycles at 937.5 MHz and a planted fault names ``g_retbuf[2]``, SLVT 0.1%,
-outline 1.500 at 52.9%, and the pin check passes on the placed and routed design. Sign-off's
-``frozen`` check passed 8 of 8 (ports, pins, pin order, outline, M8, M9, V7, V8 against release
-1.2's routed DEF). The full sign-off (``signoff run signoff/vlsu_power.toml --record``) was still
-running when this record was written. The revision is **not signed
-off**; the figures below are from sign-off's ``power`` check alone, the project's clock script and
-the flow's own timing after its ECO stage.
+outline 1.500 at 52.9%, and the pin check passes on the placed and routed design. The lockstep
+comparison (``make power-lockstep``) passed 12 of 12 bench runs, every output equal to release 1.2's
+at every edge.
 
 Steps
 -----

@@ -19,27 +19,28 @@ TAP in the south, and the clock trunk from the `clk` pin at the southwest corner
 `make flow-floorplan-picture` draws it from the final DEF. The routed picture is in the run record,
 [runs/release-1.1.rst](runs/release-1.1.rst).
 
-**In progress: the power revision (release 4.0), not signed off.** Release 1.2's function and
-footprint at lower power: its RTL patch (`revision/rtl.patch`), inferred clock gates, hold repair with
-delay cells, power recovery and a trunk sized for release 1.2's mean clock arrival. Its layout (run
-`power-1`, [runs/power.rst](runs/power.rst), at commit ff92277) measures **39.43 mW** at the power
-window against release 1.2's 44.978 mW and the 42.67 mW target, with the mean arrival at 263.1 ps
-(SS) and 154.8 ps (FF) against 262.9 and 154.2. On that layout the own checks passed 9 of 9, the
-drop of the other checkerboard and the rows stays under 1.4%, and the abstract equals release 1.2's
-with its obstructions. Open:
+**The power revision (release 4.0): signed off on run `power-1`; its release build is open.**
+Release 1.2's function and footprint at lower power: its RTL patch (`revision/rtl.patch`), inferred
+clock gates, hold repair with delay cells, power recovery and a trunk sized for release 1.2's mean
+clock arrival. On its layout (run `power-1`, [runs/power.rst](runs/power.rst), commit ff92277 for
+the layout, routed DEF 65e3f0e7) `signoff run signoff/vlsu_power.toml --record` ended in
+**SIGNOFF PASS** (29 checks, `frozen` 8 of 8 against release 1.2's routed DEF, `goals` 10 of 10),
+with **39.43 mW** at the power window against release 1.2's 44.978 mW and the 42.67 mW target,
+setup +29.8 ps at SS, hold +13.1 ps at FF, and every bench figure equal to release 1.2's. The mean
+arrival is 263.1 ps (SS) and 154.8 ps (FF) against 262.9 and 154.2; the own checks passed 9 of 9;
+the lockstep runs 12 of 12; the other checkerboard and the rows drop under 1.4%; the abstract equals
+release 1.2's with its obstructions. Open:
 
-- the full sign-off (`signoff run signoff/vlsu_power.toml --record`): started on `power-1`; every
-  check that had ended had passed (frozen 8 of 8, slack 90 of 90, power, ir, equiv, bench, gatesim,
-  mutants and others), and the timing audits and the record had not ended when this was written;
 - the SS timing model misses one of 7,058 figures (`rf_valid` setup, 2.19 ps against 2 ps,
   pessimistic), not traced;
 - the release build (releases 1.2, 2.0 and 3.0 byte for byte from the release commit, release 1.2
-  signed off again) and the release run; only release 1.1 and 1.2 were rebuilt here (DEFs 9acec364
-  and fb8c8840, byte for byte);
-- the integration notes for the revision, and the lockstep runs on this machine.
+  signed off again), the release run `--release` and a CI run with the revision's steps; only
+  release 1.1 and 1.2 were rebuilt on this machine (DEFs 9acec364 and fb8c8840, byte for byte);
+- the README's Release 4.0 section with its targets table; the figures are in the run record.
 
 The specification is the section "The power revision" of [doc/specification.rst](doc/specification.rst),
-the plan [doc/plan_power.rst](doc/plan_power.rst), and `make power-final`, `make power-signoff`,
+the plan [doc/plan_power.rst](doc/plan_power.rst), the integration notes the section "The power
+revision" of [doc/integration.rst](doc/integration.rst), and `make power-final`, `make power-signoff`,
 `make power-handoff` and `make power-ir-patterns` (tools/vlsu_power.mk) build and check it.
 
 **Status: release 3.0 (commit ad21336): the narrow outline signed off beside release 1.2 and 2.0.**
