@@ -120,6 +120,28 @@ release-3.0:
 	$(MAKE) narrow-handoff narrow-ir-patterns
 	$(SIGNOFF) run signoff/vlsu_narrow.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release_narrow
 
+# The power revision (tools/vlsu_power.mk), release 1.2's function and footprint at lower power:
+#   make power-final          its layout, variant power, from revision/rtl.patch on release 1.2's RTL
+#   make power-signoff        signoff/vlsu_power.toml with the record, then the own checks on it
+#   make power-handoff        its views, the model checked, the abstract held to release 1.2's
+#   make power-ir-patterns    the drop of the other checkerboard and of the row pattern
+#   make power-lockstep       release 1.2 and the revision side by side on every bench run
+#   make power-measure, power-budget   a step's power and its split by unit, kind and clock feed
+#   make release-4.0          the release build of the four designs
+#
+# The release build of the four designs from a clean checkout: release 1.1, 1.2, 2.0, 3.0 and the
+# power revision laid out, their routed DEFs' hashes listed, the revision's sign-off with its record
+# and own checks, then release 1.2's with its own checks, the revision's hand-off and
+# drop patterns, its lockstep runs, and its release run
+.PHONY: release-4.0
+release-4.0:
+	$(MAKE) eco-layout g1067-final narrow-final power-final
+	sha256sum $(FLOW_BUILD)/results/asap7/vlsu/{base,eco1,g1067,narrow,power}/6_final.def
+	$(MAKE) power-signoff
+	$(MAKE) eco-signoff
+	$(MAKE) power-handoff power-ir-patterns power-lockstep
+	$(SIGNOFF) run $(POWER_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release_power
+
 # Static drop with the other bump patterns. signoff/vlsu.toml holds the feed points of the
 # checkerboard assignment that gives the larger drop. The other assignment and the row pattern each
 # take a drop run of their own on the same layout, with a copy of the configuration whose feed
