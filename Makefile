@@ -131,16 +131,16 @@ release-3.0:
 #
 # The release build of the four designs from a clean checkout: release 1.1, 1.2, 2.0, 3.0 and the
 # power revision laid out, their routed DEFs' hashes listed, the revision's sign-off with its record
-# and own checks, then release 1.2's with its own checks, the revision's hand-off and
-# drop patterns, its lockstep runs, and its release run
+# and own checks, then release 1.2's with its own checks, the revision's release run, and its
+# hand-off, drop patterns and lockstep runs
 .PHONY: release-4.0
 release-4.0:
 	$(MAKE) eco-layout g1067-final narrow-final power-final
-	sha256sum $(FLOW_BUILD)/results/asap7/vlsu/{base,eco1,g1067,narrow,power}/6_final.def
+	sha256sum $(foreach design,base eco1 g1067 narrow power,$(FLOW_BUILD)/results/asap7/vlsu/$(design)/6_final.def)
 	$(MAKE) power-signoff
 	$(MAKE) eco-signoff
-	$(MAKE) power-handoff power-ir-patterns power-lockstep
 	$(SIGNOFF) run $(POWER_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release_power
+	$(MAKE) -k power-handoff power-ir-patterns power-lockstep
 
 # Static drop with the other bump patterns. signoff/vlsu.toml holds the feed points of the
 # checkerboard assignment that gives the larger drop. The other assignment and the row pattern each
