@@ -176,6 +176,58 @@ Known weaknesses of the 937.5 MHz grade:
 - The chain check follows a plain flop into a chain only behind an AO22 scan mux with the scan data
   on A2, the form that ECO 1 uses.
 
+## Release 4.0: the power revision
+
+The power revision is release 1.2's slice with 5.5 mW less power at the bench's power window, in
+release 1.2's footprint: the same function at every port, cycle for cycle, the same outline, pins,
+abstract, grid, bumps, clocks, modes, budgets and IDCODE, and a mean clock arrival within 1 ps of
+release 1.2's. Releases 1.2, 2.0 and 3.0 stay as they were and build from the same commit. Its
+specification is the section "The power revision" of [doc/specification.rst](doc/specification.rst),
+its plan and budget [doc/plan_power.rst](doc/plan_power.rst), its review rows P1 to P12 in
+[doc/design_review.rst](doc/design_review.rst), its integration notes the section "The power
+revision" of [doc/integration.rst](doc/integration.rst), its RTL changes with their reasons
+[revision/README.rst](revision/README.rst), and its run record [runs/power.rst](runs/power.rst),
+with each step, what it gained and the run that showed it.
+
+How the power came down (each a routed layout, sign-off's `power` check):
+
+| Step | mW | Run |
+|---|---|---|
+| Release 1.2 | 44.978 | `release-1.2`, rebuilt byte for byte here |
+| Inferred clock gating alone, on release 1.2's RTL | 44.055 | `power_gating` |
+| RTL enables (bank data, mask and row, response crossbar stages, writeback data, address generators' per-micro-op fields) with gating | 41.323 | `power` (earlier layout) |
+| Gate groups of at most 64 bits | 40.408 | `power_mb64` |
+| Hold repair with delay cells (hold buffers 4,414 to 2,171) | 40.503 alone | `power_hb` |
+| Both, with power recovery after the tree | 39.447 | `power_c1` |
+| The same with the trunk's buffers chosen for the mean arrival | **39.43** | `power-1` |
+
+### Targets against results, the four designs
+
+Figures of release 1.2, 2.0 and 3.0 are those of the Release 3.0 table below; those of the power
+revision from run `power-1` (routed DEF 65e3f0e7, layout settings of commit ff92277).
+
+| Target | Release 1.2 | Release 2.0 | Release 3.0 | Power revision: specification | Power revision (`power-1`) | Source |
+|---|---|---|---|---|---|---|
+| Power at the window | 44.98 mW | 50.97 mW | 45.34 mW | at most 42.67 mW | **39.43 mW** | sign-off `power`, `goals` |
+| Setup at SS | +26.5 ps | +29.8 ps | +36.1 ps | met at 1.0667 ns | +29.8 ps (gating check) | sign-off `slack` 90 of 90 |
+| Hold at FF | +10.6 ps | +12.8 ps | +11.0 ps | at least 5 ps | +13.1 ps every mode | sign-off `slack`, `goals` |
+| Mean clock arrival SS / FF | 262.9 / 154.2 ps | | | within 5 ps of release 1.2's | 263.1 / 154.8 ps (263.0 in shift, capture) | own clock script, every mode |
+| Insertion, skew | 306.9 ps, 37.8 ps | 304.6 ps, 34.5 ps | 330.2 ps, 36.0 ps | at most 350 and 80 ps | 316.7 ps, 50.4 ps (63.5 ps in shift, capture) | own clock script |
+| Footprint | | release 1.2's | own | release 1.2's, LEF equal | `frozen` 8 of 8; abstract equal with obstructions; pin order equal | sign-off `frozen`, `make power-handoff` |
+| Bench figures | 4,964 cycles, latency 7, 4.000 | same | same | equal to release 1.2's | equal; lockstep 12 of 12 runs | sign-off `bench`, `make power-lockstep` |
+| Registers behind a clock gate | 62.3% | | | | 90.2%, 85.8% of their edges stopped | `make power-measure` |
+| SLVT share | 0.21% | 0.36% | 0.14% | at most 28% | 0.1% (30 cells) | own SLVT check |
+| Drop, signed-off checkerboard | 1.48%, 1.65% | 1.55%, 1.57% | 1.80%, 1.73% | at most 2.4% | 1.21% | sign-off `ir` |
+| Drop, other patterns | 1.51%, 1.65%; rows 1.54%, 1.63% | | | analysed | other 1.22%, 1.18%; rows 1.25%, 1.35% | `make power-ir-patterns` |
+| Scan | 672 to 673, 94 lockups | 87 lockups | 87 lockups | 16 chains within 1%, lockups | 673 to 674 flops, every chain shifts | chain check, own scan run |
+| MBIST | 2,852 cycles | 3,241 | 2,852 | under 40,000 at 937.5 MHz | 2,852; planted fault names `g_retbuf[2]` | own netlist runs |
+| Timing model | 1.74, 1.13 ps | 1.65, 1.13 ps | 1.93, 1.00 ps | every port at SS and FF | FF 7,058 of 7,058 (1.36 ps); **SS 7,057 of 7,058** (`rf_valid` 2.19 ps) | `make power-handoff` |
+| Mutants | 28 of 30, 19 of 20 | | | as release 1.2 | passed, the same three survivors | sign-off `mutants` |
+
+`make release-4.0` runs the release build of the four designs. `make power-final`,
+`power-signoff`, `power-handoff`, `power-ir-patterns` and `power-lockstep` build and check the
+revision alone (tools/vlsu_power.mk).
+
 ## Release 3.0
 
 Release 3.0 adds the narrow outline: release 1.2's logic at 937.5 MHz on a 117.99 x 235.98 um die,
