@@ -70,7 +70,7 @@ POWER_REPORTS = $(FLOW_BUILD)/reports/asap7/vlsu/$(POWER_NAME)
 power-synth: $(POWER_NETLIST)
 
 power-place: $(POWER_NETLIST)
-	$(POWER_FLOW) $(POWER_RESULTS)/3_place.odb
+	$(POWER_FLOW) $(POWER_RESULTS)/3_place.def
 
 power-grt: $(POWER_NETLIST)
 	$(POWER_FLOW) $(POWER_RESULTS)/5_1_grt.odb
