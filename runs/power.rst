@@ -111,3 +111,13 @@ Drop and hand-off
   1.4 ps, more than most ports (0.3 to 0.7 ps), which points at the load on ``rf_valid``'s port
   buffer, whose net reaches the refill path's gate enables. The cause was not traced further, and
   no layout change was tried, in this session. The hand-off stays incomplete until it is.
+
+Release build (run release-4.0)
+-------------------------------
+
+``make release-4.0`` in a clean clone of commit 2c6e494 with an empty build folder. Its layouts came
+out byte for byte (routed DEF sha256):
+
+- release 1.1 ``9acec364...``, release 1.2 ``fb8c8840...``, release 2.0 ``95a25bbb...``,
+  release 3.0 ``b50ff167...``, as released;
+- the power revision ``65e3f0e7...``, equal to run ``power-1``'s.
