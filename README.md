@@ -33,9 +33,13 @@ release 1.2's with its obstructions. Open:
 
 - the SS timing model misses one of 7,058 figures (`rf_valid` setup, 2.19 ps against 2 ps,
   pessimistic), not traced;
-- the release build (releases 1.2, 2.0 and 3.0 byte for byte from the release commit, release 1.2
-  signed off again), the release run `--release` and a CI run with the revision's steps; only
-  release 1.1 and 1.2 were rebuilt on this machine (DEFs 9acec364 and fb8c8840, byte for byte);
+- the release build's sign-offs and release run: `make release-4.0` from a clean clone of commit
+  2c6e494 rebuilt all five routed DEFs byte for byte (9acec364, fb8c8840, 95a25bbb, b50ff167 and
+  the revision's 65e3f0e7); its sign-off of the revision and of release 1.2 and the `--release` run
+  had not ended when this was written.
+
+CI (`.ci/run`) passed all 15 steps, the revision's configuration and placed design checks among
+them, in a fresh clone of commit 6c4aea7 with an empty home folder, in about 13 minutes.
 - the README's Release 4.0 section with its targets table; the figures are in the run record.
 
 The specification is the section "The power revision" of [doc/specification.rst](doc/specification.rst),
