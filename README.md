@@ -39,7 +39,7 @@ release 1.2's with its obstructions. Open:
   had not ended when this was written.
 
 CI (`.ci/run`) passed all 15 steps, the revision's configuration and placed design checks among
-them, in a fresh clone of commit 6c4aea7 with an empty home folder, in about 13 minutes.
+them, in a fresh clone of commit 6c4aea7 with an empty home folder, in 731 s of steps.
 - the README's Release 4.0 section with its targets table; the figures are in the run record.
 
 The specification is the section "The power revision" of [doc/specification.rst](doc/specification.rst),
