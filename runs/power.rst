@@ -108,9 +108,12 @@ Drop and hand-off
   2 ps (or 2%). The model asks for the data 2.19 ps earlier than the block needs, so the error is
   pessimistic for setup; the matching hold figure is 1.88 ps optimistic, within the check. The
   endpoint is ``u_line_port.refill_offered_q``; the same port's other figures differ by 1.2 to
-  1.4 ps, more than most ports (0.3 to 0.7 ps), which points at the load on ``rf_valid``'s port
-  buffer, whose net reaches the refill path's gate enables. The cause was not traced further, and
-  no layout change was tried, in this session. The hand-off stays incomplete until it is.
+  1.4 ps, more than most ports (0.3 to 0.7 ps). Traced on the routed database: the first cell on
+  the ``rf_valid`` pin is a hold delay cell, ``hold7394`` (``HB2xp67_ASAP7_75t_R``), ahead of the
+  port buffer, so the model's input arcs start in a delay cell, whose delay depends more on the
+  input slew than a buffer's. Release 1.2 barred these cells, so its ports begin in buffers. The
+  fix, keeping delay cells off the port nets, changes the layout and needs a new sign-off; it was
+  not tried in this session. The hand-off stays incomplete until it is.
 
 Release build (run release-4.0)
 -------------------------------
