@@ -108,12 +108,15 @@ Drop and hand-off
   2 ps (or 2%). The model asks for the data 2.19 ps earlier than the block needs, so the error is
   pessimistic for setup; the matching hold figure is 1.88 ps optimistic, within the check. The
   endpoint is ``u_line_port.refill_offered_q``; the same port's other figures differ by 1.2 to
-  1.4 ps, more than most ports (0.3 to 0.7 ps). Traced on the routed database: the first cell on
-  the ``rf_valid`` pin is a hold delay cell, ``hold7394`` (``HB2xp67_ASAP7_75t_R``), ahead of the
-  port buffer, so the model's input arcs start in a delay cell, whose delay depends more on the
-  input slew than a buffer's. Release 1.2 barred these cells, so its ports begin in buffers. The
-  fix, keeping delay cells off the port nets, changes the layout and needs a new sign-off; it was
-  not tried in this session. The hand-off stays incomplete until it is.
+  1.4 ps, more than most ports (0.3 to 0.7 ps). Traced on the routed database: the first cell on the
+  ``rf_valid`` pin is a hold delay cell, ``hold7394`` (``HB2xp67_ASAP7_75t_R``), inserted ahead of
+  the port buffer, and on 713 of the 878 input ports the first cell is a delay cell (697
+  ``HB1xp67``, 14 ``HB2xp67``, 2 ``HB3xp67``), most of them port buffers that hold repair resized.
+  Release 1.2 barred these cells, so its ports begin in buffers. A delay cell's delay depends more
+  on its input slew than a buffer's, which the model's ideal input ramp meets less well; 7,057 of
+  the figures stay within 2 ps all the same. The fix, keeping the port buffers from being resized
+  and delay cells off the port nets, changes the layout and needs a new sign-off; it was not tried
+  in this session. The hand-off stays incomplete until it is.
 
 Release build (run release-4.0)
 -------------------------------

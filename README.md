@@ -32,8 +32,9 @@ the lockstep runs 12 of 12; the other checkerboard and the rows drop under 1.4%;
 release 1.2's with its obstructions. Open:
 
 - the SS timing model misses one of 7,058 figures (`rf_valid` setup, 2.19 ps against 2 ps,
-  pessimistic): hold repair put a delay cell (`HB2xp67`) first on that pin, ahead of the port
-  buffer. Keeping delay cells off the port nets changes the layout and was not tried;
+  pessimistic): hold repair put a delay cell first on that pin, and on 713 of the 878 input ports
+  (mostly port buffers resized to `HB1xp67`). Keeping delay cells off the port nets changes the
+  layout and was not tried;
 - the release build's sign-offs and release run: `make release-4.0` from a clean clone of commit
   2c6e494 rebuilt all five routed DEFs byte for byte (9acec364, fb8c8840, 95a25bbb, b50ff167 and
   the revision's 65e3f0e7); its sign-off of the revision and of release 1.2 and the `--release` run
