@@ -7,6 +7,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export FOOTPRINT_TCL = $(FLOW_DIR)/release_pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_pins.tcl
 
+# Input port buffers at their pins, delay cells among them, and a buffer on each data input that feeds
+# one register alone (power_port_buffers.tcl)
+export PRE_RESIZE_TCL = $(FLOW_DIR)/power_port_buffers.tcl
+export PORT_BUFFER_MASTERS = ^(BUF|INV|HB)
+
 # Scan swap, then the inferred gates' test enables on scan_en
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/power_floorplan.tcl
 

@@ -10,6 +10,8 @@ set core [$block getCoreArea]
 set moved 0
 set longest 0.0
 set dbu [$block getDbUnitsPerMicron]
+# Masters taken for a port buffer; a flow that lets in the delay cells adds them
+set port_buffer_masters [expr {[info exists ::env(PORT_BUFFER_MASTERS)] ? $::env(PORT_BUFFER_MASTERS) : {^(BUF|INV)}}]
 
 foreach port [$block getBTerms] {
   if {[$port getIoType] ne "INPUT"} {
@@ -20,7 +22,7 @@ foreach port [$block getBTerms] {
     continue
   }
   set buffer [[lindex [$net getITerms] 0] getInst]
-  if {![regexp {^(BUF|INV)} [[$buffer getMaster] getName]]} {
+  if {![regexp $port_buffer_masters [[$buffer getMaster] getName]]} {
     continue
   }
 
