@@ -61,7 +61,7 @@ POWER_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=$(POWER_NAME) FLOW_CONFIG
 	FLOW_NETLIST=$(POWER_NETLIST) FLOW_STAMPS=$(FLOW_BUILD)/stamps/$(POWER_NAME) \
 	FLOW_ROUTED_PICTURE=$(FLOW_BUILD)/vlsu_$(POWER_NAME)_routed.png \
 	FLOW_EXTRA_2_1_floorplan='flow/release_pins.tcl flow/power_floorplan.tcl flow/gate_test_enable.tcl' \
-	FLOW_EXTRA_3_3_place_gp=flow/release_pins.tcl
+	FLOW_EXTRA_3_3_place_gp=flow/release_pins.tcl FLOW_EXTRA_3_4_place_resized=flow/power_port_buffers.tcl
 POWER_RESULTS = $(FLOW_BUILD)/results/asap7/vlsu/$(POWER_NAME)
 POWER_REPORTS = $(FLOW_BUILD)/reports/asap7/vlsu/$(POWER_NAME)
 
