@@ -158,7 +158,8 @@ POWER_OWN = OWN_DIR=$(POWER_OWN_DIR) OWN_DEF=$(POWER_RESULTS)/6_final.def \
 .PHONY: power-signoff power-own-checks power-bad-inputs power-netlist-bench power-ir-patterns power-handoff \
 	power-pin-check power-ci-checks
 
-power-signoff: power-final $(POWER_DESIGN) $(SRAM_VIEWS)
+# Release 1.2's routed DEF is the start of sign-off's frozen check
+power-signoff: power-final $(ECO_RESULTS)/6_final.def $(POWER_DESIGN) $(SRAM_VIEWS)
 	$(SIGNOFF) run $(POWER_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(POWER_OUT)
 	$(MAKE) --no-print-directory power-own-checks
 
