@@ -751,3 +751,12 @@ arithmetic. The runs are recorded in ``runs/power.rst``.
      - The ECO stage's hold margin stays at 8.1 ps or more, and step 4 rests on setup buffers
        with slack.
      - sign-off ``slack`` and ``goals`` (hold at FF)
+   * - P13
+     - Found by the hand-off's model check on run ``power-1``, after sign-off had passed, not in
+       the review: with the delay cells let in, port buffers become ``HB1xp67``, which the port
+       buffer script did not take for port buffers, so 608 stayed up to 92 um from their pins and
+       ``rf_valid`` began in a hold delay cell 83 um in; the SS model missed the block by 2.19 ps.
+     - Medium
+     - The delay cells count as port buffers in the revision's flow and are moved to their pins, and
+       a data input that feeds one register alone gets a buffer at its pin first.
+     - ``make power-handoff`` (both models 7,058 of 7,058 on run ``power-2``)

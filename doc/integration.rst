@@ -1051,8 +1051,8 @@ cycle for cycle, the same registers, IDCODE (``0x10051001``), clocks, modes and 
 same outline, pins (shapes, edges, order of ``doc/pin_order.csv`` and layers), M8 and M9 grid and
 bump array, so its LEF abstract equals release 1.2's, obstructions included. The IDCODE does not
 tell the two apart; the cluster's own netlist and identification name the revision. Its figures
-below are from run ``power-1`` (``runs/power.rst``), which had not been signed off in full when this
-was written.
+below are from run ``power-2`` (``runs/power.rst``), the layout signed off in the release build of
+release 4.0.
 
 .. list-table:: What the cluster takes anew and what stays
    :header-rows: 1
@@ -1062,19 +1062,20 @@ was written.
      - Revision
    * - Timing models, netlist, SPEF, GDS
      - New: ``make power-handoff`` writes them to ``build/handoff_power/``. Use the revision's SS
-       and FF models, not release 1.2's: its paths, gates and repair are its own. The FF model
-       agrees with the block on all 7,058 figures; the SS model on 7,057 of 7,058 (``rf_valid``
-       setup 2.19 ps pessimistic, open).
+       and FF models, not release 1.2's: its paths, gates and repair are its own. Both agree with
+       the block on all 7,058 figures (largest difference 1.10 ps at SS, 0.86 ps at FF). As in
+       release 1.2, the first cell of every input lies at its pin, within 32 um.
    * - Clock
-     - Mean arrival at the registers 263.1 ps at SS and 154.8 ps at FF, within 1 ps of release
-       1.2's 262.9 and 154.2 ps, so the cluster's tree stays balanced as for release 1.2. Insertion
-       316.7 ps, skew 50.4 ps (63.5 ps in shift and capture) at SS.
+     - Mean arrival at the registers 264.5 ps at SS and 155.6 ps at FF in every mode, 1.6 and
+       1.4 ps after release 1.2's 262.9 and 154.2 ps (the specification allows 5 ps), so the
+       cluster's tree stays balanced as for release 1.2. Insertion 314.3 ps, skew 47.3 ps (54.4 ps
+       in shift and capture) at SS.
    * - Power
-     - 39.43 mW at the power window (release 1.2: 44.978 mW), SRAMs at the specification's 26.0 mW.
+     - 39.41 mW at the power window (release 1.2: 44.978 mW), SRAMs at the specification's 26.0 mW.
    * - Drop and bumps
      - Release 1.2's array and checkerboard. About 9.4 mA a bump on six bumps a rail at 0.7 V
-       (release 1.2: 10.7 mA). Drop 1.22% VDD and 1.18% VSS with the other checkerboard, 1.25% and
-       1.35% with the rows.
+       (release 1.2: 10.7 mA). Drop 1.31% VDD and 1.61% VSS with the signed-off checkerboard, 1.30%
+       and 1.41% with the other, 1.31% and 1.83% with the rows.
    * - Scan and MBIST
      - 16 chains of 673 to 674 flops (release 1.2: 672 to 673), so pattern files are the revision's
        own; the chain order is in ``build/handoff_power/scan_chains.rpt``. MBIST through the TAP is

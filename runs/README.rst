@@ -309,6 +309,39 @@ flow as it then stood; their scripts landed in the commit named.
      - 7,937.6 (narrow, sign-off)
      - 49,035 (narrow)
      - release 1.1, 1.2 and 2.0 rebuilt byte for byte, and the narrow outline equal to ``narrow-1``; the three designs signed off with their records unchanged, own checks 9 of 9 on each, the narrow outline's hand-off and drop patterns, its release run SIGNOFF PASS with the record compared 27 of 27 (`narrow`_)
+   * - ``power-1``
+     - ff92277 (layout)
+     - sign-off of the power revision
+     - +29.8 (sign-off)
+     - 0
+     - +13.1 (sign-off)
+     - not recorded
+     - 0
+     - 7,622.8 (sign-off)
+     - not recorded
+     - inferred gating on the revision's RTL patch, delay cells for hold, recovery and a sized trunk: SIGNOFF PASS at 39.43 mW, own checks 9 of 9; the SS timing model missed one figure by 0.19 ps over its limit (`power`_)
+   * - ``power-2``
+     - 1f9f6ca (layout)
+     - sign-off of the power revision
+     - +24.2 (sign-off)
+     - 0
+     - +14.1 (sign-off)
+     - 27 gcell edges over the planning capacity, free tracks on all
+     - 0
+     - 7,604.5 (sign-off)
+     - 45,591
+     - every input's first cell at its pin: both timing models 7,058 of 7,058; SIGNOFF PASS at 39.41 mW, own checks 9 of 9 (`power`_)
+   * - ``release-4.0``
+     - 63722f4
+     - release build of the four designs
+     - +24.2 (sign-off, power revision); +26.5 (release 1.2)
+     - 0
+     - +14.1 (power revision); +10.6 (release 1.2)
+     - as ``power-2``
+     - 0
+     - 7,604.5 (power revision, sign-off)
+     - 45,591 (power revision)
+     - release 1.1, 1.2, 2.0 and 3.0 rebuilt byte for byte and the revision equal to ``power-2``; the revision and release 1.2 signed off, own checks 9 of 9 on each; the release run still running when this row was written (`power`_)
 
 .. _place-1: place-1.rst
 .. _depth: depth.rst
@@ -323,3 +356,4 @@ flow as it then stood; their scripts landed in the commit named.
 .. _eco-1: eco-1.rst
 .. _g1067: g1067.rst
 .. _narrow: narrow.rst
+.. _power: power.rst

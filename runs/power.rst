@@ -1,5 +1,175 @@
-Run power-1: the power revision's layout and sign-off
-=====================================================
+Runs power-1 and power-2: the power revision's layouts and sign-off
+===================================================================
+
+Run ``power-2`` is the power revision's released layout (release 4.0). Run ``power-1`` before it
+passed sign-off, but its SS timing model missed the flat block on one port; the cause, the fix and
+``power-2``'s figures come first, and ``power-1``'s record follows as it was written, with its cause
+corrected.
+
+Run power-2
+-----------
+
+Layout ``make power-final`` (variant ``power``) with the layout settings of commit 1f9f6ca; routed
+DEF sha256 beginning 25d9978c. The same settings under the variant name ``power_pb2`` gave the
+same DEF byte for byte, and the release build (run ``release-4.0``, below) made it a third time from
+a clean clone of commit 63722f4.
+
+**Cause of power-1's model miss.** The timing model takes each input as an ideal ramp into the pin
+load of the port, so the project keeps the first cell of every input at its pin
+(``flow/port_buffers.tcl``, since release 1.1). With the delay cells ``HB1xp67`` to ``HB4xp67`` let
+in for hold repair, 608 port buffers were already ``HB1xp67`` after global placement, and the port
+buffer script, which took only ``BUF`` and ``INV`` cells for port buffers, left them where the placer
+had put them, up to 92 um from their pins, with the port nets open to repair. ``rf_valid``, which
+feeds one register and gets no port buffer, then took a hold delay cell 83 um from its pin. Its
+port net, 83 um of wire ending at a delay cell, is not the ideal ramp at the pin that the model is
+built on, and the SS model differed from the block by 2.19 ps on it. Release 1.1 and 1.2 have their
+first cells within 32 um of every pin. (The first account in ``power-1``'s record, that hold repair
+had resized the port buffers, was wrong: they were delay cells from global placement on.)
+
+**Fix** (commit 1f9f6ca, ``flow/power_port_buffers.tcl`` in the revision's placement resize hook):
+the delay cells count as port buffers (``PORT_BUFFER_MASTERS``; the other designs keep the old
+default, and rebuilt byte for byte), and a data input that feeds one register pin alone gets a
+``BUFx2`` at its pin first (``rf_valid`` alone). The first cell of every input now lies within
+31.8 um of its pin. A first try that only asked the port buffering for ``BUFx2`` (trial
+``power_pb``) changed nothing at the ports: 608 were ``HB1xp67`` again after global placement, and
+``rf_valid`` again began in a hold delay cell 74 um in.
+
+**Result.** Both timing models agree with the flat block on all 7,058 figures: largest difference
+1.10 ps at SS and 0.86 ps at FF (release 1.2: 1.74 and 1.13 ps). Power 39.409 mW against
+power-1's 39.43 mW: the port buffers take 0.030 mW more, the hold buffers 0.067 mW less. Setup at
+SS is +24.2 ps (on the register port counters, the class that binds release 1.2 at +26.5 ps) against
+power-1's +29.8 ps; hold at FF +14.1 ps; the mean arrival moved 1.4 ps later at SS and 0.8 ps at FF,
+within 5 ps of release 1.2's.
+
+**Sign-off.** ``make power-signoff`` at commit 88f4c65 in the working checkout, with the locked
+limits beside it: ``signoff run signoff/vlsu_power.toml -j 7 --record`` ended in **SIGNOFF PASS**,
+29 checks passed, ``lock`` 3 of 3, ``frozen`` 8 of 8 against release 1.2's routed DEF, ``goals`` 10 of
+10 with ``power_mw`` 39.409, slack 90 of 90, bench 17 of 17 with every figure equal to release
+1.2's, mutants with the same three survivors, and the record written to ``runs/signoff.csv`` under
+``vlsu_power`` (``runs/excerpts/power-2-signoff.txt``). The release build (run ``release-4.0``)
+signed the same DEF off again from a clean clone of commit 63722f4: SIGNOFF PASS, 28 checks (there
+``lock`` is not applicable, since the clone has no copy of the locked limits beside it), and its
+record equals this one row for row.
+
+**Drop, hand-off and lockstep** (``make -k power-handoff power-ir-patterns power-lockstep`` at commit
+6f3800d in the working checkout, ``runs/excerpts/power-2-handoff-ir.txt``): the other checkerboard
+drops 1.30% (VDD) and 1.41% (VSS), the rows 1.31% and 1.83%, against 2.4%. The worst VSS point lies
+at the same leaf clock buffer, ``clkbuf_leaf_22_clock_trunk_1_out`` at (30.1, 37.8) um, in all three
+patterns, and VSS drops more than in ``power-1`` (rows 1.35%); the cause was not traced. The
+hand-off writes the GDS, the LEF abstract, the SS and FF timing models, the netlists, the SPEF of
+each corner, each mode's SDC, the pin order and the chain order to ``build/handoff_power/``: the
+abstract equals release 1.2's in size, 1,876 pins and their shapes, supply straps and obstructions
+(16 lines of 16); the pin order equals ``doc/pin_order.csv``; both models agree with the block on
+all 7,058 figures. The lockstep comparison passed 12 of 12 bench runs, every output equal to
+release 1.2's at every edge.
+
+**Own checks** (``make power-own-checks`` in the release build, ``runs/excerpts/power-2-own-checks.txt``):
+9 of 9. 16 chains of 673 to 674 flops shift, with 315 lockups; reset gives known outputs from the
+unknown, all-ones, all-zeros and random start states, IDCODE 10051001; MBIST passes in 2,852 cycles
+at 937.5 MHz and a planted fault names ``g_retbuf[2]``; SLVT 42 of 45,591 cells (0.1%); outline
+1.500 at 52.9%; clock insertion, skew and mean arrival in every mode at SS and FF; the bump sources of
+``signoff/vlsu_power.toml`` are this layout's; and the pin check passes on the placed and routed
+design.
+
+.. list-table:: Run ``power-2`` beside release 1.2 (run ``release-1.2``; ``release-2.0`` for release
+   1.2's power split and path classes; ``power-1`` for its power budget by unit)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Power revision (``power-2``)
+   * - Power at the window (sign-off ``power``)
+     - 44.978 mW; the slice's own 18.978 mW
+     - **39.409 mW**; the slice's own 13.409 mW
+   * - Cells' power by kind: internal, switching, leakage
+     - 10.18, 8.79, 0.011 mW
+     - 6.69, 6.71, 0.010 mW
+   * - By cell kind: registers, clock gates, clock buffers, logic, hold, setup and port buffers,
+       macro pins
+     - 6.854, 0.095, 3.035, 5.267, 1.140, 0.979, 0.471, 1.138 mW
+     - 4.343, 0.647, 2.402, 3.307, 0.475, 0.752, 0.400, 1.082 mW
+   * - By unit: banks, crossbars, clock tree, lanes, return buffers, register port, rest, test
+     - 4.848, 3.556, 3.035, 2.406, 1.955, 0.522, 2.598, 0.059 mW
+     - 3.042, 2.394, 2.402, 1.339, 1.068, 0.527, 2.586, 0.050 mW
+       (``runs/excerpts/power-2-budget.txt``)
+   * - Register clock pins behind a gate; gated edges stopped in the window
+     - 6,707 of 10,766 (62.3%); 95.2%
+     - 9,710 of 10,770 (90.2%); 85.8%
+   * - Setup at SS (sign-off, per mode)
+     - +26.5 ps in func, mbist, tap and capture; +865.6 ps in shift
+     - +24.2 ps in func, mbist, tap and capture (``u_regport.counter[7][30]``); +875.6 ps in shift.
+       TT +291.6 ps, FF +373.8 ps (func, mbist, tap)
+   * - Gating checks at SS (path classes on sign-off's SS wires)
+     - not recorded (release 1.2 has only the RTL's few gates)
+     - +46.0 ps at the worst of 73 gates within 10% of the period, in func, mbist, tap and capture
+   * - Hold (sign-off, every mode, gating checks included)
+     - FF +10.6 ps (func, mbist, tap), +11.2 ps (shift, capture)
+     - FF +14.1 ps, TT +21.4 ps, SS +35.0 ps in every mode
+   * - Clock insertion and skew at SS (own clock script)
+     - 306.9 ps; 37.8 ps, 44.5 ps in shift and capture
+     - 314.3 ps; 47.3 ps, 54.4 ps in shift and capture. FF: 185.4 ps; 30.1 ps, 33.7 ps
+   * - Mean arrival at the registers, SS and FF
+     - 262.9 ps (262.8 in shift and capture), 154.2 ps
+     - 264.5 ps and 155.6 ps in every mode
+   * - SLVT share
+     - 0.21% (105 cells)
+     - 0.1% (42 of 45,591 cells)
+   * - Drop, signed-off checkerboard (sign-off ``ir``)
+     - VDD 1.48%, VSS 1.65%
+     - VDD 1.31% (9.19 mV), VSS 1.61% (11.3 mV)
+   * - Drop, other checkerboard and rows
+     - 1.51% and 1.65%; 1.54% and 1.63%
+     - 1.30% and 1.41%; 1.31% and 1.83%
+   * - Setup classes within 10% of the period (laypnr on sign-off's SS wires)
+     - arbitration loop 660 ends (+39.1 ps), register port counters 48 (+25.2 ps), lanes 234
+       (+54.1 ps)
+     - register port counters 18 (+24.1 ps), sequencer to lanes 9 (+26.1 ps), address generators 11
+       (+27.8 ps), sequencer 6 (+28.5 ps), arbitration loop 547 (+33.9 ps), lanes 123 (+47.0 ps),
+       73 gating checks (+46.0 to +105.8 ps) (``runs/excerpts/power-2-final-classes.txt``)
+   * - Global route overflow
+     - 99 gcell edges over the planning capacity, free tracks on all
+     - 27 gcell edges by 27 tracks, free tracks on all; 18 after the repair's incremental routes.
+       Detailed routing clean (sign-off ``drc``, ``routing``)
+   * - Cell area, wire length (sign-off)
+     - 7,925.7 um2, 480,953 um
+     - 7,604.5 um2, 474,062 um
+   * - Cells and spares
+     - 49,170 placed cells, 448 spares and 64 ties, 10 spares used by ECO 1
+     - 45,591 placed cells, 448 spares and 64 ties, all unused
+   * - Scan chains
+     - 16 of 672 to 673 flops, 94 lockup latches
+     - 16 of 673 to 674 flops, 315 lockup latches
+   * - MBIST
+     - 2,852 cycles, a planted fault names ``g_retbuf[2]``
+     - 2,852 cycles, a planted fault names ``g_retbuf[2]``
+   * - Timing model, largest difference
+     - 1.74 ps (SS), 1.13 ps (FF)
+     - 1.10 ps (SS), 0.86 ps (FF), 7,058 of 7,058 figures each
+
+The register port counters, which bind release 1.2, bind the revision too, 2.3 ps tighter; the
+arbitration loop keeps 33.9 ps. Release 1.2's clock figures come from its own records, made before
+the clock script took the platform's clock wire setting (``setRC``); the release build measures
+release 1.2 again with the present script: insertion 300.1 ps, skew 37.2 ps (42.6 ps in shift and
+capture) at SS. Against that, the revision's insertion is 14.2 ps longer and its skew 10.1 ps
+larger: its latest sink, ``g_bank[1].u_bank.data_q[61]``, sits behind the inferred gate
+``clockgate$_44`` and a leaf buffer of that gate's own, and the trunk was sized for the mean
+arrival, not the spread. Both stay well inside the 350 ps and 80 ps caps.
+
+.. image:: ../doc/images/vlsu_power_floorplan.png
+   :width: 60%
+
+Floorplan of ``power-2``'s routed layout, drawn by ``scripts/floorplan_picture.py`` (``make
+flow-floorplan-picture FLOORPLAN_DEF=<the revision's 6_final.def>``): release 1.2's macros, regions,
+trunk and pin sides.
+
+.. image:: ../doc/images/vlsu_power_routed.png
+   :width: 40%
+
+The routed layout of ``power-2``, drawn by the flow into ``build/flow/vlsu_power_routed.png`` and
+scaled to 600 px wide with ImageMagick's ``convert``.
+
+Run power-1
+-----------
 
 Layout ``make power-final`` (variant ``power``) at commit ff92277, on a rebuilt machine with an empty
 build folder. Routed DEF sha256 beginning 65e3f0e7; a second layout of the same settings under the
@@ -71,8 +241,16 @@ bench's power window, SRAMs at the specification's 26.0 mW. Target: at most 42.6
    * - power-1
      - the same, with the trunk's two buffers chosen among six masters for the mean arrival
        (``BUFx24_ASAP7_75t_L`` then ``BUFx12f_ASAP7_75t_L``)
-     - **39.43**
-     - **263.1 / 154.8** (references 262.9 / 154.2)
+     - 39.43
+     - 263.1 / 154.8 (references 262.9 / 154.2)
+   * - power_pb
+     - power-1's settings, the port buffering asked for ``BUFx2``: the ports unchanged (trial)
+     - not measured
+     - not measured
+   * - power-2 (``power_pb2``)
+     - the delay cells taken for port buffers and moved to their pins, a buffer on ``rf_valid``
+     - **39.409**
+     - **264.5 / 155.6** (references 262.9 / 154.2)
 
 Figures of power-1
 ------------------
@@ -92,8 +270,8 @@ Figures of power-1
 - Placed design: 16 chains of 673 to 674 flops with lockups, pins 1,874 of 1,874 in release 1.2's
   edges, order and layers.
 
-Drop and hand-off
------------------
+Drop and hand-off of power-1
+----------------------------
 
 - Drop at the revision's power: sign-off's ``ir`` on the signed-off checkerboard (VDD where i + j
   is even) passed within the full run; the other checkerboard 1.22% VDD and 1.18% VSS, the rows
@@ -103,27 +281,26 @@ Drop and hand-off
   their shapes, supply straps and obstructions (16 lines of 16); a wider obstruction is rejected.
   The pin order equals ``doc/pin_order.csv``. The FF timing model agrees with the block on all
   7,058 figures (largest difference 1.36 ps).
-- **Open: the SS timing model misses one of 7,058 figures**: ``rf_valid`` setup to ``clk`` differs
-  from the block by 2.19 ps (rise to fall: block -102.02 ps, model -99.83 ps), against the check's
-  2 ps (or 2%). The model asks for the data 2.19 ps earlier than the block needs, so the error is
-  pessimistic for setup; the matching hold figure is 1.88 ps optimistic, within the check. The
-  endpoint is ``u_line_port.refill_offered_q``; the same port's other figures differ by 1.2 to
-  1.4 ps, more than most ports (0.3 to 0.7 ps). Traced on the routed database: the first cell on the
-  ``rf_valid`` pin is a hold delay cell, ``hold7394`` (``HB2xp67_ASAP7_75t_R``), inserted ahead of
-  the port buffer, and on 713 of the 878 input ports the first cell is a delay cell (697
-  ``HB1xp67``, 14 ``HB2xp67``, 2 ``HB3xp67``), most of them port buffers that hold repair resized.
-  Release 1.2 barred these cells, so its ports begin in buffers. A delay cell's delay depends more
-  on its input slew than a buffer's, which the model's ideal input ramp meets less well; 7,057 of
-  the figures stay within 2 ps all the same. The fix, keeping the port buffers from being resized
-  and delay cells off the port nets, changes the layout and needs a new sign-off; it was not tried
-  in this session. The hand-off stays incomplete until it is.
+- The SS timing model missed one of 7,058 figures: ``rf_valid`` setup to ``clk`` differed from the
+  block by 2.19 ps (rise to fall: block -102.02 ps, model -99.83 ps), against the check's 2 ps (or
+  2%), pessimistic for setup; the matching hold figure was 1.88 ps optimistic, within the check.
+  The first cell on the ``rf_valid`` pin was a hold delay cell, ``hold7394``
+  (``HB2xp67_ASAP7_75t_R``), 83 um from the pin. As first written here, the cause was put on hold
+  repair resizing port buffers into delay cells; tracing the stages of run ``power_pb`` showed that
+  the port buffers were delay cells from global placement on, and that the port buffer script had
+  left them and their nets alone (see run ``power-2`` above, which fixed it). Run ``power-1`` is
+  superseded by ``power-2`` and is not released.
 
 Release build (run release-4.0)
 -------------------------------
 
-``make release-4.0`` in a clean clone of commit 2c6e494 with an empty build folder. Its layouts came
-out byte for byte (routed DEF sha256):
-
-- release 1.1 ``9acec364...``, release 1.2 ``fb8c8840...``, release 2.0 ``95a25bbb...``,
-  release 3.0 ``b50ff167...``, as released;
-- the power revision ``65e3f0e7...``, equal to run ``power-1``'s.
+``make release-4.0 SIGNOFF_CORES=8`` in a clean clone of commit 63722f4 with an empty build folder.
+The layouts came out byte for byte (routed DEF sha256): release 1.1 ``9acec364...``, release 1.2
+``fb8c8840...``, release 2.0 ``95a25bbb...``, release 3.0 ``b50ff167...``, as released, and the
+power revision ``25d9978c...``, equal to run ``power-2``'s. The build was stopped once during its
+first sign-off, by a stray kill from this session's own shell, and the same command was started
+again on the same clone and build folder: the layouts' content stamps held, so no layout was made
+again, and the sign-off ran from its start. It then signed off the revision (SIGNOFF PASS, 28
+checks; own checks 9 of 9) and release 1.2 with ``signoff/vlsu_eco1.toml`` (SIGNOFF PASS, 28 checks;
+own checks 9 of 9, clock insertion 300.1 ps and skew 37.2 ps by the present clock script). The
+release run had not ended when this was written.

@@ -19,37 +19,36 @@ TAP in the south, and the clock trunk from the `clk` pin at the southwest corner
 `make flow-floorplan-picture` draws it from the final DEF. The routed picture is in the run record,
 [runs/release-1.1.rst](runs/release-1.1.rst).
 
-**The power revision (release 4.0): signed off on run `power-1`; its release build is open.**
+**Status: release 4.0 (commit 63722f4): the power revision signed off beside release 1.2.**
 Release 1.2's function and footprint at lower power: its RTL patch (`revision/rtl.patch`), inferred
-clock gates, hold repair with delay cells, power recovery and a trunk sized for release 1.2's mean
-clock arrival. On its layout (run `power-1`, [runs/power.rst](runs/power.rst), commit ff92277 for
-the layout, routed DEF 65e3f0e7) `signoff run signoff/vlsu_power.toml --record` ended in
-**SIGNOFF PASS** (29 checks, `frozen` 8 of 8 against release 1.2's routed DEF, `goals` 10 of 10),
-with **39.43 mW** at the power window against release 1.2's 44.978 mW and the 42.67 mW target,
-setup +29.8 ps at SS, hold +13.1 ps at FF, and every bench figure equal to release 1.2's. The mean
-arrival is 263.1 ps (SS) and 154.8 ps (FF) against 262.9 and 154.2; the own checks passed 9 of 9;
-the lockstep runs 12 of 12; the other checkerboard and the rows drop under 1.4%; the abstract equals
-release 1.2's with its obstructions. Open:
-
-- the SS timing model misses one of 7,058 figures (`rf_valid` setup, 2.19 ps against 2 ps,
-  pessimistic): hold repair put a delay cell first on that pin, and on 713 of the 878 input ports
-  (mostly port buffers resized to `HB1xp67`). Keeping delay cells off the port nets changes the
-  layout and was not tried;
-- the release build's sign-offs and release run: `make release-4.0` from a clean clone of commit
-  2c6e494 rebuilt all five routed DEFs byte for byte (9acec364, fb8c8840, 95a25bbb, b50ff167 and
-  the revision's 65e3f0e7); its sign-off of the revision and of release 1.2 and the `--release` run
-  had not ended when this was written.
+clock gates, hold repair with delay cells, power recovery, a trunk sized for release 1.2's mean
+clock arrival, and every input's first cell at its pin. On its layout (run `power-2`,
+[runs/power.rst](runs/power.rst), layout settings of commit 1f9f6ca, routed DEF 25d9978c)
+`signoff run signoff/vlsu_power.toml --record` ended in **SIGNOFF PASS** (29 checks, `lock`,
+`frozen` 8 of 8 against release 1.2's routed DEF, `goals` 10 of 10), with **39.41 mW** at the power
+window against release 1.2's 44.978 mW and the 42.67 mW target, setup +24.2 ps at SS, hold +14.1 ps
+at FF, and every bench figure equal to release 1.2's. The mean arrival is 264.5 ps (SS) and
+155.6 ps (FF) against 262.9 and 154.2; the own checks passed 9 of 9; both timing models agree with
+the block on all 7,058 figures. The release build, run `release-4.0` (`make release-4.0` in a clean
+clone of commit 63722f4 with an empty build folder), rebuilt release 1.1, 1.2, 2.0 and 3.0 byte for
+byte (routed DEFs 9acec364, fb8c8840, 95a25bbb, b50ff167) and the revision's 25d9978c, signed off
+the revision and release 1.2 again (SIGNOFF PASS each, own checks 9 of 9 each); its release run,
+`signoff run signoff/vlsu_power.toml --release`, had not ended when this was written.
+Nothing is open in `signoff/pending`; the known weaknesses are listed under [Open](#open).
 
 CI (`.ci/run`) passed all 15 steps, the revision's configuration and placed design checks among
-them, in a fresh clone of commit 6c4aea7 with an empty home folder, in 731 s of steps.
-- the README's Release 4.0 section with its targets table; the figures are in the run record.
+them, in a fresh clone of commit 88f4c65 with an empty home folder and no other environment than
+`PATH`, in 683 s of steps (11 minutes 23 seconds).
 
 The specification is the section "The power revision" of [doc/specification.rst](doc/specification.rst),
 the plan [doc/plan_power.rst](doc/plan_power.rst), the integration notes the section "The power
 revision" of [doc/integration.rst](doc/integration.rst), and `make power-final`, `make power-signoff`,
-`make power-handoff` and `make power-ir-patterns` (tools/vlsu_power.mk) build and check it.
+`make power-handoff` and `make power-ir-patterns` (tools/vlsu_power.mk) build and check it. The
+figures in this README come from the runs each names. Commits after 63722f4 change only documents,
+run records and one make prerequisite (`make power-signoff` now builds release 1.2's layout first,
+which its frozen check starts from).
 
-**Status: release 3.0 (commit ad21336): the narrow outline signed off beside release 1.2 and 2.0.**
+**Release 3.0 (commit ad21336): the narrow outline signed off beside release 1.2 and 2.0.**
 The narrow outline lays out release 1.2's logic at 937.5 MHz on a 117.99 x 235.98 um die for a
 cluster that stacks the slices in a column, with release 1.2's pin edges, order and layers; its
 release build rebuilt and signed off all three designs from one clean checkout, and the section
@@ -111,7 +110,40 @@ checkout of commit 1a78d0d, whose ECO sign-off recorded its figures in `runs/sig
 ## Open
 
 Nothing of the sign-off command and nothing of the project's own checks is open, for any of the
-three designs: `signoff/pending` is empty. Known weaknesses of the narrow outline:
+four designs: `signoff/pending` is empty. Known weaknesses of the power revision:
+
+- Its first layout to pass sign-off, run `power-1`, did so while its SS timing model
+  missed the block by 2.19 ps on `rf_valid`: the port buffer script took only `BUF` and `INV` cells
+  for port buffers, and with the delay cells let in, 608 port buffers were delay cells far from
+  their pins. Run `power-2` fixed the flow; the model check found it, sign-off did not.
+- Its setup margin at SS is +24.2 ps, 2.3 ps less than release 1.2's, on the same register port
+  counters; 73 inferred gates' enable checks lie within 10% of the period (worst +46.0 ps).
+- Its clock insertion (314.3 ps) and skew (47.3 ps, 54.4 ps in shift and capture) are above
+  release 1.2's as the present clock script measures it (300.1 ps, 37.2 and 42.6 ps), since
+  gated branches hang below inferred gates; the mean arrival, which the cluster balances to, is
+  1.6 ps (SS) and 1.4 ps (FF) after release 1.2's. The trunk is sized at the tree stage for an aim
+  below the references by what routing added on earlier layouts: here the nearest choice of masters
+  gave 260.6 and 149.6 ps, 2.6 ps from the aim, and routing added 3.9 ps (SS) and 6.0 ps (FF). The
+  aim rests on averages over three layouts, so a layout of changed settings has to be measured
+  again; the check fails beyond 5 ps.
+- 315 lockup latches against release 1.2's 94, one at each change of tree branch, gated branches
+  included; the pattern files are the revision's own.
+- Its gated edges stop 85.8% of the gated registers' clock edges in the power window, against
+  95.2% for release 1.2's few gated registers: the inferred gates also cover registers that load
+  often.
+- Sign-off's mutant runs use a netlist without the RTL's assertions, so a mutant that only keeps a
+  gate open is caught by the assertions in the bench's runs, not by sign-off's `mutants`; the
+  revision's survivors there are release 1.2's three.
+- The simulator's bench targets did not fail on an assertion error until commit f062f09; earlier
+  runs of those targets were judged on their messages and figures only. Sign-off's bench runs were
+  not affected.
+- Its figures through the SRAMs, its power and its drop rest on the same typical-only SRAM views
+  and specified SRAM power as release 1.2's.
+- Release 1.2's clock figures in its own records (306.9 ps insertion, 37.8 ps skew) predate the
+  clock script's use of the platform's clock wire setting; the release build measured it again at
+  300.1 ps and 37.2 ps. The older records stand as they were written.
+
+Known weaknesses of the narrow outline:
 
 - Its clock insertion is 330.2 ps against the 350 ps cap, 19.8 ps of margin against release 1.2's
   43 ps, because the trunk climbs to a register centroid at 139.5 um and takes a third buffer. No
@@ -184,9 +216,9 @@ Known weaknesses of the 937.5 MHz grade:
 
 ## Release 4.0: the power revision
 
-The power revision is release 1.2's slice with 5.5 mW less power at the bench's power window, in
+The power revision is release 1.2's slice with 5.6 mW less power at the bench's power window, in
 release 1.2's footprint: the same function at every port, cycle for cycle, the same outline, pins,
-abstract, grid, bumps, clocks, modes, budgets and IDCODE, and a mean clock arrival within 1 ps of
+abstract, grid, bumps, clocks, modes, budgets and IDCODE, and a mean clock arrival within 1.6 ps of
 release 1.2's. Releases 1.2, 2.0 and 3.0 stay as they were and build from the same commit. Its
 specification is the section "The power revision" of [doc/specification.rst](doc/specification.rst),
 its plan and budget [doc/plan_power.rst](doc/plan_power.rst), its review rows P1 to P12 in
@@ -205,29 +237,31 @@ How the power came down (each a routed layout, sign-off's `power` check):
 | Gate groups of at most 64 bits | 40.408 | `power_mb64` |
 | Hold repair with delay cells (hold buffers 4,414 to 2,171) | 40.503 alone | `power_hb` |
 | Both, with power recovery after the tree | 39.447 | `power_c1` |
-| The same with the trunk's buffers chosen for the mean arrival | **39.43** | `power-1` |
+| The same with the trunk's buffers chosen for the mean arrival | 39.43 | `power-1` |
+| The same with every input's first cell at its pin (delay cells taken for port buffers, a buffer on `rf_valid`), for the timing model | **39.409** | `power-2` |
 
 ### Targets against results, the four designs
 
 Figures of release 1.2, 2.0 and 3.0 are those of the Release 3.0 table below; those of the power
-revision from run `power-1` (routed DEF 65e3f0e7, layout settings of commit ff92277).
+revision from run `power-2` (routed DEF 25d9978c, layout settings of commit 1f9f6ca), signed off in
+the release build (run `release-4.0`, commit 63722f4).
 
-| Target | Release 1.2 | Release 2.0 | Release 3.0 | Power revision: specification | Power revision (`power-1`) | Source |
+| Target | Release 1.2 | Release 2.0 | Release 3.0 | Power revision: specification | Power revision (`power-2`) | Source |
 |---|---|---|---|---|---|---|
-| Power at the window | 44.98 mW | 50.97 mW | 45.34 mW | at most 42.67 mW | **39.43 mW** | sign-off `power`, `goals` |
-| Setup at SS | +26.5 ps | +29.8 ps | +36.1 ps | met at 1.0667 ns | +29.8 ps (gating check) | sign-off `slack` 90 of 90 |
-| Hold at FF | +10.6 ps | +12.8 ps | +11.0 ps | at least 5 ps | +13.1 ps every mode | sign-off `slack`, `goals` |
-| Mean clock arrival SS / FF | 262.9 / 154.2 ps | | | within 5 ps of release 1.2's | 263.1 / 154.8 ps (263.0 in shift, capture) | own clock script, every mode |
-| Insertion, skew | 306.9 ps, 37.8 ps | 304.6 ps, 34.5 ps | 330.2 ps, 36.0 ps | at most 350 and 80 ps | 316.7 ps, 50.4 ps (63.5 ps in shift, capture) | own clock script |
-| Footprint | | release 1.2's | own | release 1.2's, LEF equal | `frozen` 8 of 8; abstract equal with obstructions; pin order equal | sign-off `frozen`, `make power-handoff` |
+| Power at the window | 44.98 mW | 50.97 mW | 45.34 mW | at most 42.67 mW | **39.41 mW** (cells 6.69 internal, 6.71 switching, 0.010 leakage) | sign-off `power`, `goals` |
+| Setup at SS | +26.5 ps | +29.8 ps | +36.1 ps | met at 1.0667 ns | +24.2 ps (register port counters), every mode; gating checks +46.0 ps | sign-off `slack` 90 of 90; path classes |
+| Hold at FF | +10.6 ps | +12.8 ps | +11.0 ps | at least 5 ps | +14.1 ps every mode (+21.4 TT, +35.0 SS) | sign-off `slack`, `goals` |
+| Mean clock arrival SS / FF | 262.9 / 154.2 ps | | | within 5 ps of release 1.2's | 264.5 / 155.6 ps, every mode | own clock script, every mode |
+| Insertion, skew | 306.9 ps, 37.8 ps (300.1 ps, 37.2 ps by the present clock script, run `release-4.0`) | 304.6 ps, 34.5 ps | 330.2 ps, 36.0 ps | at most 350 and 80 ps | 314.3 ps, 47.3 ps (54.4 ps in shift, capture); FF 185.4 ps, 30.1 ps | own clock script |
+| Footprint | | release 1.2's | own | release 1.2's, LEF equal | `frozen` 8 of 8; abstract equal with obstructions (16 of 16); pin order equal | sign-off `frozen`, `make power-handoff` |
 | Bench figures | 4,964 cycles, latency 7, 4.000 | same | same | equal to release 1.2's | equal; lockstep 12 of 12 runs | sign-off `bench`, `make power-lockstep` |
-| Registers behind a clock gate | 62.3% | | | | 90.2%, 85.8% of their edges stopped | `make power-measure` |
-| SLVT share | 0.21% | 0.36% | 0.14% | at most 28% | 0.1% (30 cells) | own SLVT check |
-| Drop, signed-off checkerboard | 1.48%, 1.65% | 1.55%, 1.57% | 1.80%, 1.73% | at most 2.4% | 1.21% | sign-off `ir` |
-| Drop, other patterns | 1.51%, 1.65%; rows 1.54%, 1.63% | | | analysed | other 1.22%, 1.18%; rows 1.25%, 1.35% | `make power-ir-patterns` |
-| Scan | 672 to 673, 94 lockups | 87 lockups | 87 lockups | 16 chains within 1%, lockups | 673 to 674 flops, every chain shifts | chain check, own scan run |
+| Registers behind a clock gate | 62.3% | | | | 90.2%, 85.8% of their edges stopped | `make power-budget` |
+| SLVT share | 0.21% | 0.36% | 0.14% | at most 28% | 0.1% (42 of 45,591 cells) | own SLVT check |
+| Drop, signed-off checkerboard | 1.48%, 1.65% | 1.55%, 1.57% | 1.80%, 1.73% | at most 2.4% | 1.31%, 1.61% | sign-off `ir` |
+| Drop, other patterns | 1.51%, 1.65%; rows 1.54%, 1.63% | | | analysed | other 1.30%, 1.41%; rows 1.31%, 1.83% | `make power-ir-patterns` |
+| Scan | 672 to 673, 94 lockups | 87 lockups | 87 lockups | 16 chains within 1%, lockups | 673 to 674 flops, 315 lockups, every chain shifts | chain check, own scan run |
 | MBIST | 2,852 cycles | 3,241 | 2,852 | under 40,000 at 937.5 MHz | 2,852; planted fault names `g_retbuf[2]` | own netlist runs |
-| Timing model | 1.74, 1.13 ps | 1.65, 1.13 ps | 1.93, 1.00 ps | every port at SS and FF | FF 7,058 of 7,058 (1.36 ps); **SS 7,057 of 7,058** (`rf_valid` 2.19 ps) | `make power-handoff` |
+| Timing model | 1.74, 1.13 ps | 1.65, 1.13 ps | 1.93, 1.00 ps | every port at SS and FF | 7,058 of 7,058 at SS and at FF (1.10, 0.86 ps) | `make power-handoff` |
 | Mutants | 28 of 30, 19 of 20 | | | as release 1.2 | passed, the same three survivors | sign-off `mutants` |
 
 `make release-4.0` runs the release build of the four designs. `make power-final`,
