@@ -341,7 +341,7 @@ flow as it then stood; their scripts landed in the commit named.
      - 0
      - 7,604.5 (power revision, sign-off)
      - 45,591 (power revision)
-     - release 1.1, 1.2, 2.0 and 3.0 rebuilt byte for byte and the revision equal to ``power-2``; the revision and release 1.2 signed off, own checks 9 of 9 on each; the release run still running when this row was written (`power`_)
+     - release 1.1, 1.2, 2.0 and 3.0 rebuilt byte for byte and the revision equal to ``power-2``; the revision and release 1.2 signed off, own checks 9 of 9 on each; the release run SIGNOFF PASS with the record compared 27 of 27 and nothing pending; hand-off, drop patterns and lockstep passed (`power`_)
 
 .. _place-1: place-1.rst
 .. _depth: depth.rst

@@ -300,7 +300,13 @@ The layouts came out byte for byte (routed DEF sha256): release 1.1 ``9acec364..
 power revision ``25d9978c...``, equal to run ``power-2``'s. The build was stopped once during its
 first sign-off, by a stray kill from this session's own shell, and the same command was started
 again on the same clone and build folder: the layouts' content stamps held, so no layout was made
-again, and the sign-off ran from its start. It then signed off the revision (SIGNOFF PASS, 28
+again, and the sign-off ran from its start. The first part took 49 minutes, the resumed run 159. It then signed off the revision (SIGNOFF PASS, 28
 checks; own checks 9 of 9) and release 1.2 with ``signoff/vlsu_eco1.toml`` (SIGNOFF PASS, 28 checks;
-own checks 9 of 9, clock insertion 300.1 ps and skew 37.2 ps by the present clock script). The
-release run had not ended when this was written.
+own checks 9 of 9, clock insertion 300.1 ps and skew 37.2 ps by the present clock script), with
+release 1.2's record unchanged. The release run, ``signoff run signoff/vlsu_power.toml -j 8
+--release``, ended in **SIGNOFF PASS**: 29 checks passed, the record compared 27 of 27, and
+``signoff/pending`` empty (``lock`` not applicable in the clone). ``make -k power-handoff
+power-ir-patterns power-lockstep`` then passed on the same build with the figures given for
+``power-2`` above: both timing models 7,058 of 7,058, the abstract equal to release 1.2's with its
+obstructions, the pin order equal, the drop patterns and the lockstep runs
+(``runs/excerpts/power-2-release.txt``).

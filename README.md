@@ -32,8 +32,10 @@ at FF, and every bench figure equal to release 1.2's. The mean arrival is 264.5 
 the block on all 7,058 figures. The release build, run `release-4.0` (`make release-4.0` in a clean
 clone of commit 63722f4 with an empty build folder), rebuilt release 1.1, 1.2, 2.0 and 3.0 byte for
 byte (routed DEFs 9acec364, fb8c8840, 95a25bbb, b50ff167) and the revision's 25d9978c, signed off
-the revision and release 1.2 again (SIGNOFF PASS each, own checks 9 of 9 each); its release run,
-`signoff run signoff/vlsu_power.toml --release`, had not ended when this was written.
+the revision and release 1.2 again (SIGNOFF PASS each, own checks 9 of 9 each), and its release
+run, `signoff run signoff/vlsu_power.toml --release`, ended in **SIGNOFF PASS** (29 checks, the
+record compared 27 of 27) with `signoff/pending` empty; its hand-off, drop patterns and lockstep
+runs passed with the figures below.
 Nothing is open in `signoff/pending`; the known weaknesses are listed under [Open](#open).
 
 CI (`.ci/run`) passed all 15 steps, the revision's configuration and placed design checks among
