@@ -218,6 +218,9 @@ Known weaknesses of the 937.5 MHz grade:
 
 ## Release 4.0: the power revision
 
+Release 4.0 is commit 63722f4, built and signed off by run `release-4.0`; the figures below are
+those of run `power-2` and of that build.
+
 The power revision is release 1.2's slice with 5.6 mW less power at the bench's power window, in
 release 1.2's footprint: the same function at every port, cycle for cycle, the same outline, pins,
 abstract, grid, bumps, clocks, modes, budgets and IDCODE, and a mean clock arrival within 1.6 ps of
@@ -228,6 +231,22 @@ its plan and budget [doc/plan_power.rst](doc/plan_power.rst), its review rows P1
 revision" of [doc/integration.rst](doc/integration.rst), its RTL changes with their reasons
 [revision/README.rst](revision/README.rst), and its run record [runs/power.rst](runs/power.rst),
 with each step, what it gained and the run that showed it.
+
+RTL changes, each with its reason from the power budget and an assertion that the register is not
+read before its next load (the full table is in [revision/README.rst](revision/README.rst)):
+
+- Bank `row_q` loads on a refill or a grant outside the merge cycle, so the SRAM address holds while
+  the bank idles (enabled in 75% of the cycles).
+- Bank `data_q` and `mask_q` load only for writes (the merge cycle, a writing refill, a store grant
+  of any mask), so the SRAM's write data holds between writes.
+- The response crossbar's stages (`granted`, `access`, `selected`, the write stage) load with their
+  valid bits, valid in half the cycles.
+- The return buffer's `wb_data` register loads after a macro read only; the port shows the same
+  word in every cycle as release 1.2.
+- The address generators' per-micro-op fields (`stride_q`, `count_q`, `eew_q` and the pass flags)
+  load on `start` instead of with every element.
+- The lanes' store data and mask load only for store elements; the window runs loads only.
+- The bank merge select takes the grant's write bit, so the merge logic holds still on read grants.
 
 How the power came down (each a routed layout, sign-off's `power` check):
 
@@ -266,9 +285,21 @@ the release build (run `release-4.0`, commit 63722f4).
 | Timing model | 1.74, 1.13 ps | 1.65, 1.13 ps | 1.93, 1.00 ps | every port at SS and FF | 7,058 of 7,058 at SS and at FF (1.10, 0.86 ps) | `make power-handoff` |
 | Mutants | 28 of 30, 19 of 20 | | | as release 1.2 | passed, the same three survivors | sign-off `mutants` |
 
-`make release-4.0` runs the release build of the four designs. `make power-final`,
-`power-signoff`, `power-handoff`, `power-ir-patterns` and `power-lockstep` build and check the
-revision alone (tools/vlsu_power.mk).
+### Which command builds which design, release 4.0
+
+| Design | Layout | Sign-off and own checks | Hand-off | Drop patterns |
+|---|---|---|---|---|
+| Release 1.1 (937.5 MHz, 136.08 x 204.12 um) | `make flow-final` | `make signoff` (also makes release 1.2) | superseded by release 1.2's | `make ir-patterns` |
+| Release 1.2 (ECO 1 on 1.1) | `make eco-layout` | `make eco-signoff` | `make handoff` | `make ir-patterns IR_CONFIG=signoff/vlsu_eco1.toml IR_DEF=build/flow/results/asap7/vlsu/eco1/6_final.def` |
+| Release 2.0 (1066.7 MHz grade) | `make g1067-final` | `make g1067-signoff` | `make g1067-handoff` | `make g1067-ir-patterns` |
+| Release 3.0 (narrow outline) | `make narrow-final` | `make narrow-signoff` | `make narrow-handoff` | `make narrow-ir-patterns` |
+| Release 4.0 (power revision) | `make power-final` | `make power-signoff` (builds release 1.2's layout first, for `frozen`) | `make power-handoff` | `make power-ir-patterns` |
+
+`make release-4.0` runs the whole release build of the four designs, as run `release-4.0` did:
+the five layouts with their DEF hashes, the revision's and release 1.2's sign-offs with their own
+checks, the revision's release run, then its hand-off, drop patterns and lockstep runs (`make
+power-lockstep`, every output against release 1.2's at every edge). The Makefile's header lists
+every target of each design; the revision's are in tools/vlsu_power.mk.
 
 ## Release 3.0
 
