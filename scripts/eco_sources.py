@@ -22,6 +22,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder to create, relative to the project")
     parser.add_argument("--patch", action="append", default=[],
                         help="a further patch, applied after the ECO's (the power revision's RTL changes)")
+    parser.add_argument("--bench", action="append", default=[],
+                        help="a further bench.json: its runs are added, and its replace table swaps runs")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -58,6 +60,18 @@ def main():
     bench = json.loads((eco / "bench.json").read_text())
     design["bench"]["plusargs"] += bench["plusargs"]
     design["bench"]["seconds"] = bench.get("seconds", design["bench"]["seconds"])
+
+    # Add or swap the further runs
+    for path in args.bench:
+        further = json.loads(Path(path).read_text())
+        runs = design["bench"]["plusargs"]
+        for old, new in further.get("replace", {}).items():
+            if old not in runs:
+                print(f"FAIL eco sources: {path} replaces the run '{old}', which the bench does not have")
+                return 1
+            runs[runs.index(old)] = new
+        runs += further.get("plusargs", [])
+        print(f"eco sources: took the runs of {path}")
 
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     print(f"eco sources: wrote {out / 'design.json'} with {len(design['bench']['plusargs'])} bench runs")

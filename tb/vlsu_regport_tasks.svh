@@ -11,6 +11,7 @@
     bit          write;
     logic [3:0]  address;
     logic [31:0] data;
+    int          hold;
   } rp_request_t;
 
   rp_request_t rp_requests[$];
@@ -18,6 +19,26 @@
   bit          rp_result_completed[int];
   int          rp_issued = 0;
   int          rp_finished = 0;
+
+  // Access times and acknowledges, -1 for no rp_ack
+  realtime     rp_result_start[int];
+  realtime     rp_result_ack[int];
+  int          rp_result_rises[int];
+  realtime     rp_ack_time = -1;
+  int          rp_ack_rises = 0;
+  bit          rp_ack_watch = 0;
+
+  // Count and check acknowledges
+  always @(posedge rp_ack) begin
+    if (rp_ack === 1'b1) begin
+      rp_ack_rises++;
+      if (rp_ack_time < 0) rp_ack_time = $realtime;
+    end
+  end
+
+  always @(negedge rp_ack) begin
+    if (rp_ack_watch && rp_req === 1'b1) fail($sformatf("rp_ack fell while rp_req was high (register %0h)", rp_addr));
+  end
 
   // Perform the queued accesses one at a time, cutting the current one short on rp_rst_n. A queued
   // request starts in the cycle in which the last acknowledge is seen low, which is the earliest
@@ -27,6 +48,8 @@
     int          waited;
     bit          acknowledged;
     logic [31:0] data;
+    realtime     start;
+    int          rises;
 
     @(negedge rp_clk);
     while (rp_requests.size() > 0) begin
@@ -37,6 +60,9 @@
       rp_wdata = request.data;
       rp_req = 1'b1;
       rp_open = 1;
+      start = $realtime;
+      rises = rp_ack_rises;
+      rp_ack_time = -1;
 
       // Wait for the acknowledge
       waited = 0;
@@ -47,6 +73,9 @@
       if (waited > RP_TIMEOUT_CYCLES) fail($sformatf("no rp_ack for the access to register %0h", request.address));
       acknowledged = rp_ack === 1'b1 && rp_rst_n;
       if (acknowledged) data = rp_rdata;
+
+      // Hold the request if asked
+      for (int k = 0; k < request.hold && acknowledged && rp_rst_n; k++) @(negedge rp_clk);
       rp_req = 1'b0;
 
       // Wait for the acknowledge to fall
@@ -62,13 +91,18 @@
       rp_wdata = $urandom();
       rp_result_data[rp_finished] = data;
       rp_result_completed[rp_finished] = acknowledged && rp_rst_n;
+      rp_result_start[rp_finished] = start;
+      rp_result_ack[rp_finished] = rp_ack_time;
+      rp_result_rises[rp_finished] = rp_ack_rises - rises;
       rp_finished++;
     end
   end
 
-  // Queue one access without waiting for it, and return its ticket
-  function automatic int rp_queue(input bit write, input logic [3:0] address, input logic [31:0] wdata);
-    rp_requests.push_back('{write, address, wdata});
+  // Queue one access without waiting for it, and return its ticket. A hold keeps rp_req high for
+  // that many more rp_clk cycles after rp_ack is seen.
+  function automatic int rp_queue(input bit write, input logic [3:0] address, input logic [31:0] wdata,
+                                  input int hold = 0);
+    rp_requests.push_back('{write, address, wdata, hold});
     return rp_issued++;
   endfunction
 

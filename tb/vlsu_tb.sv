@@ -218,6 +218,11 @@ module vlsu_tb;
   int          rst_rise_edge = -1;
   int          ready_back_edge[4];
   bit          judging = 0;
+  realtime     rst_fall_time = -1;
+  realtime     rst_rise_time = -1;
+
+  always @(negedge rst_n) rst_fall_time = $realtime;
+  always @(posedge rst_n) rst_rise_time = $realtime;
 
   // Quiet stretch of an MBIST run, when every ready and valid is low
   int          quiet_length = 0;
@@ -576,6 +581,15 @@ module vlsu_tb;
   int    seed = 1;
   int    watchdog_us = 400;
 
+  // Follow-on test of +then
+  string then_name = "";
+  bit    then_running = 0;
+  bit    then_finished = 0;
+
+  function automatic bit follow_on_test(string name);
+    return name == "regport_reset" || name == "store_age" || name == "power_up";
+  endfunction
+
   initial begin
     model = new();
     uop_offer = null;
@@ -589,6 +603,7 @@ module vlsu_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     $display("[%0t] test %s, clk period %0.4f ns", $realtime, test_name, clk_period_ns);
+    if ($value$plusargs("then=%s", then_name)) $display("[%0t] then test %s", $realtime, then_name);
 
     fork
       begin
@@ -597,6 +612,24 @@ module vlsu_tb;
         finish_run();
       end
     join_none
+    if (then_name != "" && !follow_on_test(then_name)) begin
+      fail($sformatf("unknown test %s after +then", then_name));
+      finish_run();
+    end
+
+    // Run a follow-on test alone, after bring-up only. This process then stops here for good, since
+    // test_running stays low, so that the selection below never sees the name.
+    if (follow_on_test(test_name)) begin
+      then_name = test_name;
+      if (test_name == "power_up")
+        fork
+          assertions_from_reset();
+        join_none
+      bring_up();
+      run_then();
+      finish_run();
+      wait (test_running);
+    end
 
     bring_up();
     case (test_name)
@@ -608,11 +641,44 @@ module vlsu_tb;
     endcase
   end
 
+  // Run the +then test if every check so far has passed
+  task automatic run_then();
+    if (then_name == "" || errors != 0) return;
+    $display("[cycle %0d] test %s", cycle, then_name);
+    then_running = 1;
+    wait (then_finished);
+  endtask
+
+  initial begin
+    wait (then_running);
+    if (then_name == "regport_reset") begin
+      test_regport_reset();
+      then_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (then_running);
+    if (then_name == "store_age") begin
+      test_store_age();
+      then_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (then_running);
+    if (then_name == "power_up") begin
+      test_power_up();
+      then_finished = 1;
+    end
+  end
+
   // Each test in a process of its own, which keeps the compiled processes small
   initial begin
     wait (test_running);
     if (test_name == "workload") begin
       test_workload();
+      run_then();
       finish_run();
     end
   end
@@ -621,6 +687,7 @@ module vlsu_tb;
     wait (test_running);
     if (test_name == "latency") begin
       test_latency();
+      run_then();
       finish_run();
     end
   end
@@ -629,6 +696,7 @@ module vlsu_tb;
     wait (test_running);
     if (test_name == "random") begin
       test_random();
+      run_then();
       finish_run();
     end
   end
@@ -637,6 +705,7 @@ module vlsu_tb;
     wait (test_running);
     if (test_name == "review") begin
       test_review();
+      run_then();
       finish_run();
     end
   end
@@ -645,6 +714,7 @@ module vlsu_tb;
     wait (test_running);
     if (test_name == "regport") begin
       test_regport();
+      run_then();
       finish_run();
     end
   end
@@ -653,6 +723,7 @@ module vlsu_tb;
     wait (test_running);
     if (test_name == "mbist") begin
       test_mbist();
+      run_then();
       finish_run();
     end
   end
@@ -661,6 +732,7 @@ module vlsu_tb;
     wait (test_running);
     if (test_name == "mbist_fault") begin
       test_mbist_fault();
+      run_then();
       finish_run();
     end
   end
@@ -669,6 +741,7 @@ module vlsu_tb;
     wait (test_running);
     if (test_name == "reset") begin
       test_reset();
+      run_then();
       finish_run();
     end
   end

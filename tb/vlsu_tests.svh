@@ -1109,3 +1109,170 @@
       else push_uop(uop);
     end
   endtask
+
+  // Class a write by its timing against the last rst_n pulse. Once rp_ack has risen before rst_n fell,
+  // AGE_LIMIT must read its reset value. A request raised after rst_n rose, or at most two clk cycles
+  // before it fell, must be written: the register port takes rp_req only at the next rising edge of
+  // rp_clk, five ns on. Otherwise either value holds, since the clk side may have performed the write
+  // just before the reset.
+  function automatic int write_timing(int ticket);
+    if (rp_result_ack[ticket] >= 0 && rp_result_ack[ticket] < rst_fall_time) return 0;
+    if (rp_result_start[ticket] > rst_rise_time) return 1;
+    if (rst_fall_time <= rp_result_start[ticket] + 2.0 * clk_period_ns) return 2;
+    return 3;
+  endfunction
+
+  function automatic bit age_allowed(int ticket, logic [31:0] written, logic [31:0] value);
+    case (write_timing(ticket))
+      0:       return value === 32'h4;
+      1, 2:    return value === written;
+      default: return value === 32'h4 || value === written;
+    endcase
+  endfunction
+
+  function automatic void check_one_ack(int ticket, string what);
+    if (!rp_result_completed[ticket]) fail($sformatf("%s was not completed", what));
+    if (rp_result_rises[ticket] != 1)
+      fail($sformatf("%s saw %0d rising rp_ack, one expected", what, rp_result_rises[ticket]));
+  endfunction
+
+  // Pulse rst_n across a held write of AGE_LIMIT, then read it back
+  task automatic held_write_across_reset(int low, int offset, output int timing);
+    int          write;
+    logic [31:0] value;
+    bit          completed;
+
+    write = rp_queue(1'b1, REG_AGE_LIMIT, 32'h7, 3);
+    wait (rp_req === 1'b1);
+    repeat (offset) @(negedge clk);
+    pulse_rst_n(low);
+    rp_collect(write, value, completed);
+    check_one_ack(write, $sformatf("held write, rst_n %0d cycles after rp_req", offset));
+    timing = write_timing(write);
+
+    rp_access(1'b0, REG_AGE_LIMIT, 32'h0, value, completed);
+    check_one_ack(rp_finished - 1, "read after a held write");
+    if (!age_allowed(write, 32'h7, value))
+      fail($sformatf("rst_n %0d cycles after rp_req of a held write of 7: AGE_LIMIT reads %0h, %s expected", offset,
+                     value, timing == 0 ? "4" : timing == 3 ? "4 or 7" : "7"));
+  endtask
+
+  // Pulse rst_n across two writes of AGE_LIMIT and a read, each raised where rp_ack is seen low
+  task automatic next_write_across_reset(int low, int offset, output int timing);
+    int          first;
+    int          second;
+    int          read;
+    logic [31:0] value;
+    logic [31:0] again;
+    bit          completed;
+
+    first = rp_queue(1'b1, REG_AGE_LIMIT, 32'hf);
+    second = rp_queue(1'b1, REG_AGE_LIMIT, 32'h13);
+    read = rp_queue(1'b0, REG_AGE_LIMIT, 32'h0);
+    wait (rp_req === 1'b1);
+    repeat (offset) @(negedge clk);
+    pulse_rst_n(low);
+    rp_collect(first, value, completed);
+    rp_collect(second, value, completed);
+    rp_collect(read, value, completed);
+    check_one_ack(first, $sformatf("write of 15, rst_n %0d cycles after rp_req", offset));
+    check_one_ack(second, "write of 19 after it");
+    check_one_ack(read, "read after the write of 19");
+    timing = write_timing(first);
+    if (!age_allowed(second, 32'h13, value))
+      fail($sformatf("rst_n %0d cycles after a write of 15: AGE_LIMIT read after the write of 19 gives %0h", offset,
+                     value));
+    rp_read_register(REG_AGE_LIMIT, again);
+    if (again !== value)
+      fail($sformatf("rst_n %0d cycles after a write of 15: AGE_LIMIT read %0h, then %0h", offset, value, again));
+  endtask
+
+  // Time the undisturbed accesses of one sweep in clk cycles
+  task automatic handshake_cycles(bit held, output int cycles);
+    int          first;
+    int          last;
+    logic [31:0] value;
+    bit          completed;
+    first = rp_queue(1'b1, REG_AGE_LIMIT, 32'h7, held ? 3 : 0);
+    if (!held) begin
+      void'(rp_queue(1'b1, REG_AGE_LIMIT, 32'h13));
+      last = rp_queue(1'b0, REG_AGE_LIMIT, 32'h0);
+    end else last = first;
+    rp_collect(last, value, completed);
+    cycles = int'(((held ? $realtime : rp_result_start[last]) - rp_result_start[first]) / clk_period_ns);
+  endtask
+
+  task automatic test_regport_reset();
+    int lows[4] = '{6, 10, 2, 25};
+    int steps[4] = '{1, 1, 3, 3};
+    string styles[2] = '{"held write", "write and the next"};
+    int    span;
+    int    timing;
+    int    counts[4];
+
+    set_hash(0);
+    rp_ack_watch = 1;
+    for (int style = 0; style < 2; style++) begin
+      handshake_cycles(style == 0, span);
+      span += 4;
+      $display("[cycle %0d] rst_n pulses from 0 to %0d cycles after rp_req of a %s", cycle, span, styles[style]);
+      foreach (lows[k]) begin
+        counts = '{0, 0, 0, 0};
+        for (int offset = 0; offset <= span; offset += steps[k]) begin
+          if (style == 0) held_write_across_reset(lows[k], offset, timing);
+          else next_write_across_reset(lows[k], offset, timing);
+          counts[timing]++;
+        end
+        $display("[cycle %0d] rst_n low %0d cycles: %0d acknowledged before rst_n fell, %0d before the port took the request, %0d between",
+                 cycle, lows[k], counts[0], counts[2], counts[3]);
+      end
+    end
+    rp_ack_watch = 0;
+
+    // Loads and evicts after the pulses
+    refill_lines(0, 15);
+    push_uop(make_uop(1, 2, 3, 0, 4, 64, 16));
+    push_uop(make_uop(0, 2, 3, 4, 4, 64, 16));
+    drain("traffic after the rst_n pulses");
+    sweep_lines(0, 15);
+    check_registers();
+  endtask
+
+  // Store to bank 3, to the other banks, then to bank 3 again
+  task automatic stores_around_bank(int between);
+    int others[7] = '{0, 1, 2, 4, 5, 6, 7};
+    $display("[cycle %0d] store to bank 3, %0d stores to other banks, store to bank 3", cycle, between);
+    push_uop(make_uop(1, 1, 3, 0, 1, 64 * 5 + 8 * 3, 0));
+    for (int k = 0; k < between; k++)
+      push_uop(make_uop(1, 1, 3, 0, 1, 64 * (8 + k % 240) + 8 * others[k % 7], 0));
+    push_uop(make_uop(1, 1, 3, 0, 1, 64 * 6 + 8 * 3, 0));
+    drain("stores around bank 3");
+    push_uop(make_uop(0, 1, 3, 1, 1, 64 * 5 + 8 * 3, 0));
+    push_uop(make_uop(0, 1, 3, 2, 1, 64 * 6 + 8 * 3, 0));
+    drain("loads of bank 3");
+    check_registers();
+  endtask
+
+  task automatic test_store_age();
+    set_hash(0);
+    refill_lines(0, 255);
+    stores_around_bank(130);
+    stores_around_bank(400);
+    sweep_lines(0, 255);
+  endtask
+
+  // Hold the slice's assertions off for the first four clk edges of a power-up. From a random two-state
+  // start its reset synchronizer reaches rst only at the third edge, and until then the assertions
+  // would judge random state while rst_n is low.
+  task automatic assertions_from_reset();
+    $assertoff;
+    repeat (4) @(posedge clk);
+    $asserton;
+  endtask
+
+  // Idle after power-up
+  task automatic test_power_up();
+    tap_reset();
+    $display("[cycle %0d] 50 idle cycles", cycle);
+    repeat (50) @(negedge clk);
+  endtask
