@@ -5,17 +5,18 @@
 POWER_DIR := build/power
 POWER_DESIGN := $(POWER_DIR)/design.json
 POWER_PATCH := revision/rtl.patch
+POWER_BENCH := revision/bench.json
 POWER_SIGNOFF_CONFIG := signoff/vlsu_power.toml
 
 # Patched copies of the RTL, bench and netlist tests: ECO 1's patches, then the revision's
-POWER_SOURCE_INPUTS := design.json $(wildcard eco/*.patch) $(POWER_PATCH) eco/bench.json scripts/eco_sources.py \
+POWER_SOURCE_INPUTS := design.json $(wildcard eco/*.patch) $(POWER_PATCH) $(POWER_BENCH) eco/bench.json scripts/eco_sources.py \
 	$(shell find rtl tb sim tests/netlist -type f | sort)
 
 $(POWER_DIR)/stamps/sources.sha256: FORCE
 	@$(call content_stamp,$@,$(POWER_SOURCE_INPUTS),)
 
 $(POWER_DESIGN): $(POWER_DIR)/stamps/sources.sha256
-	python3 scripts/eco_sources.py --out $(POWER_DIR) --patch $(POWER_PATCH)
+	python3 scripts/eco_sources.py --out $(POWER_DIR) --patch $(POWER_PATCH) --bench $(POWER_BENCH)
 
 .PHONY: power-sources power-bench power-early-checks power-mutants
 
