@@ -127,7 +127,9 @@ release-3.0:
 #   make power-ir-patterns    the drop of the other checkerboard and of the row pattern
 #   make power-lockstep       release 1.2 and the revision side by side on every bench run
 #   make power-measure, power-budget   a step's power and its split by unit, kind and clock feed
-#   make release-4.0          the release build of the four designs
+#   make release-4.0          the release build of the four designs, as run release-4.0 ran it at commit 63722f4
+#   make release-4.1          the release build of the mended revision
+#   make mend-tests, mend-tests-bad-input   the mends' tests on the revision, and on it without the mends
 #
 # The release build of the four designs from a clean checkout: release 1.1, 1.2, 2.0, 3.0 and the
 # power revision laid out, their routed DEFs' hashes listed, the revision's sign-off with its record
@@ -141,6 +143,18 @@ release-4.0:
 	$(MAKE) eco-signoff
 	$(SIGNOFF) run $(POWER_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release_power
 	$(MAKE) -k power-handoff power-ir-patterns power-lockstep
+
+# The release build of the mended revision from a clean checkout: release 1.1 and 1.2 laid out, since
+# the revision's frozen check starts from release 1.2's routed DEF, the revision laid out and signed
+# off with its record and own checks, its release run, then its hand-off, drop patterns, lockstep
+# runs and the mends' tests with their bad input
+.PHONY: release-4.1
+release-4.1:
+	$(MAKE) eco-layout power-final
+	sha256sum $(foreach design,base eco1 power,$(FLOW_BUILD)/results/asap7/vlsu/$(design)/6_final.def)
+	$(MAKE) power-signoff
+	$(SIGNOFF) run $(POWER_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release_power
+	$(MAKE) -k power-handoff power-ir-patterns power-lockstep mend-tests mend-tests-bad-input
 
 # Static drop with the other bump patterns. signoff/vlsu.toml holds the feed points of the
 # checkerboard assignment that gives the larger drop. The other assignment and the row pattern each

@@ -1,5 +1,6 @@
-# Sign-off of the VLSU bank slice's power revision (release 4.0): release 1.2's logic with the
-# revision's RTL changes and inferred clock gates, laid out anew in release 1.2's outline, pins and grid
+# Sign-off of the VLSU bank slice's power revision (release 4.1): release 1.2's logic with the
+# revision's RTL changes and mends and inferred clock gates, laid out anew in release 1.2's outline,
+# pins and grid
 
 include = "signoff/vlsu_power.limits.toml"
 design = "$sources/design.json"
@@ -98,7 +99,7 @@ reason = "MBIST start request, tck into clk"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done$*", "u_mbist.hold_q$*"]
-reason = "MBIST done and busy, clk into tck"
+reason = "MBIST done and busy, clk into tck, each through its own synchronizer. The TAP captures busy only while the synchronized done is low, so that no word shows both."
 
 [[crossing]]
 scheme = "qualified"
