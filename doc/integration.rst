@@ -430,6 +430,11 @@ After every ``rst_n`` reset, the cache controller must:
 - write ``CONTROL`` and ``AGE_LIMIT`` again if it uses values other than their resets (plain
   interleaving, an age limit of 4), while no line is valid.
 
+A register access under way across an ``rst_n`` reset completes once from release 4.1 on, as the
+interface's Resets section states. With releases 1.0 to 4.0, keep ``rst_n`` high while a register
+access is under way, because there the access can be performed again and a later ``rp_ack`` taken
+for the next access.
+
 ``rp_rst_n`` leaves the control registers and the array as they are, and drops only a register
 access that the ``clk`` side has not yet performed. A TAP reset clears the instruction and the MBIST
 request, and lets a run that has already started go on to its end.
@@ -600,7 +605,9 @@ given from Run-Test/Idle back to it, one per rising edge of ``tck``.
    * - Read the result
      -
      -
-     - done 1, busy 0, pass 1 and every fail bit 0 on a good part
+     - done 1, busy 0, pass 1 and every fail bit 0 on a good part. With releases up to 4.0, poll
+       again if done and busy are both 1: for one ``tck`` cycle at the end of a run those releases
+       can capture ``0x0007``.
 
 The ``clk`` side starts a run only on a request that it has seen at 0 since its own reset and since
 the last run. A TAP reset clears the request, so the first run after it needs no clearing step, and
@@ -616,8 +623,10 @@ return buffers hold no valid data, so the cache controller must refill every lin
    * - Figure
      - Value
      - Source
-   * - Run, from the Update-DR of the start to the end of the quiet ports
-     - 2,558 ``clk`` cycles (2,576 for a start in mid-traffic)
+   * - Run, from the end of the TAP sequence that sets the request (the falling ``tck`` edge one
+       cycle after Update-DR) to the end of the quiet ports
+     - 2,558 ``clk`` cycles (2,576 for a start in mid-traffic), so about 2,596 from the falling
+       edge in Update-DR
      - sign-off bench on the RTL, ``final-13``
    * - From the start to the first status read with done set, polling as above
      - 2,852 ``clk`` cycles

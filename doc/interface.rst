@@ -295,7 +295,8 @@ lane's store image buffer will have room for the images of its fields once the s
 has taken its elements, and ``st_ready`` holds the images back until an entry is free. ``uop_ready``
 is decided before the slice sees whether the next micro-op is a load or a store, so a load offered
 while stores are queued is accepted too, and starts once the last of those stores has been written.
-A micro-op of one element per field can be accepted in every cycle.
+A load of one element per field can be accepted in every cycle. After a store is accepted,
+``uop_ready`` is low for at least one cycle, so one-element stores are taken every other cycle.
 
 ``uop_ready`` is also held low while an evict request waits for outstanding stores, while a
 ``CONTROL`` write waits for the slice to be idle, while an MBIST start waits or runs, and while the
@@ -328,8 +329,8 @@ the following behaviour:
   acceptance, and for a one-element store for 8 (testbench run ``serialize``).
 - While the slice stays idle and nothing is offered, ``uop_ready`` alternates between high and low,
   so an offered micro-op waits at most one cycle longer than with the bit at 0.
-- A line transfer or an MBIST run in progress also holds ``uop_ready`` low, since the slice is not
-  idle then.
+- A line transfer in progress also holds ``uop_ready`` low, since the slice is not idle then. An
+  MBIST run holds ``uop_ready`` low in its own right, although ``STATUS`` bit 0 leaves it out.
 
 With the bit at 0 the slice behaves exactly as in release 1.1, cycle for cycle. The throughput and
 latency figures of this document hold with the bit at 0 only.
@@ -350,7 +351,9 @@ of every older one. Two loads that write one register therefore always leave it 
 load's data.
 
 On an idle slice, a conflict-free load's element reaches its return buffer at most 8 edges after the
-edge that accepted the micro-op. A completed image whose older images have all drained shows its first
+edge that accepted the micro-op. A load is not conflict-free once one of its requests loses its bank,
+to another lane's request, a reserved write cycle or a line transfer, and the bound does not hold for
+it: the element waits in replay, behind the lane's new addresses, for up to ``AGE_LIMIT`` cycles. A completed image whose older images have all drained shows its first
 beat exactly two edges after its last element was written into the return buffer. So a one-element
 load accepted at edge 0 on an idle slice shows ``wb_valid`` at edge ``latency + 2``, with ``latency``
 at most 8.
@@ -376,6 +379,10 @@ A refill writes one whole line: word ``w`` of ``rf_data`` goes to bank ``w ^ h(r
 returns it on ``ev_data`` with a one-cycle ``ev_valid``, at most six edges after the request was
 taken. Only one evict is outstanding at a time: ``ev_req_ready`` stays low from the transfer until
 ``ev_valid``.
+
+An evict returns the line as it stood at the edge that took the request. A store micro-op accepted at
+that edge or later is not in it, and a store accepted at the same edge as the evict does not hold the
+evict back. On an idle slice, ``rf_ready`` and ``ev_req_ready`` are each high every other cycle.
 
 ``rf_ready`` and ``ev_req_ready`` are low while the ``clk`` domain is in reset and while MBIST runs.
 ``ev_req_ready`` also stays low while any store micro-op is outstanding (accepted without
@@ -419,20 +426,23 @@ Register map
      - ``AGE_LIMIT``
      - rw
      - 4
-     - Bits 4:0: cycles a replay entry waits at the queue head before its lane presents it ahead of new addresses
+     - Bits 4:0: cycles a replay entry waits at the queue head before its lane presents it ahead of
+       new addresses. A lane with no new address presents its replay head at once. Bits 31:5 read 0.
    * - 0x2
      - ``STATUS``
      - ro
      -
-     - Bit 0 idle, bit 1 MBIST busy, bits 15:8 ``REPLAY_DEPTH``
+     - Bit 0 idle (no micro-op outstanding and no line transfer in progress, an MBIST run left
+       out), bit 1 MBIST busy, bits 15:8 ``REPLAY_DEPTH``. Other bits read 0.
    * - 0x4 to 0x7
      - ``CONFLICTS0`` to ``3``
-     - rc
+     - ro/wc
      - 0
-     - Requests of lane 0 to 3 that lost arbitration, saturating at all ones
+     - Requests of lane 0 to 3 that lost their bank, to another lane's request, a reserved write
+       cycle or a line transfer, saturating at all ones
    * - 0x8 to 0xB
      - ``REPLAY_FULL0`` to ``3``
-     - rc
+     - ro/wc
      - 0
      - Cycles in which the replay queue of lane 0 to 3 was full, saturating
    * - 0x3, 0xC to 0xF
@@ -441,12 +451,16 @@ Register map
      -
      - Reserved: reads give 0, writes are ignored
 
-A write of any value to a counter clears it. The registers live in the ``clk`` domain and are reset by
-``rst_n`` only, so ``rp_rst_n`` leaves the bank hash and the age limit as they are. A read returns the
+Access ro/wc means read-only and cleared by a write of any value; a read does not clear it. Writes
+ignore the bits that read 0. The registers live in the ``clk`` domain and are reset by ``rst_n`` only, so ``rp_rst_n`` leaves the bank hash and the age limit as they are. A read returns the
 value at the moment the ``clk`` side performs it.
 
-A write to ``CONTROL`` is applied only when the slice is idle: no micro-op is outstanding and no line
-transfer or MBIST run is in progress. While it waits, ``uop_ready`` is held low, and ``rp_ack`` rises
+A write to ``CONTROL`` is applied only after the slice has been idle for four cycles in a row, and
+never during an MBIST run, which delays it in its own right. For ``STATUS`` bit 0, this write and the
+serialized ready, a refill is in progress from its transfer edge until it has written the banks (one
+cycle, longer behind a reserved write cycle), and an evict from its transfer edge until the edge that
+raises ``ev_valid``. Refills are still taken while the write waits, so refills four or fewer cycles
+apart hold it off until they stop. While it waits, ``uop_ready`` is held low, and ``rp_ack`` rises
 once it has been applied. You may change the hash only while the array holds no valid line, because a
 change moves every word.
 
@@ -496,6 +510,16 @@ all twelve macros in parallel with March C- and takes under 3,000 cycles of ``cl
 These hold until the next start or a ``rst_n`` reset. After a run the array and the return buffers hold
 no valid data. A run is ended without a result by ``rst_n``, and not by the request falling.
 
+A request seen at 0 at any time after the previous start arms the next start, so 0 and then 1
+written during a run start another run after it. Like a ``CONTROL`` write, a seen start waits until
+the slice has been idle for four cycles in a row, so refills four or fewer cycles apart hold it off
+until they stop. A start that the ``clk`` side has seen stands across a TAP reset, also while it
+still waits for an idle slice. Before the first start and after ``rst_n``, ``MBIST_STATUS`` reads 0.
+From a seen start to the end of its run, busy is 1 and done, pass and the fail bits read 0. From
+release 4.1 on, a captured word never shows done and busy together. In earlier releases one poll at
+the end or the start of a run can read done and busy both 1 (``0x0007`` at the end of a passing
+run), so there you read the result from a word with busy 0.
+
 Scan
 ----
 
@@ -514,7 +538,10 @@ Resets
      - What it leaves
    * - ``rst_n``
      - Every accepted micro-op without ``uop_done`` (no ``uop_done`` and no further beat is given for it), buffered store images, an evict without ``ev_valid``, a refill not yet written, the control registers and counters, and an MBIST run with its result
-     - The register port side and the TAP. The array contents are undefined afterwards.
+     - The register port side and the TAP. A register access under way completes once, with one
+       ``rp_ack`` that stays high until ``rp_req`` falls: one that the ``clk`` side had already
+       performed (always so once ``rp_ack`` has risen) is not performed again, and any other is
+       performed after the reset. The array contents are undefined afterwards.
    * - ``rp_rst_n``
      - The register port side: a request that the ``clk`` side has not yet performed is dropped, and you must issue it again
      - The ``clk`` domain, its registers included, and the TAP
@@ -525,9 +552,15 @@ Resets
 While ``rst_n`` is low, and from at most two edges of ``clk`` after it falls, ``uop_ready``,
 ``st_ready``, ``rf_ready`` and ``ev_req_ready`` are low, and so are ``wb_valid``, ``uop_done`` and
 ``ev_valid``. They stay low until the logic behind them has left reset, at most four edges after
-``rst_n`` rises, so no ready is ever high while its logic is in reset. An access in the first cycle in
-which a ready is high again is served normally. ``rp_ack`` behaves the same way towards ``rp_rst_n``
+``rst_n`` rises, so no ready is ever high while its logic is in reset. At power-up, with ``rst_n`` low
+from the start, this holds from the second rising edge of ``clk`` on, and the outputs are undefined
+before it. An access in the first cycle in which a ready is high again is served normally. ``rp_ack`` behaves the same way towards ``rp_rst_n``
 on ``rp_clk``.
+
+In releases 1.0 to 4.0, ``rst_n`` during a register access can lower ``rp_ack`` while ``rp_req`` is
+high and have the access performed again after the reset, and a requester that starts its next
+access there can take a later ``rp_ack`` for it before it is performed. With those releases, keep
+``rst_n`` high while a register access is under way.
 
 Where requests meet
 -------------------
@@ -556,8 +589,8 @@ Where requests meet
    * - Evict while stores are outstanding
      - Waits until none is outstanding, holding ``uop_ready`` low.
    * - ``CONTROL`` write under traffic
-     - Waits until the slice is idle, holding ``uop_ready`` low.
+     - Waits until the slice has been idle for four cycles in a row, holding ``uop_ready`` low.
    * - MBIST start under traffic
-     - Waits until the slice is idle, holding ``uop_ready`` low, then holds every ready low until the run ends.
+     - Waits until the slice has been idle for four cycles in a row, holding ``uop_ready`` low, then holds every ready low until the run ends.
    * - Any reset in mid-traffic
      - As in `Resets`_.

@@ -158,7 +158,8 @@ loop of the design, and the lanes and the arbiter are placed together so that it
 The oldest request to a bank wins. Requests to the same row of that bank are combined with it. A
 losing new load enters its lane's replay queue, and a losing replay head stays at the head. A lane
 presents new addresses first and its replay head once the head has waited ``AGE_LIMIT`` cycles or the
-queue is full. A full queue stalls the address generator. Replay entries hold loads only, about 40
+queue is full. A lane with no new address presents its replay head at once, so ``AGE_LIMIT`` only
+decides when the head goes ahead of new addresses. A full queue stalls the address generator. Replay entries hold loads only, about 40
 bits each (bank, row, byte offset, age, tag and element index). Because the oldest request always
 wins and every replay head is presented within ``AGE_LIMIT`` cycles, every element is granted in the
 end, and an element leaves its queue only when granted, so none is dropped or duplicated.
@@ -386,6 +387,11 @@ reset values, and ends an MBIST run with the macros back on their functional por
 cleared, and its contents are undefined to the cache controller, which must invalidate every line.
 The hash returns to 0, which is harmless because no line is valid.
 
+A ``clk`` reset leaves the register port's handshake in its acknowledge state while the request is
+still high, so that an access that the ``clk`` side has performed completes once and is not performed
+again, and a request not yet acknowledged is taken again after the reset. Releases up to 4.0 reset
+the handshake with the rest of the domain.
+
 A reset on ``rp_rst_n`` clears only the ``rp_clk`` side of the handshake and holds ``rp_ack`` low. An
 access that the ``clk`` side has already performed stays performed, and one that it has not seen is
 dropped. The TAP has no reset pin. Five ``tck`` edges with ``tms`` high reach Test-Logic-Reset from
@@ -462,7 +468,7 @@ Power grid and bumps
 --------------------
 
 The grid has M1 and M2 rails on every row, M5 and M6 straps, and wide M8 and M9 straps. M7 carries
-signals only, and the M6 straps join M8 through via stacks. The M5 straps run over the macros and
+signals only, and the M5 straps join M8 through via stacks. The M5 straps run over the macros and
 reach their M4 supply pins. Signals stay on M1 to M7.
 
 The bumps are one array on a 50 um pitch over the block, shared by the two rails, with sites at
@@ -530,8 +536,11 @@ The TAP follows *Interface of the VLSU bank slice*, section TAP. Its next-state 
 consecutive ``tms``-high edges and forces Test-Logic-Reset at the fifth, whatever the state register
 holds, so that it leaves an unknown state in four-state simulation. ``tdo`` and ``tdo_en`` come from
 registers on the falling edge of ``tck``. The MBIST request crosses into ``clk`` through a
-synchronizer. ``done`` crosses into ``tck`` through a synchronizer, and the other status bits are
-read only when the synchronized ``done`` is high, since they are stable by then.
+synchronizer. ``done`` and busy cross into ``tck`` through synchronizers of their own, and one edge of
+``clk`` moves both, so for one ``tck`` cycle the two synchronized bits can disagree. Pass and the
+fail bits are read only while the synchronized ``done`` is high, since they are stable by then, and
+busy only while it is low, so that a captured word never shows done and busy together. Releases up to
+4.0 read busy without that condition.
 
 Scan
 ----
@@ -1298,8 +1307,9 @@ The power revision
 The cluster's power budget at peak is short, and the 937.5 MHz slice is asked for 2.3 mW back at
 the same workload in the same footprint. The power revision is release 1.2 with less power: at most
 42.67 mW at the bench's power window, against release 1.2's 44.978 mW. It is a drop-in replacement
-for release 1.2, with the same function at every port cycle for cycle, the same outline, pins, grid,
-bumps and abstract, and the same clock arrival at the registers. Nothing of the released designs
+for release 1.2, with the same function at every port cycle for cycle outside the cases that release
+4.1 mends, the same outline, pins, grid, bumps and abstract, and the same clock arrival at the
+registers. Nothing of the released designs
 changes: releases 1.2, 2.0 and 3.0 stay as they are, built from the same repository. The revision's
 RTL changes stand as a patch on release 1.2's RTL (``revision/rtl.patch``), its configuration is
 ``signoff/vlsu_power.toml`` with its limits ``signoff/vlsu_power.limits.toml``, its constraints are
@@ -1317,15 +1327,23 @@ those of the 937.5 MHz grade (``constraints/``), and its plan is ``doc/plan_powe
        2.5 mW a bank and 1.5 mW a return buffer.
    * - Function and bench
      - Release 1.2's at every port in every mode, cycle for cycle, judged by release 1.2's bench
-       (``tb/`` with ECO 1's bench patch and runs) unchanged. Every bench figure equals release
-       1.2's: 4,964 cycles, load latency 7, 4 elements a cycle and the others of
-       ``runs/signoff.csv``. The IDCODE stays ``0x10051001``; the cluster's own identification
-       names the revision.
+       (``tb/`` with ECO 1's bench patch and runs), except where release 4.1 mends release 1.2 (see
+       below) and for ``wb_data`` before the first macro read after power-up, which is undefined,
+       with ``wb_valid`` low. Release 4.1's bench adds the mends' tests to two of those runs
+       (``revision/bench.json``). Every bench figure of release 1.2's runs equals release 1.2's:
+       4,964 cycles, load latency 7, 4 elements a cycle and the others of ``runs/signoff.csv``. The
+       IDCODE stays ``0x10051001``; the cluster's own identification names the revision.
    * - RTL changes
      - Only for power, each with its reason from the budget of ``doc/plan_power.rst``: enables
        that follow the valid bits or the state where a register group loaded without need, and
        inputs of the SRAMs and of wide logic held while unused. Each change has an assertion, run
        by the bench, that a register it no longer loads is not read before its next load.
+   * - Mends (release 4.1)
+     - A register access that the ``clk`` side has acknowledged rides through a ``clk`` reset (see
+       `Resets`_). The TAP reads MBIST busy only while the synchronized done is low (see `MBIST and
+       TAP`_). The return buffer's check of ``wb_data`` starts at the first macro read after reset,
+       and the store order check compares ages with a 32-bit count of store micro-ops that cannot wrap
+       in a run, instead of an 8-bit count by the sign of the difference.
    * - Clock gates
      - Inferred by synthesis on every register group with an enable of at least four bits, with the
        RTL's gate cell. Each gate's test enable is ``scan_en``, so that every chain shifts; in
