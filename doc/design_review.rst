@@ -760,3 +760,32 @@ arithmetic. The runs are recorded in ``runs/power.rst``.
      - The delay cells count as port buffers in the revision's flow and are moved to their pins, and
        a data input that feeds one register alone gets a buffer at its pin first.
      - ``make power-handoff`` (both models 7,058 of 7,058 on run ``power-2``)
+   * - P14
+     - Found by testing the delivered designs from their documents, not in the review: ``rst_n``
+       during a register access reset the ``clk`` side's handshake, so ``rp_ack`` fell while
+       ``rp_req`` was high, the access was performed again, and the requester's next access could
+       take a stray ``rp_ack`` (every release up to 4.0).
+     - High
+     - Release 4.1: the handshake stays in its acknowledge state through the reset while the
+       request is high. Releases 1.2 to 3.0 are left as they are, and the interface tells you to keep
+       ``rst_n`` high during a register access there.
+     - ``regport_reset``, with the sign-off run ``+test=regport``
+   * - P15
+     - Found the same way: done and busy cross into ``tck`` in separate synchronizers, so one poll
+       at the end of a run could capture ``0x0007`` and fail a good part (every release up to 4.0).
+     - Medium
+     - Release 4.1 captures busy only while the synchronized done is low. The integration notes
+       tell you to poll again on that word with the earlier releases.
+     - ``tests/tap/`` unit bench on the simulator (``make mend-tests``)
+   * - P16
+     - Found the same way: ``writeback_data_follows_read`` fired after power-up from random state,
+       because ``wb_data`` has no reset and loads only after a macro read (release 4.0).
+     - Low (assertion only)
+     - Release 4.1 checks from the first macro read after reset.
+     - ``power_up`` from eight random starts (``make mend-tests``)
+   * - P17
+     - Found the same way: ``stores_commit_in_age_order`` fired once a bank's last store was 128 or
+       more store micro-ops old, since the age's 8-bit count wrapped (every release up to 4.0).
+     - Low (assertion only)
+     - Release 4.1 uses a 32-bit count that is asserted never to wrap, and compares unsigned.
+     - ``store_age``, with the sign-off run ``+test=review``
