@@ -1055,13 +1055,13 @@ SRAM power and the typical-only SRAM views, so they are estimates.
 The power revision
 ------------------
 
-The power revision (release 4.0) drops into release 1.2's place: the same function at every port,
-cycle for cycle, the same registers, IDCODE (``0x10051001``), clocks, modes and port budgets, the
+The power revision (release 4.1, with the mends of release 4.0's faults) drops into release 1.2's
+place: the same function at every port, cycle for cycle outside the mended cases, the same registers, IDCODE (``0x10051001``), clocks, modes and port budgets, the
 same outline, pins (shapes, edges, order of ``doc/pin_order.csv`` and layers), M8 and M9 grid and
 bump array, so its LEF abstract equals release 1.2's, obstructions included. The IDCODE does not
 tell the two apart; the cluster's own netlist and identification name the revision. Its figures
-below are from run ``power-2`` (``runs/power.rst``), the layout signed off in the release build of
-release 4.0.
+below are from run ``power-3`` (``runs/power.rst``), the layout signed off in the release build of
+release 4.1.
 
 .. list-table:: What the cluster takes anew and what stays
    :header-rows: 1
@@ -1072,19 +1072,19 @@ release 4.0.
    * - Timing models, netlist, SPEF, GDS
      - New: ``make power-handoff`` writes them to ``build/handoff_power/``. Use the revision's SS
        and FF models, not release 1.2's: its paths, gates and repair are its own. Both agree with
-       the block on all 7,058 figures (largest difference 1.10 ps at SS, 0.86 ps at FF). As in
+       the block on all 7,058 figures (largest difference 1.00 ps at SS, 0.75 ps at FF). As in
        release 1.2, the first cell of every input lies at its pin, within 32 um.
    * - Clock
-     - Mean arrival at the registers 264.5 ps at SS and 155.6 ps at FF in every mode, 1.6 and
-       1.4 ps after release 1.2's 262.9 and 154.2 ps (the specification allows 5 ps), so the
-       cluster's tree stays balanced as for release 1.2. Insertion 314.3 ps, skew 47.3 ps (54.4 ps
+     - Mean arrival at the registers 262.9 ps at SS and 154.8 ps at FF in every mode, 0 and
+       0.6 ps after release 1.2's 262.9 and 154.2 ps (the specification allows 5 ps), so the
+       cluster's tree stays balanced as for release 1.2. Insertion 320.8 ps, skew 53.7 ps (68.5 ps
        in shift and capture) at SS.
    * - Power
-     - 39.41 mW at the power window (release 1.2: 44.978 mW), SRAMs at the specification's 26.0 mW.
+     - 39.48 mW at the power window (release 1.2: 44.978 mW), SRAMs at the specification's 26.0 mW.
    * - Drop and bumps
      - Release 1.2's array and checkerboard. About 9.4 mA a bump on six bumps a rail at 0.7 V
-       (release 1.2: 10.7 mA). Drop 1.31% VDD and 1.61% VSS with the signed-off checkerboard, 1.30%
-       and 1.41% with the other, 1.31% and 1.83% with the rows.
+       (release 1.2: 10.7 mA). Drop 1.16% VDD and 1.19% VSS with the signed-off checkerboard, 1.15%
+       and 1.19% with the other, 1.29% and 1.35% with the rows.
    * - Scan and MBIST
      - 16 chains of 673 to 674 flops (release 1.2: 672 to 673), so pattern files are the revision's
        own; the chain order is in ``build/handoff_power/scan_chains.rpt``. MBIST through the TAP is

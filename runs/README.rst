@@ -342,6 +342,28 @@ flow as it then stood; their scripts landed in the commit named.
      - 7,604.5 (power revision, sign-off)
      - 45,591 (power revision)
      - release 1.1, 1.2, 2.0 and 3.0 rebuilt byte for byte and the revision equal to ``power-2``; the revision and release 1.2 signed off, own checks 9 of 9 on each; the release run SIGNOFF PASS with the record compared 27 of 27 and nothing pending; hand-off, drop patterns and lockstep passed (`power`_)
+   * - ``power-3``
+     - 1e842fa (RTL), 5fadaa9 (build)
+     - sign-off of the mended revision (release 4.1)
+     - +44.8 (sign-off setup report)
+     - 0
+     - +14.7 (sign-off)
+     - not recorded
+     - 0
+     - 7,627.5 (sign-off)
+     - 45,654
+     - the four mends with their tests: SIGNOFF PASS at 39.48 mW, own checks 9 of 9, both timing models 7,058 of 7,058 (`power`_)
+   * - ``release-4.1``
+     - 5fadaa9
+     - release build of the mended revision
+     - +44.8 (power revision)
+     - 0
+     - +14.7 (power revision)
+     - as ``power-3``
+     - 0
+     - 7,627.5 (power revision, sign-off)
+     - 45,654 (power revision)
+     - release 1.1 and 1.2 rebuilt byte for byte, the revision signed off with its record and own checks 9 of 9; the release run SIGNOFF PASS with the record compared 27 of 27 and nothing pending; hand-off, drop patterns, lockstep 12 of 12 and the mends' tests with their bad input passed (`power`_)
 
 .. _place-1: place-1.rst
 .. _depth: depth.rst

@@ -1,10 +1,93 @@
-Runs power-1 and power-2: the power revision's layouts and sign-off
+Runs power-1 to power-3: the power revision's layouts and sign-off
 ===================================================================
 
-Run ``power-2`` is the power revision's released layout (release 4.0). Run ``power-1`` before it
-passed sign-off, but its SS timing model missed the flat block on one port; the cause, the fix and
-``power-2``'s figures come first, and ``power-1``'s record follows as it was written, with its cause
-corrected.
+Run ``power-3`` is the layout of release 4.1, the revision with the mends of the register port
+across ``rst_n``, the MBIST status read and two assertions. Run ``power-2`` is release 4.0's layout.
+Run ``power-1`` before it passed sign-off, but its SS timing model missed the flat block on one
+port; the cause, the fix and ``power-2``'s figures follow ``power-3``, and ``power-1``'s record
+follows as it was written, with its cause corrected.
+
+Run power-3 (release 4.1)
+-------------------------
+
+Layout ``make power-final`` on the mended RTL patch (commit 1e842fa), layout settings unchanged
+since ``power-2``; routed DEF sha256 beginning af7f9242, made twice: in the working checkout and in
+the release build, run ``release-4.1`` (``make release-4.1 SIGNOFF_CORES=8`` in a clean clone of
+commit 5fadaa9 with an empty build folder, 08:55 to 12:17 UTC), which also rebuilt release 1.1 and
+1.2 byte for byte (9acec364, fb8c8840) for the frozen check. Each layout took about 8 minutes on
+this machine; the sign-off and the release run about 80 minutes each, most of it in the timing
+audits.
+
+**What changed.** Four RTL faults found by testing the delivered designs from their documents, each
+mended in ``revision/rtl.patch`` and each with a test that fails on release 4.0's RTL
+(``make mend-tests-bad-input``) and passes on the mended one (``make mend-tests``), listed in
+``revision/README.rst``. Synthesis gave 36,767 cells against 36,790; the check-only registers of the
+two assertion mends are removed as unread. The handshake's reset condition and the TAP's one AND
+gate are the only logic changes.
+
+**Sign-off** (``runs/excerpts/power-3-signoff.txt``, ``power-3-release.txt``): ``make power-signoff``
+ended in **SIGNOFF PASS**, 28 checks (``lock`` not applicable in the clone, ``record`` written), and
+own checks 9 of 9. The release run, ``signoff run signoff/vlsu_power.toml -j 8 --release``, ended
+in **SIGNOFF PASS**, 29 checks, the record compared 27 of 27, ``signoff/pending`` empty. The bench
+ran 17 of 17 items with the twelve runs of which two carry the mends' tests (``+then=``). A trial
+sign-off in the working checkout before the tests had landed passed every layout check (slack,
+drc, lvs, frozen, crossings, equiv, electrical, mutants) and failed the bench-fed ones because the
+bench was being edited; it decided nothing beyond that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``power-2`` (release 4.0)
+     - ``power-3`` (release 4.1)
+   * - Power at the window (sign-off ``power``)
+     - 39.409 mW
+     - 39.479 mW
+   * - Setup at SS, least slack at a flip-flop in sign-off's setup report (func, mbist, tap, capture)
+     - +24.2 ps (``u_regport.counter[7][30]``)
+     - +44.8 ps (``g_bank[2].u_bank.data_q[45]``), register port counters +45.9 ps; shift +861.1 ps
+   * - Hold (sign-off, every mode)
+     - FF +14.1 ps, TT +21.4 ps, SS +35.0 ps
+     - FF +14.7 ps, TT +24.9 ps, SS +35.4 ps
+   * - Clock insertion and skew at SS (own clock script)
+     - 314.3 ps; 47.3 ps, 54.4 ps in shift and capture
+     - 320.8 ps; 53.7 ps, 68.5 ps in shift and capture. FF: 182.0 ps; 27.2 ps, 36.2 ps
+   * - Mean arrival at the registers, SS and FF
+     - 264.5 ps and 155.6 ps
+     - 262.9 ps (262.8 in shift and capture) and 154.8 ps (154.7), references 262.9 and 154.2
+   * - Drop, signed-off checkerboard (sign-off ``ir``)
+     - VDD 1.31%, VSS 1.61%
+     - VDD 1.16%, VSS 1.19%
+   * - Drop, other checkerboard and rows (``make power-ir-patterns``)
+     - 1.30% and 1.41%; 1.31% and 1.83%
+     - 1.15% and 1.19%; 1.29% and 1.35%
+   * - Timing model, largest difference (``make power-handoff``)
+     - 1.10 ps (SS), 0.86 ps (FF)
+     - 1.00 ps (SS), 0.75 ps (FF), 7,058 of 7,058 figures each
+   * - Cell area, wire length (sign-off)
+     - 7,604.5 um2, 474,062 um
+     - 7,627.5 um2, 478,299 um
+   * - Cells, SLVT
+     - 45,591, 42 SLVT
+     - 45,654, 42 SLVT (0.1%)
+   * - Scan, MBIST
+     - 673 to 674 flops, 315 lockups; 2,852 cycles
+     - 673 to 674 flops, 315 lockups, every chain shifts; 2,852 cycles, a planted fault names
+       ``g_retbuf[2]``
+
+The abstract equals release 1.2's (16 obstruction lines of 16) and the pin order equals
+``doc/pin_order.csv``. The lockstep runs (release 1.2 against the revision on release 1.2's twelve
+runs) passed 12 of 12: outside the mended cases nothing at the ports changed. The mends' tests were
+not run in lockstep, since their point is a difference from release 1.2 there.
+
+Not done on this layout: the path classes and the congestion map of ``power-2`` were not made
+again. Skew in shift and capture rose to 68.5 ps against the 80 ps cap, from 54.4 ps, with the
+latest sink still behind an inferred gate; the cause of the 14 ps was not traced. The worst drop
+points moved from a leaf clock buffer to the return buffer macros (VSS) and another leaf buffer
+(VDD).
+
+The floorplan and routed pictures further down, after the figures of ``power-2``, are of ``power-3``.
 
 Run power-2
 -----------
@@ -158,14 +241,14 @@ arrival, not the spread. Both stay well inside the 350 ps and 80 ps caps.
 .. image:: ../doc/images/vlsu_power_floorplan.png
    :width: 60%
 
-Floorplan of ``power-2``'s routed layout, drawn by ``scripts/floorplan_picture.py`` (``make
+Floorplan of ``power-3``'s routed layout, drawn by ``scripts/floorplan_picture.py`` (``make
 flow-floorplan-picture FLOORPLAN_DEF=<the revision's 6_final.def>``): release 1.2's macros, regions,
 trunk and pin sides.
 
 .. image:: ../doc/images/vlsu_power_routed.png
    :width: 40%
 
-The routed layout of ``power-2``, drawn by the flow into ``build/flow/vlsu_power_routed.png`` and
+The routed layout of ``power-3``, drawn by the flow into ``build/flow/vlsu_power_routed.png`` and
 scaled to 600 px wide with ImageMagick's ``convert``.
 
 Run power-1

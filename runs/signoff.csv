@@ -109,16 +109,16 @@ vlsu_power,bench_serialize_store_ready_low_cycles,8
 vlsu_power,bench_short_elements_per_cycle,4
 vlsu_power,bench_store8_elements_per_cycle,4
 vlsu_power,bench_store_byte_elements_per_cycle,4
-vlsu_power,cell_area_um2,7604.49
+vlsu_power,cell_area_um2,7627.48
 vlsu_power,core_area_um2,26325.6
 vlsu_power,die_area_um2,27776.6
 vlsu_power,excepted_endpoints,438
 vlsu_power,exceptions,26
-vlsu_power,hold_slack_ns,0.014126
+vlsu_power,hold_slack_ns,0.014713
 vlsu_power,max_delays_ns,51.0667
 vlsu_power,period_ns,1.0667
-vlsu_power,power_mw,39.4086
+vlsu_power,power_mw,39.4786
 vlsu_power,setup_slack_ns,0
-vlsu_power,synth_cells,36790
-vlsu_power,timed_endpoints,120857
-vlsu_power,wire_length_um,474062
+vlsu_power,synth_cells,36767
+vlsu_power,timed_endpoints,120817
+vlsu_power,wire_length_um,478299

@@ -19,36 +19,35 @@ TAP in the south, and the clock trunk from the `clk` pin at the southwest corner
 `make flow-floorplan-picture` draws it from the final DEF. The routed picture is in the run record,
 [runs/release-1.1.rst](runs/release-1.1.rst).
 
-**Status: release 4.0 (commit 63722f4): the power revision signed off beside release 1.2.**
-Release 1.2's function and footprint at lower power: its RTL patch (`revision/rtl.patch`), inferred
-clock gates, hold repair with delay cells, power recovery, a trunk sized for release 1.2's mean
-clock arrival, and every input's first cell at its pin. On its layout (run `power-2`,
-[runs/power.rst](runs/power.rst), layout settings of commit 1f9f6ca, routed DEF 25d9978c)
-`signoff run signoff/vlsu_power.toml --record` ended in **SIGNOFF PASS** (29 checks, `lock`,
-`frozen` 8 of 8 against release 1.2's routed DEF, `goals` 10 of 10), with **39.41 mW** at the power
-window against release 1.2's 44.978 mW and the 42.67 mW target, setup +24.2 ps at SS, hold +14.1 ps
-at FF, and every bench figure equal to release 1.2's. The mean arrival is 264.5 ps (SS) and
-155.6 ps (FF) against 262.9 and 154.2; the own checks passed 9 of 9; both timing models agree with
-the block on all 7,058 figures. The release build, run `release-4.0` (`make release-4.0` in a clean
-clone of commit 63722f4 with an empty build folder), rebuilt release 1.1, 1.2, 2.0 and 3.0 byte for
-byte (routed DEFs 9acec364, fb8c8840, 95a25bbb, b50ff167) and the revision's 25d9978c, signed off
-the revision and release 1.2 again (SIGNOFF PASS each, own checks 9 of 9 each), and its release
-run, `signoff run signoff/vlsu_power.toml --release`, ended in **SIGNOFF PASS** (29 checks, the
-record compared 27 of 27) with `signoff/pending` empty; its hand-off, drop patterns and lockstep
-runs passed with the figures below.
-Nothing is open in `signoff/pending`; the known weaknesses are listed under [Open](#open).
+**Status: release 4.1 (commit 5fadaa9): the power revision with four RTL faults mended, signed off.**
+Release 4.0's revision with the register port's handshake riding through an `rst_n` reset, MBIST
+busy read only under a low synchronized done, and two assertions that fired on legal input made
+sound ([Release 4.1](#release-41-the-mended-power-revision)). Its release build, run `release-4.1`
+(`make release-4.1 SIGNOFF_CORES=8` in a clean clone of commit 5fadaa9 with an empty build folder),
+rebuilt release 1.1 and 1.2 byte for byte (9acec364, fb8c8840) and laid the revision out (routed DEF
+af7f9242, equal to the working checkout's run `power-3`). `make power-signoff` ended in **SIGNOFF
+PASS** (28 checks, the record written, own checks 9 of 9), and the release run, `signoff run
+signoff/vlsu_power.toml --release`, in **SIGNOFF PASS** (29 checks, the record compared 27 of 27,
+`signoff/pending` empty), with **39.48 mW** at the power window against the 42.67 mW target, setup
++44.8 ps at SS, hold +14.7 ps at FF, both timing models 7,058 of 7,058, the abstract and pin order
+equal to release 1.2's, lockstep 12 of 12 and the mends' tests passing, each failing on release
+4.0's RTL ([runs/power.rst](runs/power.rst), run `power-3`). Releases 1.2, 2.0 and 3.0 are left as
+they were and still carry three of the faults, listed under [Open](#open).
 
-CI (`.ci/run`) passed all 15 steps, the revision's configuration and placed design checks among
-them, in a fresh clone of commit 88f4c65 with an empty home folder and no other environment than
-`PATH`, in 683 s of steps (11 minutes 23 seconds).
+CI (`.ci/run`) passed all 16 steps, the mends' tests and their bad input among them, in a fresh clone
+of commit c64898b with an empty home folder and no other environment than `PATH`, in 1,203 s of
+steps. Commits after 5fadaa9 change only CI, documents and run records.
 
 The specification is the section "The power revision" of [doc/specification.rst](doc/specification.rst),
 the plan [doc/plan_power.rst](doc/plan_power.rst), the integration notes the section "The power
-revision" of [doc/integration.rst](doc/integration.rst), and `make power-final`, `make power-signoff`,
-`make power-handoff` and `make power-ir-patterns` (tools/vlsu_power.mk) build and check it. The
-figures in this README come from the runs each names. Commits after 63722f4 change only documents,
-run records and one make prerequisite (`make power-signoff` now builds release 1.2's layout first,
-which its frozen check starts from).
+revision" of [doc/integration.rst](doc/integration.rst), the RTL changes and mends
+[revision/README.rst](revision/README.rst), and `make power-final`, `make power-signoff`, `make
+power-handoff`, `make power-ir-patterns`, `make mend-tests` and `make mend-tests-bad-input`
+(tools/vlsu_power.mk, tools/mends.mk) build and check it. The figures in this README come from the
+runs each names.
+
+**Release 4.0 (commit 63722f4): the power revision signed off beside release 1.2**, run `power-2`,
+as described in [Release 4.0](#release-40-the-power-revision); superseded by release 4.1.
 
 **Release 3.0 (commit ad21336): the narrow outline signed off beside release 1.2 and 2.0.**
 The narrow outline lays out release 1.2's logic at 937.5 MHz on a 117.99 x 235.98 um die for a
@@ -111,8 +110,35 @@ checkout of commit 1a78d0d, whose ECO sign-off recorded its figures in `runs/sig
 
 ## Open
 
-Nothing of the sign-off command and nothing of the project's own checks is open, for any of the
-four designs: `signoff/pending` is empty. Known weaknesses of the power revision:
+Nothing of the sign-off command and nothing of the project's own checks is open for release 4.1:
+`signoff/pending` is empty.
+
+Faults left in the earlier designs, which were not laid out again:
+
+- Releases 1.2, 2.0 and 3.0 (and 1.0, 1.1) carry the register port fault across `rst_n`, the MBIST
+  status word that can show done and busy together, and the store order assertion that fires after
+  128 store micro-ops to other banks. `regport_reset`, the TAP unit bench and `store_age` fail on
+  release 1.2's sources. Their sign-off configurations run release 1.2's twelve bench runs, which
+  do not include those tests, so they still pass there. The interface and integration notes tell
+  you how to use those releases safely (no `rst_n` during a register access, poll again on a word
+  with done and busy both 1). Release 4.0 carries all four faults.
+
+Known weaknesses of release 4.1:
+
+- Skew in shift and capture is 68.5 ps against the 80 ps cap (54.4 ps in release 4.0), insertion
+  320.8 ps; the cause of the rise was not traced.
+- The outcome of a register access whose `rp_ack` rises after `rst_n` fell is by what the `clk` side
+  had done: an access it had performed is not performed again, even if a write was then undone by
+  the reset. `regport_reset` accepts either value only in that window.
+- `power_up` holds the slice's assertions off for the first four `clk` edges of power-up, since the
+  reset synchronizer reaches `rst` only at its third edge; the interface states that outputs are
+  undefined before the second edge.
+- The TAP bench moves done and busy by 30 ps around each edge only, and the register port sweep
+  samples one `clk` phase per point rather than a full grid.
+- The path classes and congestion map were not made again for `power-3`.
+
+Known weaknesses of release 4.0 as written for run `power-2`; they hold for release 4.1 with its own
+figures in the table of [Release 4.1](#release-41-the-mended-power-revision):
 
 - Its first layout to pass sign-off, run `power-1`, did so while its SS timing model
   missed the block by 2.19 ps on `rf_valid`: the port buffer script took only `BUF` and `INV` cells
@@ -215,6 +241,52 @@ Known weaknesses of the 937.5 MHz grade:
   1.1 logic, and the unchanged bench runs give release 1.1's figures on it.
 - The chain check follows a plain flop into a chain only behind an AO22 scan mux with the scan data
   on A2, the form that ECO 1 uses.
+
+## Release 4.1: the mended power revision
+
+Release 4.1 is commit 5fadaa9, built and signed off by run `release-4.1`; the figures are those of
+that build and of run `power-3` ([runs/power.rst](runs/power.rst)), the same routed DEF.
+
+Four faults of the RTL were found by testing the delivered designs from their documents and are
+mended in the revision's patch, each with a test in the project's testbench that fails on release
+4.0's RTL and passes on release 4.1's ([revision/README.rst](revision/README.rst), review rows P14 to
+P17 in [doc/design_review.rst](doc/design_review.rst)):
+
+| Fault (releases) | Mend | Test |
+|---|---|---|
+| `rst_n` during a register access lowered `rp_ack` while `rp_req` was high, the access was performed again, and a requester's next access could take the stray `rp_ack` (up to 4.0) | The `clk` side's handshake stays in its acknowledge state through the reset while the request is high; other states take the request again after it | `regport_reset`, in sign-off's run `+test=regport +then=regport_reset` |
+| One MBIST poll could capture done and busy together (`0x0007`), since they cross in separate synchronizers (up to 4.0) | Busy is captured only while the synchronized done is low | `tests/tap/vlsu_tap_tb.sv`, done and busy 30 ps either side of a `tck` edge |
+| `writeback_data_follows_read` fired after power-up from random state (4.0) | Checked from the first macro read after reset | `power_up` from eight random two-state starts |
+| `stores_commit_in_age_order` fired once a bank's last store was 128 or more store micro-ops old (up to 4.0) | A 32-bit count, asserted never to wrap, compared unsigned | `store_age`, in sign-off's run `+test=review +then=store_age` |
+
+`make mend-tests` runs the four on the revision; `make mend-tests-bad-input` runs them with
+`tests/cases/mends_reverted.patch`, which restores release 4.0's RTL, where each fails (power-up in 6
+of 8 seeds). On release 1.2's sources `regport_reset`, `store_age` and the TAP bench fail the same
+way. Normal register handshakes and every port of release 1.2's twelve bench runs are unchanged
+cycle for cycle (lockstep 12 of 12). The documents also now state the behaviour that testing showed
+untrue or unsaid in the interface: `STATUS` idle and MBIST, the counters' access code (ro/wc), store
+acceptance, the MBIST run length's start point, what counts as a lost arbitration, line transfers
+and idle, the MBIST request's arming, and outputs at power-up.
+
+| Target | Specification | Release 4.0 (`power-2`) | Release 4.1 (`power-3`, `release-4.1`) | Source |
+|---|---|---|---|---|
+| Power at the window | at most 42.67 mW | 39.41 mW | **39.48 mW** | sign-off `power`, `goals` |
+| Setup at SS | met at 1.0667 ns | +24.2 ps | +44.8 ps (bank `data_q`), counters +45.9 ps; every mode | sign-off `slack` 90 of 90, its setup report |
+| Hold at FF | at least 5 ps | +14.1 ps | +14.7 ps every mode (+24.9 TT, +35.4 SS) | sign-off `slack`, `goals` |
+| Mean clock arrival SS / FF | within 5 ps of 262.9 / 154.2 ps | 264.5 / 155.6 ps | 262.9 / 154.8 ps | own clock script, every mode |
+| Insertion, skew | at most 350 and 80 ps | 314.3 ps, 47.3 ps (54.4 ps shift, capture) | 320.8 ps, 53.7 ps (68.5 ps shift, capture); FF 182.0 ps, 27.2 ps | own clock script |
+| Footprint | release 1.2's, LEF equal | equal | `frozen` 8 of 8; abstract equal (16 of 16); pin order equal | sign-off, `make power-handoff` |
+| Bench | release 1.2's figures; mends' tests | equal | equal (4,964 cycles, latency 7, 4.000); bench 17 of 17 with the mends' tests | sign-off `bench` |
+| Drop, signed-off checkerboard | at most 2.4% | 1.31%, 1.61% | 1.16%, 1.19% | sign-off `ir` |
+| Drop, other patterns | analysed | 1.30%, 1.41%; rows 1.31%, 1.83% | 1.15%, 1.19%; rows 1.29%, 1.35% | `make power-ir-patterns` |
+| SLVT | at most 28% | 0.1% | 0.1% (42 of 45,654 cells) | own SLVT check |
+| Scan, MBIST | 16 chains within 1%; under 40,000 cycles | 673 to 674, 315 lockups; 2,852 | 673 to 674, 315 lockups; 2,852, planted fault named | own checks |
+| Timing model | every port at SS and FF | 1.10, 0.86 ps | 7,058 of 7,058 each, 1.00 ps (SS), 0.75 ps (FF) | `make power-handoff` |
+| Mutants, coverage | as release 1.2 | passed | passed, the same three survivors | sign-off `mutants`, `coverage` |
+
+<img src="doc/images/vlsu_power_routed.png" alt="Routed layout of the power revision, run power-3" width="320">
+
+The routed layout of run `power-3`.
 
 ## Release 4.0: the power revision
 
