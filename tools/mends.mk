@@ -31,13 +31,16 @@ MENDS_TAP_SIM = poppy sim -f $(BENCH_BUILD)/tap/files.f --top vlsu_tap_tb --seed
 mend-tap: $(BENCH_BUILD)/tap/files.f
 	$(call BENCH_RUN_ALL,$(BENCH_BUILD)/tap,$(MENDS_TAP_SIM))
 
-# Run every entry of MENDS_RUNS on design $(1) in build folder $(2), one line each. $(3) is pass where
-# every run must pass, or fail where each must fail showing its fault, power-up in one seed at least.
+# Run every entry of $(4), or of MENDS_RUNS without it, on design $(1) in build folder $(2), one line
+# each. $(3) is pass where every run must pass, or fail where each must fail showing its fault,
+# power-up in one seed at least where the list has power-up runs.
 define mends_runs
 	@mkdir -p $(2)
-	@set -f; status=0; power_runs=0; power_failed=0; runs='$(MENDS_RUNS)'; IFS='|'; \
+	@set -f; status=0; power_runs=0; power_failed=0; runs='$(or $(4),$(MENDS_RUNS))'; IFS='|'; \
 	for run in $$runs; do \
 	  IFS=';' read -r target entry fault <<< "$$run"; target=$${target# }; fault=$${fault% }; \
+	  if [ -z "$$target" ] || [ -z "$$entry" ] || [ -z "$$fault" ]; then \
+	    echo "FAIL: the run '$$run' lacks a target, plusargs or fault"; status=1; continue; fi; \
 	  name=$$(echo "$$entry" | sed 's/^ *+//; s/ *+/,/g; s/[^A-Za-z0-9_=,.-]/_/g'); log=$(2)/mends.$$name.log; \
 	  $(MAKE) --no-print-directory $$target BENCH_DESIGN=$(1) BENCH_BUILD=$(CURDIR)/$(2) BENCH_RUNS="$$entry" > $$log 2>&1; \
 	  code=$$?; \
@@ -60,11 +63,13 @@ define mends_runs
 	    status=1; \
 	  fi; \
 	done; \
-	if [ $(3) = fail ] && [ $$power_failed -eq 0 ]; then \
+	if [ $(3) = fail ] && [ $$power_runs -gt 0 ] && [ $$power_failed -eq 0 ]; then \
 	  echo "FAIL: power-up passed in all $$power_runs seeds on the unmended sources"; status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "FAIL mend tests on $(1)"; \
 	elif [ $(3) = pass ]; then echo "PASS mend tests on $(1)"; \
-	else echo "PASS: each mend test fails on the unmended sources $(1), power-up in $$power_failed of $$power_runs seeds"; fi; \
+	elif [ $$power_runs -gt 0 ]; then \
+	  echo "PASS: each mend test fails on the unmended sources $(1), power-up in $$power_failed of $$power_runs seeds"; \
+	else echo "PASS: each mend test fails on the unmended sources $(1)"; fi; \
 	exit $$status
 endef
 
