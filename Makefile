@@ -18,10 +18,11 @@ SYNTH_NETLIST := build/synth/vlsu.v
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage reruns on content, not dates.
-# $(1) stamp, $(2) files, $(3) other words that count, such as tool versions
+# $(1) stamp, $(2) files, $(3) other words that count, such as tool versions. The new hash goes to a
+# file of the shell's own, so that makes running side by side can stamp the same inputs.
 define content_stamp
-mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } > $(1).new \
-  && if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } > $(1).new$$$$ \
+  && if cmp -s $(1).new$$$$ $(1); then rm -f $(1).new$$$$; else mv -f $(1).new$$$$ $(1); fi
 endef
 
 # SRAM views for power, with internal power and leakage removed. Set ahead of the includes, whose
@@ -130,6 +131,15 @@ release-3.0:
 #   make release-4.0          the release build of the four designs, as run release-4.0 ran it at commit 63722f4
 #   make release-4.1          the release build of the mended revision
 #   make mend-tests, mend-tests-bad-input   the mends' tests on the revision, and on it without the mends
+#
+# Releases 1.3, 2.1 and 3.1 (tools/mended_releases.mk): releases 1.2, 2.0 and 3.0 with ECO 2, the mends
+# of mends/rtl.patch made in metal on each routed database:
+#   make eco2-layout, g1067-eco2-layout, narrow-eco2-layout   ECO 2 on each layout
+#   make eco2-signoff, g1067-eco2-signoff, narrow-eco2-signoff   sign-off with the record, own checks, TAP bench
+#   make eco2-release, g1067-eco2-release, narrow-eco2-release   the release runs, own checks, TAP bench
+#   make mended-handoffs      the three designs' views, models checked, abstracts and masks against their starts
+#   make mended-tests, mended-tests-bad-input   the mends' tests on the mended sources and on release 1.2's
+#   make release-mended       the release build of the three designs
 #
 # The release build of the four designs from a clean checkout: release 1.1, 1.2, 2.0, 3.0 and the
 # power revision laid out, their routed DEFs' hashes listed, the revision's sign-off with its record
