@@ -358,7 +358,10 @@ def check_chains(design, chain_report):
         return (None, None)
 
     regions = {}
-    if chain_report and os.path.exists(chain_report):
+    if chain_report and not os.path.exists(chain_report):
+        report(False, "chain report", f"{chain_report} does not exist")
+        return
+    if chain_report:
         with open(chain_report) as handle:
             for line in handle:
                 words = line.split()
