@@ -10,11 +10,11 @@ OWN_ASPECT ?= 1.5
 OWN_BUMP_OFFSET ?= 25 25
 OWN_CHECK_STEPS := netlist-scan netlist-reset netlist-mbist netlist-mbist-fault own-slvt own-outline own-chains \
 	own-clock-tree own-bump-sources
-OWN_BAD_INPUTS := own-slvt-bad-input own-outline-bad-input own-chains-bad-input own-chains-stray-bad-input \
+OWN_BAD_INPUTS := own-slvt-bad-input own-outline-bad-input own-chains-bad-input own-chains-stray-bad-input own-chains-report-bad-input \
 	own-clock-tree-bad-input own-clock-arrival-bad-input own-scan-bad-input own-reset-bad-input own-bump-sources-bad-input
 
 .PHONY: own-checks own-bad-inputs own-slvt own-outline own-chains own-clock-tree own-clock-tree-smoke \
-	own-slvt-bad-input own-outline-bad-input own-chains-bad-input own-chains-stray-bad-input \
+	own-slvt-bad-input own-outline-bad-input own-chains-bad-input own-chains-stray-bad-input own-chains-report-bad-input \
 	own-clock-tree-bad-input own-clock-arrival-bad-input own-scan-bad-input own-reset-bad-input own-bump-sources \
 	own-bump-sources-bad-input
 
@@ -111,6 +111,11 @@ own-chains-bad-input:
 own-chains-stray-bad-input:
 	$(call expect_failure,chains_stray,python3 scripts/check_floorplan.py --def tests/cases/chains_stray_flop.def \
 	  --config $(OWN_CONFIG) --only chains,^FAIL 16 chains hold every flop: 16 of 17 flops stitched)
+
+# A chain report that is named but missing
+own-chains-report-bad-input:
+	$(call expect_failure,chains_report,python3 scripts/check_floorplan.py --def tests/cases/chains_stray_flop.def \
+	  --config $(OWN_CONFIG) --chains $(OWN_DIR)/bad_inputs/no_such_chains.rpt --only chains,^FAIL chain report)
 
 own-clock-tree-bad-input:
 	$(call expect_failure,clock_tree,env CLOCK_MODE=func CLOCK_DESIGN=tests/cases/clock_skew.def \
