@@ -132,7 +132,7 @@ release-3.0:
 #   make release-4.1          the release build of the mended revision
 #   make mend-tests, mend-tests-bad-input   the mends' tests on the revision, and on it without the mends
 #
-# Releases 1.3, 2.1 and 3.1 (tools/mended_releases.mk): releases 1.2, 2.0 and 3.0 with ECO 2, the mends
+# Releases 1.3, 2.1 and 3.1 (tools/vlsu_mended.mk): releases 1.2, 2.0 and 3.0 with ECO 2, the mends
 # of mends/rtl.patch made in metal on each routed database:
 #   make eco2-layout, g1067-eco2-layout, narrow-eco2-layout   ECO 2 on each layout
 #   make eco2-signoff, g1067-eco2-signoff, narrow-eco2-signoff   sign-off with the record, own checks, TAP bench
