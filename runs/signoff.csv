@@ -47,6 +47,31 @@ vlsu_1067,setup_slack_ns,0
 vlsu_1067,synth_cells,38849
 vlsu_1067,timed_endpoints,118497
 vlsu_1067,wire_length_um,495605
+vlsu_1067_eco2,bench_bubble_elements_per_cycle,3.2
+vlsu_1067_eco2,bench_cycles,5000
+vlsu_1067_eco2,bench_elements_per_cycle,4
+vlsu_1067_eco2,bench_load_latency_cycles,7
+vlsu_1067_eco2,bench_mbist_cycles,2556
+vlsu_1067_eco2,bench_power_from_ns,1675.3
+vlsu_1067_eco2,bench_power_to_ns,3082.3
+vlsu_1067_eco2,bench_serialize_load_ready_low_cycles,10
+vlsu_1067_eco2,bench_serialize_store_ready_low_cycles,8
+vlsu_1067_eco2,bench_short_elements_per_cycle,4
+vlsu_1067_eco2,bench_store8_elements_per_cycle,4
+vlsu_1067_eco2,bench_store_byte_elements_per_cycle,4
+vlsu_1067_eco2,cell_area_um2,7921.59
+vlsu_1067_eco2,core_area_um2,26325.6
+vlsu_1067_eco2,die_area_um2,27776.6
+vlsu_1067_eco2,excepted_endpoints,438
+vlsu_1067_eco2,exceptions,26
+vlsu_1067_eco2,hold_slack_ns,0.012807
+vlsu_1067_eco2,max_delays_ns,50.9375
+vlsu_1067_eco2,period_ns,0.9375
+vlsu_1067_eco2,power_mw,50.973
+vlsu_1067_eco2,setup_slack_ns,0
+vlsu_1067_eco2,synth_cells,38980
+vlsu_1067_eco2,timed_endpoints,118497
+vlsu_1067_eco2,wire_length_um,495914
 vlsu_eco1,bench_bubble_elements_per_cycle,3.2
 vlsu_eco1,bench_cycles,4964
 vlsu_eco1,bench_elements_per_cycle,4
@@ -72,6 +97,31 @@ vlsu_eco1,setup_slack_ns,0
 vlsu_eco1,synth_cells,38849
 vlsu_eco1,timed_endpoints,118527
 vlsu_eco1,wire_length_um,480953
+vlsu_eco2,bench_bubble_elements_per_cycle,3.2
+vlsu_eco2,bench_cycles,4964
+vlsu_eco2,bench_elements_per_cycle,4
+vlsu_eco2,bench_load_latency_cycles,7
+vlsu_eco2,bench_mbist_cycles,2558
+vlsu_eco2,bench_power_from_ns,1865.5
+vlsu_eco2,bench_power_to_ns,3464.5
+vlsu_eco2,bench_serialize_load_ready_low_cycles,10
+vlsu_eco2,bench_serialize_store_ready_low_cycles,8
+vlsu_eco2,bench_short_elements_per_cycle,4
+vlsu_eco2,bench_store8_elements_per_cycle,4
+vlsu_eco2,bench_store_byte_elements_per_cycle,4
+vlsu_eco2,cell_area_um2,7925.69
+vlsu_eco2,core_area_um2,26325.6
+vlsu_eco2,die_area_um2,27776.6
+vlsu_eco2,excepted_endpoints,450
+vlsu_eco2,exceptions,26
+vlsu_eco2,hold_slack_ns,0.010012
+vlsu_eco2,max_delays_ns,51.0667
+vlsu_eco2,period_ns,1.0667
+vlsu_eco2,power_mw,44.9779
+vlsu_eco2,setup_slack_ns,0
+vlsu_eco2,synth_cells,38980
+vlsu_eco2,timed_endpoints,118527
+vlsu_eco2,wire_length_um,481195
 vlsu_narrow,bench_bubble_elements_per_cycle,3.2
 vlsu_narrow,bench_cycles,4964
 vlsu_narrow,bench_elements_per_cycle,4
@@ -97,6 +147,31 @@ vlsu_narrow,setup_slack_ns,0
 vlsu_narrow,synth_cells,38849
 vlsu_narrow,timed_endpoints,118497
 vlsu_narrow,wire_length_um,519631
+vlsu_narrow_eco2,bench_bubble_elements_per_cycle,3.2
+vlsu_narrow_eco2,bench_cycles,4964
+vlsu_narrow_eco2,bench_elements_per_cycle,4
+vlsu_narrow_eco2,bench_load_latency_cycles,7
+vlsu_narrow_eco2,bench_mbist_cycles,2558
+vlsu_narrow_eco2,bench_power_from_ns,1865.5
+vlsu_narrow_eco2,bench_power_to_ns,3464.5
+vlsu_narrow_eco2,bench_serialize_load_ready_low_cycles,10
+vlsu_narrow_eco2,bench_serialize_store_ready_low_cycles,8
+vlsu_narrow_eco2,bench_short_elements_per_cycle,4
+vlsu_narrow_eco2,bench_store8_elements_per_cycle,4
+vlsu_narrow_eco2,bench_store_byte_elements_per_cycle,4
+vlsu_narrow_eco2,cell_area_um2,7937.63
+vlsu_narrow_eco2,core_area_um2,26332.8
+vlsu_narrow_eco2,die_area_um2,27843.3
+vlsu_narrow_eco2,excepted_endpoints,438
+vlsu_narrow_eco2,exceptions,26
+vlsu_narrow_eco2,hold_slack_ns,0.010665
+vlsu_narrow_eco2,max_delays_ns,51.0667
+vlsu_narrow_eco2,period_ns,1.0667
+vlsu_narrow_eco2,power_mw,45.3406
+vlsu_narrow_eco2,setup_slack_ns,0
+vlsu_narrow_eco2,synth_cells,38980
+vlsu_narrow_eco2,timed_endpoints,118497
+vlsu_narrow_eco2,wire_length_um,519921
 vlsu_power,bench_bubble_elements_per_cycle,3.2
 vlsu_power,bench_cycles,4964
 vlsu_power,bench_elements_per_cycle,4
