@@ -767,16 +767,19 @@ arithmetic. The runs are recorded in ``runs/power.rst``.
        take a stray ``rp_ack`` (every release up to 4.0).
      - High
      - Release 4.1: the handshake stays in its acknowledge state through the reset while the
-       request is high. Releases 1.2 to 3.0 are left as they are, and the interface tells you to keep
-       ``rst_n`` high during a register access there.
-     - ``regport_reset``, with the sign-off run ``+test=regport``
+       request is high. Releases 1.3, 2.1 and 3.1 make the same change in metal (ECO 2). With the
+       releases that keep the fault, the interface tells you to keep ``rst_n`` high during a
+       register access.
+     - ``regport_reset``, with the sign-off run ``+test=regport`` (``make mend-tests``,
+       ``make mended-tests``)
    * - P15
      - Found the same way: done and busy cross into ``tck`` in separate synchronizers, so one poll
        at the end of a run could capture ``0x0007`` and fail a good part (every release up to 4.0).
      - Medium
-     - Release 4.1 captures busy only while the synchronized done is low. The integration notes
-       tell you to poll again on that word with the earlier releases.
-     - ``tests/tap/`` unit bench on the simulator (``make mend-tests``)
+     - Releases 4.1, 1.3, 2.1 and 3.1 capture busy only while the synchronized done is low. The
+       integration notes tell you to poll again on that word with the releases that keep the fault.
+     - ``tests/tap/`` unit bench on the simulator (``make mend-tests``, ``make mended-tests``, and
+       each mended design's sign-off target)
    * - P16
      - Found the same way: ``writeback_data_follows_read`` fired after power-up from random state,
        because ``wb_data`` has no reset and loads only after a macro read (release 4.0).
@@ -787,5 +790,6 @@ arithmetic. The runs are recorded in ``runs/power.rst``.
      - Found the same way: ``stores_commit_in_age_order`` fired once a bank's last store was 128 or
        more store micro-ops old, since the age's 8-bit count wrapped (every release up to 4.0).
      - Low (assertion only)
-     - Release 4.1 uses a 32-bit count that is asserted never to wrap, and compares unsigned.
+     - Releases 4.1, 1.3, 2.1 and 3.1 use a 32-bit count that is asserted never to wrap, and
+       compare unsigned.
      - ``store_age``, with the sign-off run ``+test=review``

@@ -430,10 +430,10 @@ After every ``rst_n`` reset, the cache controller must:
 - write ``CONTROL`` and ``AGE_LIMIT`` again if it uses values other than their resets (plain
   interleaving, an age limit of 4), while no line is valid.
 
-A register access under way across an ``rst_n`` reset completes once from release 4.1 on, as the
-interface's Resets section states. With releases 1.0 to 4.0, keep ``rst_n`` high while a register
-access is under way, because there the access can be performed again and a later ``rp_ack`` taken
-for the next access.
+A register access under way across an ``rst_n`` reset completes once in releases 1.3, 2.1, 3.1 and
+4.1, as the interface's Resets section states. With releases 1.0 to 1.2, 2.0, 3.0 and 4.0, keep
+``rst_n`` high while a register access is under way, because there the access can be performed again
+and a later ``rp_ack`` taken for the next access.
 
 ``rp_rst_n`` leaves the control registers and the array as they are, and drops only a register
 access that the ``clk`` side has not yet performed. A TAP reset clears the instruction and the MBIST
@@ -605,9 +605,9 @@ given from Run-Test/Idle back to it, one per rising edge of ``tck``.
    * - Read the result
      -
      -
-     - done 1, busy 0, pass 1 and every fail bit 0 on a good part. With releases up to 4.0, poll
-       again if done and busy are both 1: for one ``tck`` cycle at the end of a run those releases
-       can capture ``0x0007``.
+     - done 1, busy 0, pass 1 and every fail bit 0 on a good part. With releases 1.0 to 1.2,
+       2.0, 3.0 and 4.0, poll again if done and busy are both 1: for one ``tck`` cycle at the end of
+       a run those releases can capture ``0x0007``.
 
 The ``clk`` side starts a run only on a request that it has seen at 0 since its own reset and since
 the last run. A TAP reset clears the request, so the first run after it needs no clearing step, and
@@ -1089,6 +1089,57 @@ release 4.1.
      - 16 chains of 673 to 674 flops (release 1.2: 672 to 673), so pattern files are the revision's
        own; the chain order is in ``build/handoff_power/scan_chains.rpt``. MBIST through the TAP is
        unchanged: 2,852 cycles.
+
+Releases 1.3, 2.1 and 3.1
+-------------------------
+
+Releases 1.3, 2.1 and 3.1 are releases 1.2, 2.0 and 3.0 with ECO 2, a change made in the metal
+layers on four spare cells of each layout. A register access under way across ``rst_n`` completes
+once, and no ``MBIST_STATUS`` word shows done and busy together, so the two usage rules of the
+earlier releases (keep ``rst_n`` high during a register access, poll again on ``0x0007``) fall away.
+Everything else is the release it replaces: function cycle for cycle outside those two cases,
+registers, IDCODE (``0x10051001``), clocks, modes, port budgets, outline, pins, pin order, abstract,
+M8 and M9 grid, bumps and scan chains. The IDCODE does not tell a mended release from the one it
+replaces; the delivery names it. Figures are from run ``mended-1`` and its hand-offs
+(``runs/eco-2.rst``).
+
+.. list-table:: What the cluster takes anew and what stays
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - Release 1.3 (replaces 1.2)
+     - Release 2.1 (replaces 2.0)
+     - Release 3.1 (replaces 3.0)
+   * - Masks
+     - 12 new: V1, M2 to M7, V2 to V6; base layers, M8, M9, V7 and V8 unchanged
+     - the same 12
+     - the same 12
+   * - GDS, netlists, SPEF, timing models
+     - New (``make eco2-handoff``, ``build/handoff_eco2/``); models 7,058 of 7,058 figures within
+       1.74 ps (SS) and 1.13 ps (FF)
+     - New (``make g1067-eco2-handoff``); 1.65 ps and 1.13 ps
+     - New (``make narrow-eco2-handoff``); 1.93 ps and 1.00 ps
+   * - LEF abstract, pin order
+     - equal to release 1.2's
+     - equal to release 2.0's
+     - equal to release 3.0's
+   * - Scan chains and patterns
+     - release 1.2's (no register added)
+     - release 2.0's
+     - release 3.0's
+   * - Setup at SS, hold at FF
+     - +26.4 ps, +10.0 ps
+     - +29.8 ps, +12.8 ps
+     - +36.1 ps, +10.7 ps
+   * - Power, drop
+     - 44.98 mW; 1.48% VDD, 1.65% VSS
+     - 50.97 mW; 1.55%, 1.57%
+     - 45.34 mW; 1.80%, 1.73%
+
+After taking one of them you must re-run at the top DRC and LVS with the new GDS, since the signal
+metal changed over the register port and the TAP, and timing with its new views and SPEF. Test
+programs and scan patterns stay as they are.
 
 Known limits
 ------------

@@ -515,10 +515,10 @@ written during a run start another run after it. Like a ``CONTROL`` write, a see
 the slice has been idle for four cycles in a row, so refills four or fewer cycles apart hold it off
 until they stop. A start that the ``clk`` side has seen stands across a TAP reset, also while it
 still waits for an idle slice. Before the first start and after ``rst_n``, ``MBIST_STATUS`` reads 0.
-From a seen start to the end of its run, busy is 1 and done, pass and the fail bits read 0. From
-release 4.1 on, a captured word never shows done and busy together. In earlier releases one poll at
-the end or the start of a run can read done and busy both 1 (``0x0007`` at the end of a passing
-run), so there you read the result from a word with busy 0.
+From a seen start to the end of its run, busy is 1 and done, pass and the fail bits read 0. In
+releases 1.3, 2.1, 3.1 and 4.1 a captured word never shows done and busy together. In releases 1.0
+to 1.2, 2.0, 3.0 and 4.0 one poll at the end or the start of a run can read done and busy both 1
+(``0x0007`` at the end of a passing run), so there you read the result from a word with busy 0.
 
 Scan
 ----
@@ -557,10 +557,11 @@ from the start, this holds from the second rising edge of ``clk`` on, and the ou
 before it. An access in the first cycle in which a ready is high again is served normally. ``rp_ack`` behaves the same way towards ``rp_rst_n``
 on ``rp_clk``.
 
-In releases 1.0 to 4.0, ``rst_n`` during a register access can lower ``rp_ack`` while ``rp_req`` is
-high and have the access performed again after the reset, and a requester that starts its next
-access there can take a later ``rp_ack`` for it before it is performed. With those releases, keep
-``rst_n`` high while a register access is under way.
+In releases 1.0 to 1.2, 2.0, 3.0 and 4.0, ``rst_n`` during a register access can lower ``rp_ack``
+while ``rp_req`` is high and have the access performed again after the reset, and a requester that
+starts its next access there can take a later ``rp_ack`` for it before it is performed. With those
+releases, keep ``rst_n`` high while a register access is under way. The IDCODE does not tell a
+release from its mended one (1.2 and 1.3, 2.0 and 2.1, 3.0 and 3.1, 4.0 and 4.1 read alike).
 
 Where requests meet
 -------------------

@@ -389,8 +389,8 @@ The hash returns to 0, which is harmless because no line is valid.
 
 A ``clk`` reset leaves the register port's handshake in its acknowledge state while the request is
 still high, so that an access that the ``clk`` side has performed completes once and is not performed
-again, and a request not yet acknowledged is taken again after the reset. Releases up to 4.0 reset
-the handshake with the rest of the domain.
+again, and a request not yet acknowledged is taken again after the reset. Releases 1.0 to 1.2, 2.0,
+3.0 and 4.0 reset the handshake with the rest of the domain.
 
 A reset on ``rp_rst_n`` clears only the ``rp_clk`` side of the handshake and holds ``rp_ack`` low. An
 access that the ``clk`` side has already performed stays performed, and one that it has not seen is
@@ -539,8 +539,8 @@ registers on the falling edge of ``tck``. The MBIST request crosses into ``clk``
 synchronizer. ``done`` and busy cross into ``tck`` through synchronizers of their own, and one edge of
 ``clk`` moves both, so for one ``tck`` cycle the two synchronized bits can disagree. Pass and the
 fail bits are read only while the synchronized ``done`` is high, since they are stable by then, and
-busy only while it is low, so that a captured word never shows done and busy together. Releases up to
-4.0 read busy without that condition.
+busy only while it is low, so that a captured word never shows done and busy together. Releases 1.0 to
+1.2, 2.0, 3.0 and 4.0 read busy without that condition.
 
 Scan
 ----
@@ -853,6 +853,37 @@ without a rename.
 The register port region keeps 22 of its 30 spare cells, and the sequencer region 28 of 30. Every
 other region keeps all of its spares, so 438 of the 448 remain for later changes (a mux pair counts
 as two cells), and every tie cell stays in place. Chain 0 grows from 672 to 673 flops, so the chains stay at 672 to 673.
+
+ECO 2
+~~~~~
+
+Releases 1.3, 2.1 and 3.1 are releases 1.2, 2.0 and 3.0 with ECO 2 made in the metal layers: the
+register port's handshake stays in its acknowledge state through ``rst`` while the synchronized
+request is high (see `Resets`_), and the TAP captures busy only while the synchronized done is low
+(see `MBIST and TAP`_). The store order check's count also widens, which changes no cell. The RTL
+change is a patch on ECO 1's (``mends/``), and the ECO is one script for the three layouts
+(``flow/eco2.tcl``). No cell is added, removed, moved or resized, no register is added, and the
+IDCODE stays ``0x10051001``. Each layout gives four spares of its register port region:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Spare cell
+     - Use
+   * - NOR2
+     - ``state == ACK`` from the two state registers' QN outputs
+   * - AO21
+     - ``rst_n | (state == ACK) & request_sync``, the inverse of the gated reset, into each gate of
+       ``state``, ``ack`` and ``idle_count``'s next state that read ``rst_n``
+   * - INV
+     - the gated reset, into each such gate that read ``rst``
+   * - NOR2
+     - ``busy_sync & ~done_sync`` from the busy synchronizer's QN and the synchronized done, into
+       the capture gate of ``data_shift[2]``
+
+In release 1.3 the register port region has then given twelve spares (ECO 1's eight and these
+four); in releases 2.1 and 3.1, whose layouts ECO 1 did not touch, these four.
 
 Pins per edge
 ~~~~~~~~~~~~~
