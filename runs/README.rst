@@ -364,7 +364,30 @@ flow as it then stood; their scripts landed in the commit named.
      - 7,627.5 (power revision, sign-off)
      - 45,654 (power revision)
      - release 1.1 and 1.2 rebuilt byte for byte, the revision signed off with its record and own checks 9 of 9; the release run SIGNOFF PASS with the record compared 27 of 27 and nothing pending; hand-off, drop patterns, lockstep 12 of 12 and the mends' tests with their bad input passed (`power`_)
+   * - ``mended-1``
+     - ea88d8b
+     - ECO 2 on releases 1.2, 2.0 and 3.0, sign-off of releases 1.3, 2.1 and 3.1
+     - +26.4, +29.8, +36.1 (sign-off setup report)
+     - 0
+     - +10.0, +12.8, +10.7 (sign-off)
+     - none (metal-only change)
+     - 0
+     - as the start layouts
+     - 49,170, 49,148, 49,035
+     - four spares each, 16 nets whose pins changed; SIGNOFF PASS on all three with the record written, own checks 9 of 9 (release 1.3 after the chain report fix), TAP bench passed (`eco-2`_)
+   * - ``release-mended``
+     - 78ea83c
+     - release build of releases 1.3, 2.1 and 3.1
+     - as ``mended-1``
+     - 0
+     - as ``mended-1``
+     - none
+     - 0
+     - as the start layouts
+     - as ``mended-1``
+     - the four start layouts rebuilt byte for byte and the three ECO layouts equal to ``mended-1``'s; three release runs SIGNOFF PASS with the record compared 27 of 27 and nothing pending; own checks 9 of 9 and the TAP bench on each; hand-offs with timing models 7,058 of 7,058 each, abstracts and pin order equal to the starts, 12 masks each; mends' tests pass, and fail on release 1.2's sources (`eco-2`_)
 
+.. _eco-2: eco-2.rst
 .. _place-1: place-1.rst
 .. _depth: depth.rst
 .. _clock tree: clock-tree.rst

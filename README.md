@@ -19,7 +19,31 @@ TAP in the south, and the clock trunk from the `clk` pin at the southwest corner
 `make flow-floorplan-picture` draws it from the final DEF. The routed picture is in the run record,
 [runs/release-1.1.rst](runs/release-1.1.rst).
 
-**Status: release 4.1 (commit 5fadaa9): the power revision with four RTL faults mended, signed off.**
+**Status: releases 1.3, 2.1 and 3.1 (commit 78ea83c): releases 1.2, 2.0 and 3.0 with three RTL faults
+mended in metal (ECO 2), each signed off.** ECO 2 makes the register port's handshake ride through
+an `rst_n` reset and captures MBIST busy only under a low synchronized done, on four spare cells of
+each layout; the store order check counts without wrapping ([Releases 1.3, 2.1 and
+3.1](#releases-13-21-and-31-eco-2)). Their release build, run `release-mended` (`make
+release-mended SIGNOFF_CORES=4` in a clean clone of commit 78ea83c with an empty build folder),
+rebuilt the layouts of releases 1.1, 1.2, 2.0 and 3.0 byte for byte (9acec364, fb8c8840, 95a25bbb,
+b50ff167), made ECO 2 on the last three (routed DEFs d55a482c, 4fdc9b58 and cfe01416, equal to the
+working checkout's run `mended-1`), and ran the three release runs side by side: `signoff run
+signoff/vlsu_eco2.toml --release`, `vlsu_1067_eco2.toml` and `vlsu_narrow_eco2.toml` each ended in
+**SIGNOFF PASS** (29 checks, the record compared 27 of 27, `signoff/pending` empty), with no cell
+added, removed, moved or resized, the base layers, pins, outline and M8 and M9 grid of the start
+layout unchanged, setup at SS +26.4, +29.8 and +36.1 ps and hold at FF +10.0, +12.8 and +10.7 ps.
+Own checks passed 9 of 9 on each, the TAP bench passed beside each, the timing models 7,058 of 7,058
+at SS and FF, the abstracts and pin order equal those of the start layouts, 12 masks change, and
+`regport_reset`, `store_age` and the TAP bench pass on the mended sources and fail on release
+1.2's.
+The build took 125 minutes ([runs/eco-2.rst](runs/eco-2.rst); excerpts in
+[runs/excerpts/](runs/excerpts/), `release-mended-*.txt`).
+
+CI (`.ci/run`) passed all 18 steps, the mended releases' configurations and tests among them, in a
+fresh clone of commit 8de4382 with an empty home folder and no other environment than `PATH`, in
+1,243 s of steps. Commits after 78ea83c change only documents, run records and the excerpt script.
+
+**Release 4.1 (commit 5fadaa9): the power revision with four RTL faults mended, signed off.**
 Release 4.0's revision with the register port's handshake riding through an `rst_n` reset, MBIST
 busy read only under a low synchronized done, and two assertions that fired on legal input made
 sound ([Release 4.1](#release-41-the-mended-power-revision)). Its release build, run `release-4.1`
@@ -31,12 +55,11 @@ signoff/vlsu_power.toml --release`, in **SIGNOFF PASS** (29 checks, the record c
 `signoff/pending` empty), with **39.48 mW** at the power window against the 42.67 mW target, setup
 +44.8 ps at SS, hold +14.7 ps at FF, both timing models 7,058 of 7,058, the abstract and pin order
 equal to release 1.2's, lockstep 12 of 12 and the mends' tests passing, each failing on release
-4.0's RTL ([runs/power.rst](runs/power.rst), run `power-3`). Releases 1.2, 2.0 and 3.0 are left as
-they were and still carry three of the faults, listed under [Open](#open).
+4.0's RTL ([runs/power.rst](runs/power.rst), run `power-3`). Releases 1.3, 2.1 and 3.1 mend three
+of the faults in release 1.2's logic; releases 1.2, 2.0 and 3.0 as first released keep them
+([Open](#open)).
 
-CI (`.ci/run`) passed all 16 steps, the mends' tests and their bad input among them, in a fresh clone
-of commit c64898b with an empty home folder and no other environment than `PATH`, in 1,203 s of
-steps. Commits after 5fadaa9 change only CI, documents and run records.
+Release 4.1's CI passed all 16 steps in a fresh clone of commit c64898b, in 1,203 s of steps.
 
 The specification is the section "The power revision" of [doc/specification.rst](doc/specification.rst),
 the plan [doc/plan_power.rst](doc/plan_power.rst), the integration notes the section "The power
@@ -77,7 +100,10 @@ checks passed, the record compared 27 of 27). Nothing is open in `signoff/pendin
 
 ## Targets and measured results
 
-This table is the 937.5 MHz grade's; both grades are compared in [Release 2.0](#release-20).
+This table is the 937.5 MHz grade's as release 1.2 gave it; both grades are compared in [Release
+2.0](#release-20). Release 1.3, which replaces release 1.2, differs in the rows that [Releases 1.3,
+2.1 and 3.1](#releases-13-21-and-31-eco-2) lists, and the metal-only change there is ECO 2 on
+release 1.2.
 Figures are those of release 1.2, from run `release-1.2`: `make signoff` from a clean
 checkout of commit 1a78d0d, whose ECO sign-off recorded its figures in `runs/signoff.csv` under
 `vlsu_eco1`, unless the row says otherwise. The release 1.1 figures are in
@@ -110,18 +136,35 @@ checkout of commit 1a78d0d, whose ECO sign-off recorded its figures in `runs/sig
 
 ## Open
 
-Nothing of the sign-off command and nothing of the project's own checks is open for release 4.1:
-`signoff/pending` is empty.
+Nothing of the sign-off command and nothing of the project's own checks is open for releases 1.3,
+2.1, 3.1 and 4.1: `signoff/pending` is empty.
 
-Faults left in the earlier designs, which were not laid out again:
+Faults left in the designs as they were first released, which stay buildable from their own
+commits and from this one:
 
-- Releases 1.2, 2.0 and 3.0 (and 1.0, 1.1) carry the register port fault across `rst_n`, the MBIST
-  status word that can show done and busy together, and the store order assertion that fires after
-  128 store micro-ops to other banks. `regport_reset`, the TAP unit bench and `store_age` fail on
-  release 1.2's sources. Their sign-off configurations run release 1.2's twelve bench runs, which
-  do not include those tests, so they still pass there. The interface and integration notes tell
-  you how to use those releases safely (no `rst_n` during a register access, poll again on a word
-  with done and busy both 1). Release 4.0 carries all four faults.
+- Releases 1.0 to 1.2, 2.0 and 3.0 carry the register port fault across `rst_n`, the MBIST status
+  word that can show done and busy together, and the store order assertion that fires after 128
+  store micro-ops to other banks; release 4.0 carries all four faults of release 4.1's list.
+  `signoff/vlsu_eco1.toml`, `vlsu_1067.toml` and `vlsu_narrow.toml` still sign off releases 1.2,
+  2.0 and 3.0 on release 1.2's twelve bench runs, which do not include the mends' tests. The
+  interface and integration notes tell you how to use those releases safely (no `rst_n` during a
+  register access, poll again on a word with done and busy both 1). The IDCODE does not tell a
+  release from its mended one.
+
+Known weaknesses of releases 1.3, 2.1 and 3.1:
+
+- The TAP bench is not part of the sign-off command's bench (one top, the slice, where done and
+  busy move on one edge); it runs beside it in each design's sign-off and release targets.
+- The mended register port shares release 4.1's weaknesses: an access whose `rp_ack` rises after
+  `rst_n` fell may have been performed before the reset, and the TAP bench moves done and busy by
+  30 ps around each edge only.
+- ECO 2 leaves one inverter in each layout (the former `busy_sync` inverter) with no load, and the
+  four spares it used are no longer available to a later ECO in the register port region.
+- Release 1.3's least hold at FF is +10.0 ps in the capture mode, on `st_data[118]` into a store
+  image register that ECO 2 does not touch, against +11.2 ps for release 1.2 timed by the same
+  sign-off command. The data path and the capture clock are the same to the picosecond; the input's
+  launch is referenced to another register's clock pin (141.0 ps against 142.2 ps), which the
+  sign-off command chooses. Why the choice moved was not traced ([runs/eco-2.rst](runs/eco-2.rst)).
 
 Known weaknesses of release 4.1:
 
@@ -241,6 +284,51 @@ Known weaknesses of the 937.5 MHz grade:
   1.1 logic, and the unchanged bench runs give release 1.1's figures on it.
 - The chain check follows a plain flop into a chain only behind an AO22 scan mux with the scan data
   on A2, the form that ECO 1 uses.
+
+## Releases 1.3, 2.1 and 3.1: ECO 2
+
+Releases 1.3, 2.1 and 3.1 are releases 1.2, 2.0 and 3.0 with ECO 2, one change made in the metal
+layers on four spare cells of each routed layout. It mends the three faults of release 1.2's logic
+that release 4.1 mends in the power revision ([mends/README.rst](mends/README.rst)):
+
+| Fault (releases 1.0 to 1.2, 2.0, 3.0) | Mend | Test, each failing on release 1.2's sources |
+|---|---|---|
+| `rst_n` during a register access lowered `rp_ack` while `rp_req` was high, the access was performed again, and a requester's next access could take the stray `rp_ack` | The handshake's five registers take `rst & ~((state == ACK) & request_sync)` (NOR2, AO21, INV); every gate of their next state that reads the reset feeds only them | `regport_reset`, in sign-off's run `+test=regport +then=regport_reset` |
+| One MBIST poll could capture done and busy together (`0x0007`) | Busy is captured as `busy_sync & ~done_sync` (NOR2) | `tests/tap/vlsu_tap_tb.sv`, done and busy 30 ps either side of a `tck` edge, in each design's sign-off target |
+| `stores_commit_in_age_order` fired once a bank's last store was 128 or more store micro-ops old | A 32-bit count, asserted never to wrap, compared unsigned; the netlist does not change | `store_age`, in sign-off's run `+test=review +then=store_age` |
+
+The frozen RTL and ECO 1's patch stay as they are; the mends stand as a further patch
+(`mends/rtl.patch`), and the mended RTL is synthesized with the frozen script for the equivalence
+checks. One script, `flow/eco2.tcl`, makes the change on all three layouts: it traces from named
+registers, so it serves release 1.2's netlist (release 1.1's with ECO 1) and the netlist of releases
+2.0 and 3.0 alike, and it stops unless each gate that it changes feeds only the registers the mend
+is for. No cell is added, removed, moved or resized, and the IDCODE stays `0x10051001`.
+`make mended-tests` passes the three tests on the mended sources; `make mended-tests-bad-input`
+runs them on release 1.2's sources, those of all three released designs, where each fails on its
+own fault.
+
+The sign-off command's bench takes the slice as its one top, with twelve runs at most, and in the
+slice one `clk` edge moves done and busy together, so the TAP bench, which moves them 30 ps apart
+into the TAP alone, runs in each design's sign-off and release targets beside the sign-off command
+(`make mended-tap`), not inside it.
+
+Figures of run `mended-1`: the three sign-off targets with `--record` in the working checkout of
+commit ea88d8b ([runs/eco-2.rst](runs/eco-2.rst)). The release build, run `release-mended` from a
+clean clone of commit 78ea83c, made the same three routed DEFs byte for byte, and its release runs
+compared their figures with this record, 27 of 27 each. Each configuration holds its design to the layout
+it starts from: cells, ports, pins, pin order, outline, base layers and the M8 and M9 grid.
+
+| Target | Release 1.3 (on 1.2) | Release 2.1 (on 2.0) | Release 3.1 (on 3.0) | Source |
+|---|---|---|---|---|
+| Sign-off | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks | `signoff/vlsu_eco2.toml`, `vlsu_1067_eco2.toml`, `vlsu_narrow_eco2.toml` |
+| Own checks, TAP bench | 9 of 9, pass | 9 of 9, pass | 9 of 9, pass | `make *-own-checks`, `make mended-tap` |
+| Metal-only change | `frozen` 9 of 9; cells added, removed, moved, resized 0; 18 nets rerouted | the same; 17 nets | the same; 16 nets | sign-off `frozen`, `goals` |
+| Setup at SS | +26.4 ps (release 1.2: +26.5) | +29.8 ps (2.0: +29.8) | +36.1 ps (3.0: +36.1) | sign-off setup report |
+| Hold at FF | +10.0 ps (1.2 as recorded: +10.6) | +12.8 ps (2.0: +12.8) | +10.7 ps (3.0: +11.0) | sign-off `slack` |
+| ECO 2's endpoints (`state`, `ack`, `idle_count`, `data_shift[2]`) | setup +336 ps at SS, hold +43 ps at FF | +278 ps, +44 ps | +370 ps, +43 ps | sign-off timing, mode `func` |
+| Power, drop | 44.98 mW; 1.48% VDD, 1.65% VSS | 50.97 mW; 1.55%, 1.57% | 45.34 mW; 1.80%, 1.73% | sign-off `power`, `ir` |
+| Bench, coverage, mutants | 17 of 17 with the mends' tests; 99.9% lines, 99.2% branches; 28 of 30, 19 of 20 | the same | the same | sign-off |
+| Hand-off | timing models 7,058 of 7,058 (1.74 ps SS, 1.13 ps FF); abstract and pin order equal to 1.2's; 12 masks (V1, M2 to M7, V2 to V6) | 1.65, 1.13 ps; equal to 2.0's; 12 masks | 1.93, 1.00 ps; equal to 3.0's; 12 masks | `make mended-handoffs` |
 
 ## Release 4.1: the mended power revision
 
@@ -710,6 +798,9 @@ package rumur.
 | `make flow-floorplan-picture` | The floorplan picture from the final DEF |
 | `make bump-map` | The bump map: pads of the signed-off assignment over the final layout's M8 and M9 straps |
 | `make ir-patterns` | The static drop with the other checkerboard assignment and with the rails alternating by rows, each a sign-off run of its own |
+| `make release-mended` | Releases 1.3, 2.1 and 3.1 from a clean checkout: the four start layouts, ECO 2 on three of them (`flow/eco2.tcl`), the three release runs with their own checks and the TAP bench, the hand-offs, and the mends' tests with their bad input (tools/vlsu_mended.mk) |
+| `make eco2-signoff`, `make g1067-eco2-signoff`, `make narrow-eco2-signoff` | One mended design's sign-off with the record, its own checks and the TAP bench |
+| `make mended-tests`, `make mended-tests-bad-input` | `regport_reset`, `store_age` and the TAP bench on the mended sources, and on release 1.2's, where each must fail |
 | `make stage-timing` | Setup of one group of paths (the register port's counters by default) at each stage from global placement to the final layout; `STAGE_RESULTS` names another build's results to compare two flows |
 
 `build/` is a link to a folder under /var/cache, made by hand and never committed.
@@ -719,6 +810,8 @@ package rumur.
 - [doc/specification.rst](doc/specification.rst): the design, its units, pipeline, ordering rules,
   floorplan, clocking, power grid, resets, MBIST, TAP, scan and derived sizes.
 - [eco/README.rst](eco/README.rst): the plan of ECO 1 as built, its patches and spare cells.
+- [mends/README.rst](mends/README.rst): ECO 2 of releases 1.3, 2.1 and 3.1, its patch, logic, spare
+  cells and checks.
 - [doc/interface.rst](doc/interface.rst): every port, the micro-op packing, the register map, the TAP
   and the outcome wherever requests meet.
 - [doc/design_review.rst](doc/design_review.rst): the review findings with their fixes and covering
